@@ -291,7 +291,7 @@ at the start of the cycle:
 1. A source register r of slot i is *ready* when r is 0, or when r is not pending, is not marked previous with a
    lane other than i, and no valid older slot j < i of the same group writes r.
 2. Slot i *executes* when it is valid, its class is 0 to 5 with a legal function, every source it reads is ready,
-   the cluster is enabled, lane i is not disabled, and the core holds settings (see `APB`_). Every other valid slot
+   the cluster is enabled, lane i is not disabled, and the core holds settings (see `Settings`_). Every other valid slot
    is *passed*.
 3. For each register r, the youngest valid slot that writes r (executed or passed) is its *youngest writer*. If it
    executed: pending is cleared, lane becomes i and previous is set. If it was passed: pending and known are set,

@@ -1,0 +1,816 @@
+Migmatite-FEX plan
+==================
+
+Migmatite-FEX is the front-end integer execution cluster of a 96-core server processor, with one cluster in each
+core. In every cycle it takes a group of up to eight decoded RV64I operations from decode. It executes the ALU,
+immediate-move and branch-compare operations whose sources are ready, and it hands every operation on to the
+scheduler, the executed ones with their results. Loads, stores, multiplies and operations that must wait for a
+source pass through unchanged, and the back-end returns their results on four write-back ports. The cluster
+sustains eight operations a cycle, which is 6.8 Gop/s at 850 MHz.
+
+The cluster is built in ASAP7 and closes at 850 MHz at the slow corner (SS, 0.63 V, 100 C). It has about 206,000
+placed instances in eight identical lane tiles and a top, and no macros. This plan is the specification of its
+structure, floorplan, clocking and budgets. What you see at the ports and registers, cycle by cycle, is specified
+in the Migmatite-FEX interface, and this plan refers to it rather than repeating it.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - core clock
+     - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, with 5% OCV
+   * - hold
+     - closed at SS and at FF
+   * - clock uncertainty
+     - 35 ps for setup, 8 ps for hold
+   * - APB clock
+     - 100 MHz, asynchronous to the core clock
+   * - shift clocks
+     - 250 MHz, in shift mode only
+   * - input delay
+     - decode 530 ps, write-back and ``sch_ready`` 650 ps, APB 4 ns
+   * - output delay
+     - scheduler and ``dec_ready`` 590 ps, APB 4 ns
+   * - core clock tree
+     - at most 595 ps insertion and 100 ps skew over every core-clock register, measured flat
+   * - threshold voltage mix
+     - at most 28% of instances SLVT, LVT free
+   * - hold buffers
+     - under 8% of cell area, over all modes together
+   * - static IR drop
+     - within 3% per rail at 1.25 times the higher of the functional workload and random-fill shift
+   * - throughput
+     - 8 operations a cycle sustained, 6.8 Gop/s
+
+Every mode closes setup and hold at both corners.
+
+Levels, clocks and modes
+------------------------
+
+The design has two levels. The tile is hardened once and placed eight times. The top's RTL includes the tile's,
+instantiated with no parameter override, and each level is signed off under its module name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - signal layers
+   * - lane tile
+     - ``fex_lane``
+     - ``u_lane0`` to ``u_lane7``
+     - M1 to M6
+   * - top
+     - ``fex_cluster``
+     - one
+     - M1 to M7, with M8 and M9 for power only
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - port
+     - period
+     - modes
+     - reaches
+   * - ``core_clk``
+     - ``clk``
+     - 1.176 ns
+     - func, capture
+     - every core-domain register
+   * - ``apb_clk``
+     - ``apb_pclk``
+     - 10 ns, asynchronous to ``core_clk``
+     - func, capture
+     - the APB registers
+   * - ``shift_clk0`` to ``shift_clk3``
+     - ``scan_clk0`` to ``scan_clk3``
+     - 4 ns, rising edges at 0, 1, 2 and 3 ns
+     - shift
+     - tile pair 0 to 3, and the top on pair 0
+
+In the tile's own constraints the clock on port ``clk`` is called ``core_clk`` in func and capture, and
+``shift_clk`` in shift.
+
+The three modes are set by case analysis on ``test_mode`` and ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk`` and ``apb_clk``
+   * - shift
+     - 1
+     - 1
+     - ``shift_clk0`` to ``shift_clk3`` only
+   * - capture
+     - 1
+     - 0
+     - ``core_clk`` and ``apb_clk``, at speed
+
+Pipeline
+--------
+
+A group takes five cycles from the west pins to the east pins. Cycle 0 is the cycle in which the group is valid
+at the west pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - place
+     - work
+   * - 0
+     - west end
+     - decode register, with one skid group behind ``dec_ready``
+   * - 1
+     - west end of the spine
+     - the scoreboard finds the readiness of the 16 sources, decides which slots execute, marks the youngest
+       writers and updates its state, and the issue register is loaded
+   * - 2
+     - spine to tile
+     - issue register to the tile's input register
+   * - 3
+     - tile
+     - register-copy read, bypass, ALU, shifter or compare, then result register R1
+   * - 4
+     - tile to east end
+     - R1 leaves the tile as the scheduler slot and as the result broadcast, into the output register at the east
+       edge, which has one skid group
+   * - 5
+     - east pins
+     - ``sch_*`` valid
+
+Every operation passes through its lane's tile, executed or not, and lane i always takes slot i. The slot that
+leaves the tile also carries the broadcast result, so there is no separate result bus. Each tile keeps its own
+32 x 64-bit copy of the register file. A copy has two read ports and is written by all eight lanes and all four
+write-back ports.
+
+A lane reads its own result in the next cycle from R1. Another lane reads it one cycle later, from a kept stage
+in its own tile. The scoreboard enforces this, so an operation that needs another lane's result of the previous
+cycle is passed to the scheduler. The exact readiness rules are in the Migmatite-FEX interface, section
+"Scoreboard", and the bypass priority in section "Register values and bypass".
+
+Two slots of one group can write the same register, and the tiles cannot tell which is younger because they are
+identical and do not know their lane number. The scoreboard therefore marks the youngest writer of each
+register in the group. The mark travels with the slot and its broadcast, and a tile writes its copy and bypasses
+only from marked results.
+
+Scoreboard and write-back
+-------------------------
+
+The scoreboard sits at the west end of the spine, beside the decode register. For each of x1 to x31 it holds a
+pending bit, a known bit, the tag and lane of the youngest producer, and a previous bit that says the producer
+executed in the previous advancing cycle. Nothing in the scoreboard ever waits, so every accepted group reaches
+the scheduler.
+
+A write-back must reach an operation within five cycles of the east pins, including the copy write in all eight
+tiles and the scoreboard's release. The path is laid out as below, with cycle 0 the cycle in which the
+write-back is valid at the east pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - write-back step
+   * - 0
+     - east input register
+   * - 1
+     - register number and tag go to the scoreboard, and data, register number and valid wait in a second east
+       register
+   * - 2
+     - tag compare and release, accept registered, data to every tile's write-back register
+   * - 3
+     - the accept meets the data in the tiles, and the copies are written at the end of the cycle
+   * - 4
+     - the operation admitted in cycle 3 travels to its tile
+   * - 5
+     - that operation executes with the value
+
+The data waits at the east end, not in the tiles, because a port can carry a new write-back in every cycle and a
+tile register would be overwritten before the accept arrived. The scoreboard sees a released register in cycle 3.
+The copy write has one cycle to spare, but the release path has none, so nothing on it can be pipelined further.
+
+The acceptance rules, including a write-back that meets a new producer of its register and two ports with one
+register, are in the Migmatite-FEX interface, section "Write-back". If a group write and a write-back reach one
+register of a copy in the same cycle, the group write wins. Only a faulty back-end can cause that.
+
+After a core reset or a flush, x1 to x31 are pending and not known. The register copies are not reset, and the
+usual choice of clearing the pending bits would make their stale contents readable. It would also drop the
+write-back of a load still in flight, because its producer was forgotten. With every register pending and not
+known, no value is read from a copy until an operation in the cluster has written it again. Operations that
+read such a register are passed to the scheduler, like any other operation whose source is pending.
+
+Bypass depth
+------------
+
+Each tile keeps ``BYPASS_DEPTH`` result stages, from 1 to 3, planned at 2. Stage 1 is the lane's own R1, read by
+the lane's next operation. Stages 2 and later are registered copies, in every tile, of all eight lanes'
+results. Every register copy is written with a whole group's results in one cycle, from the last kept stage, so a
+later group is never overwritten by an older one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - copies written from
+     - copy write at the end of cycle
+   * - 1
+     - the broadcast wires
+     - 4
+   * - 2
+     - stage 2
+     - 5
+   * - 3
+     - stage 3
+     - 6
+
+The depth trades write-path slack against cells. At depth 1 the broadcast crosses about 420 um of spine and then
+the 12-source write select in one cycle. At depth 2 the write select has a cycle of its own from a local
+register. Each step of depth costs about 1,500 cells a tile. Which operations execute, and every output, are the
+same at every depth, so the depth is chosen by area and timing alone.
+
+Two rules bound the choice:
+
+- A group's copy write must land by the end of cycle 6. A group that the scheduler has taken can have its passed
+  operations written back during a later stall. A copy write of an older executed result that is still held by
+  the stall would then land on top of that write-back.
+- The copy write happens exactly once per group, in the cycle after the last kept stage was loaded. A registered
+  flag records that the stage advanced, so a stage held by a stall never writes again.
+
+The register copy is read in the execute cycle. If the read, bypass and ALU path cannot close at SS, the read
+moves into cycle 2 in the tile. The last kept stage must then be held one cycle longer, so each depth costs one
+more stage (about 1,500 cells a tile). Depth 1 is then no longer possible, and depth 3 breaks the cycle-6 rule, so
+only depth 2 remains.
+
+Flow control and flush
+----------------------
+
+The stall register sits at the east edge. At every edge it is loaded with this term:
+
+.. code-block:: systemverilog
+
+   stall <= |sch_valid & ~sch_ready & ~flush;
+
+Here ``flush`` is the flush register described below. When the scheduler refuses a group in cycle t, every
+core-clock pipeline stage holds in cycle t + 1 through its clock gate, the tiles' kept stages included. The skid
+groups at both ends take the group that was in flight in that cycle, so no group is lost or reordered.
+``dec_ready`` is a register at the west edge.
+
+The term must include ``sch_valid``. A stall loaded from ``~sch_ready`` alone deadlocks with a scheduler that
+waits for a valid group before it raises ``sch_ready``, because the held pipeline never delivers one. With the
+term above an empty output never stalls the pipeline.
+
+In the scoreboard the stall holds only the group's update, which sets new producers, lanes and previous marks.
+The pending bits stay clocked, because write-back is never stalled and its compare and release must go on during
+a stall.
+
+``sch_flush`` discards every group in the cluster after a mispredicted branch. It is registered at the east edge
+in the flush register. In the next cycle the flush clears the valid bit of every stage, from the decode register
+and its skid to the output register and its skid, and returns the scoreboard to its reset state. The flush wins
+over the stall. It reaches the same clock-gate enables and valid bits as the stall, and has the same timing
+budget. The exact cycles are in the Migmatite-FEX interface, section "Flush".
+
+APB and clock crossings
+-----------------------
+
+The APB3 slave runs on ``apb_pclk``. It holds the cluster enable (``CTRL``), the lane-disable mask
+(``LANE_DISABLE``) and read access to the event counters. The register map is in the Migmatite-FEX interface,
+section "APB registers". A disabled lane executes nothing, but its tile still passes operations and keeps its
+copy written.
+
+Three things cross between the clocks:
+
+- Settings go from the APB domain to the core as a held value, qualified by a toggle that passes through a
+  two-flop synchronizer. An APB write takes at least two APB cycles (20 ns, 17 core cycles), so the held value
+  is stable far longer than the five core cycles that a sent value takes to come into force.
+- Counter reads take a snapshot of a core-domain counter through a four-phase request and acknowledge
+  handshake, synchronized both ways. A read completes within 12 APB cycles while the core clock runs.
+- The core's reset state is synchronized into the APB domain. It is readable in ``STATUS``, and a counter read
+  while the core is in reset ends at once with ``apb_pslverr``, so the bus never hangs.
+
+The settings are sent again after every write, in the first APB cycle after an APB reset, and whenever the core
+asks for them. After a core reset the core holds no settings, and every operation passes unexecuted until the
+settings arrive. Otherwise a disabled lane could execute until its mask was written again. The core asks as soon
+as its reset ends. A core reset alone keeps ``CTRL`` and ``LANE_DISABLE``, so the values that return are the
+ones written last. An APB reset alone returns both registers to their reset values, and the core receives those.
+
+Every synchronizer, clock gate and clock mux is a wrapper module, so that you can find and constrain each one by
+its module name.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both are active low and asynchronous at the
+pins. ASAP7's scan flops have no asynchronous reset, so each reset is synchronized in its own domain and used as a
+synchronous reset. In test mode the pins drive the resets directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - alone, it clears
+     - and it keeps
+   * - ``rst_n``
+     - 48 ``clk`` cycles (56.4 ns)
+     - the pipeline, scoreboard, counters and settings, and the core side of every crossing
+     - ``CTRL``, ``LANE_DISABLE`` and the register copies' contents
+   * - ``apb_presetn``
+     - 4 ``apb_pclk`` cycles (40 ns)
+     - ``CTRL``, ``LANE_DISABLE`` and the APB side of every crossing
+     - the counters and the rest of the core domain, which receives the reset settings when the reset ends
+
+The core reset must last long enough for the APB domain to see it. A counter read that was waiting for a
+snapshot must end with ``apb_pslverr``, and the APB side of the handshake must be back at rest before the core
+leaves reset, or the core would answer a request that was already given up. The core's own synchronizer takes up
+to three core edges (3.5 ns). The APB domain then needs up to three edges to pass the level through its
+synchronizer, one cycle to end the read and one to drop its request. That is 3.5 ns plus five APB cycles, 53.5
+ns, so the minimum is set at 48 core cycles (56.4 ns).
+
+The APB reset needs up to three edges of ``apb_pclk`` to pass its synchronizer, and one more edge with the reset
+asserted to clear every APB register, so its minimum is 4 APB cycles.
+
+No port accepts a transfer while the logic behind it is in reset. While the core domain is in reset,
+``dec_ready`` and ``sch_valid`` are low and write-backs are ignored. While the APB domain is in reset,
+``apb_pready`` is low. The full behaviour of each reset is in the Migmatite-FEX interface, sections "Resets" and
+"Settings".
+
+Test
+----
+
+Every register is scanned, in 32 chains whose lengths differ by at most 5%. Each tile has four chains of equal
+length, with its scan ports on the spine edge. Chain k starts at ``scan_in[k]``, runs through chain k mod 4 of
+tile k/4 and then through an equal share of the top's registers, and ends at ``scan_out[k]``. With 3,100 flops a
+tile and 5,700 in the top, a chain holds about 775 tile flops and 178 top flops, about 953 in all. Scan is
+inserted by scripts after synthesis. The flops are swapped after the floorplan, and the chains are stitched by
+location after the first global placement.
+
+In shift the tiles are clocked in four pairs whose edges are a quarter of the 4 ns period apart, which spreads the
+shift current over the period. A clock mux at the root of pair p selects its shift clock (``scan_clk0`` for pair 0,
+and so on) in place of ``clk`` when ``test_mode`` and ``scan_en`` are both high. The top's own registers, the APB
+ones included, shift on pair 0. The tester stops the clocks while ``scan_en`` changes, so the muxes need no glitch
+protection. Every clock gate takes ``scan_en`` on its test enable.
+
+Within a shift cycle, data must only pass to the same edge or from a pair whose edge comes later to one whose edge
+comes earlier. If a flop on pair 0 fed a flop on a later pair p, the later flop would sample it after it had already
+shifted, and the chain would lose a bit, although the timer still passes the path. That is why each chain runs
+through its tile first and the top second. From pair p to the top the setup window is 4 - p ns and the hold margin p
+ns, so no lockup latch is needed. From pair 0 the path is an ordinary one on a single edge.
+
+In shift the library's setup arcs on the functional data pins still time paths between pairs against 1 to 3 ns.
+Those paths are never captured while ``scan_en`` is high, so the shift constraints set them aside, with the
+reason written beside the command. Capture runs at speed on ``core_clk``, because the quarter-period offsets would
+give functional paths between pairs only 1 ns.
+
+Modules
+-------
+
+Each module is in ``rtl/<module>.sv``, one module a file. Further small modules, such as one for the issue
+registers, can be added in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - level
+     - contents
+   * - ``fex_lane``
+     - tile
+     - the tile, with parameter ``BYPASS_DEPTH`` (1 to 3, default 2)
+   * - ``fex_regfile``
+     - tile
+     - one 32 x 64-bit register copy, with its 12-source write select and two read ports
+   * - ``fex_execute``
+     - tile
+     - bypass select, ALU, shifter and compare
+   * - ``fex_cluster``
+     - top
+     - the top
+   * - ``fex_decode_in``
+     - top
+     - decode register, skid group and ``dec_ready``
+   * - ``fex_scoreboard``
+     - top
+     - readiness, execute decision, youngest-writer marks, state, write-back compare and accept
+   * - ``fex_writeback_in``
+     - top
+     - east input register and second east register
+   * - ``fex_sched_out``
+     - top
+     - output register, skid group, stall register and flush register
+   * - ``fex_apb``
+     - top
+     - APB3 slave, settings send and counter-read handshake
+   * - ``fex_core_control``
+     - top
+     - core side of the settings, the counters and their snapshot
+   * - ``fex_clock_gate``
+     - both
+     - wrapper of the kit's integrated clock gate
+   * - ``fex_sync``
+     - top
+     - two-flop synchronizer wrapper
+   * - ``fex_reset_sync``
+     - top
+     - reset synchronizer wrapper, bypassed in test mode
+   * - ``fex_clock_mux``
+     - top
+     - clock mux wrapper
+
+Tile ports
+~~~~~~~~~~
+
+Tile i receives the remote lanes j not equal to i in ascending order of j. The tile never knows its own lane
+number. The broadcast register number is ``out_op[76:72]`` and the broadcast data is ``out_op[71:8]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - tile clock, from its pair's clock mux
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, already synchronized by the top and bypassed in test mode
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - scan enable, to every clock gate's test enable
+   * - ``scan_in``
+     - in
+     - 4
+     - chain inputs, unused in the RTL
+   * - ``scan_out``
+     - out
+     - 4
+     - chain outputs, tied to 0 in the RTL
+   * - ``stall``
+     - in
+     - 1
+     - the top's stall register, holds every pipeline stage in this cycle
+   * - ``flush``
+     - in
+     - 1
+     - the top's flush register, clears every stage's valid at the end of this cycle, wins over ``stall``
+   * - ``in_valid``
+     - in
+     - 1
+     - issue register, slot valid
+   * - ``in_op``
+     - in
+     - 96
+     - issue register, the slot
+   * - ``in_execute``
+     - in
+     - 1
+     - issue register, the scoreboard's execute decision
+   * - ``in_mark``
+     - in
+     - 1
+     - issue register, youngest writer of its ``rd`` in its group and writes ``rd``
+   * - ``remote_write``
+     - in
+     - 7
+     - the other seven lanes' broadcast write enables (their ``out_write``)
+   * - ``remote_rd``
+     - in
+     - 35
+     - their ``rd``, 5 bits each
+   * - ``remote_data``
+     - in
+     - 448
+     - their results, 64 bits each
+   * - ``wb_rd``
+     - in
+     - 20
+     - write-back register numbers from the second east register (write-back cycle 2)
+   * - ``wb_data``
+     - in
+     - 256
+     - write-back data from the second east register (write-back cycle 2)
+   * - ``wb_accept``
+     - in
+     - 4
+     - the scoreboard's accept register (write-back cycle 3), copies written at the end of that cycle
+   * - ``out_valid``
+     - out
+     - 1
+     - R1, slot valid, straight from a flop
+   * - ``out_op``
+     - out
+     - 96
+     - R1, the slot with the immediate replaced by the result of an executed ALU operation or immediate move
+   * - ``out_done``
+     - out
+     - 1
+     - R1, executed
+   * - ``out_taken``
+     - out
+     - 1
+     - R1, outcome of an executed branch
+   * - ``out_write``
+     - out
+     - 1
+     - R1, broadcast write enable, set when the slot is valid, executed and marked and writes ``rd``
+
+In the tile, the input register is loaded in cycle 2 unless the stall holds it, and the flush clears it. The
+tile's write-back register is loaded at the end of write-back cycle 2 with no clock gate, and ``wb_accept`` writes
+its data into the copy at the end of cycle 3. A source is taken from the own R1 first, then from stage 2, then from
+stage 3, and otherwise from the copy.
+
+Floorplan
+---------
+
+The tiles sit in two rows of four, on either side of a horizontal spine that holds the top's logic. Columns 0 to
+3 run from west to east, with lane 2c north and lane 2c+1 south in column c. A column is one tile pair. The north
+tiles are mirrored, so every tile's pin edge faces the spine. The spine runs the full width between the rows and
+widens into a strip at each end.
+
+The west strip holds the decode register and its skid, and the scoreboard and the APB block sit at the west end
+of the spine beside it. The east strip holds the write-back input registers, the output register and its skid,
+and the stall and flush registers. The issue registers of each column, the broadcast and the scheduler buses run
+along the spine. Inside a tile the input, kept-stage and R1 registers lie along the pin edge, with the execute
+datapath between them and the register-copy array, which fills the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+   * - decode
+     - west
+   * - scheduler, write-back and ``sch_flush``
+     - east
+   * - APB and test
+     - south, reaching the spine on M7 over the south tiles or through the channels
+   * - ``clk`` and ``rst_n``
+     - southwest corner
+
+The main sizes follow from the first estimates, and you fix them again from the first synthesis.
+
+Tile outline
+   The tile's cell area is about 3,400 um2. Its 3,100 scan flops take about 1,130 um2 and the 12-source write
+   select about 1,400 um2, and the read ports, datapath and buffers take the rest. At 54% utilization the tile needs
+   3,400 / 0.54 = 6,300 um2. At an aspect of 1.1 that is 76 x 83 um, and rounding the height up to 312 rows of
+   0.27 um gives 76 x 84.24 um, which holds 3,400 um2 at 53%. The tile starts this low because the copies' write
+   ports are bound by wires, not cells.
+
+Tile pins
+   The tile has about 1,000 pins on its spine edge: 7 remote results of 70 bits (490), 4 write-backs of 69 bits
+   and their accepts (280), the slot in and out with their flags (199), and clock, reset, test and control
+   (about 15). The edge offers 76 / 0.036 = 2,110 tracks on M3 and 76 / 0.048 = 1,580 on M5, so the pins use about
+   one track in four.
+
+Spine height
+   The busiest cut of the spine, at its middle, carries about 1,700 horizontal wires: the broadcast of all eight
+   lanes (8 x 70 = 560), the write-back to the far columns (4 x 70 = 280), four issue slots going east and four
+   scheduler slots coming back (8 x 96 = 768), and their flags and the control signals. M4 (48 nm pitch) and M6 (64
+   nm pitch) give 36 tracks per um, of which about 25 are usable after power and cell access. 1,700 / 25 = 68 um, so
+   the spine is about 70 um high.
+
+Die width
+   Four columns of 76 um and three channels of 12 um take 4 x 76 + 3 x 12 = 340 um. The end strips take about
+   15 um each, which is 15 x 245 = 3,700 um2 apiece. The east strip's 2,200 flops (input registers 316 bits, second
+   register 280, output register and skid 2 x 792) take about 800 um2 of it, leaving room for their muxes and the
+   spine's repeaters. The die is about 370 um wide.
+
+Die height
+   Two tile rows and the spine take 2 x 84.24 + 70 = 238.5 um. A few microns of margin at the north and south edges
+   make the die about 245 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - first synthesis
+   * - tile cell area
+     - about 3,400 um2
+     - not yet run
+   * - tile outline
+     - about 76 x 84 um (312 rows) at 54%
+     - not yet run
+   * - tile pins
+     - about 1,000 on the spine edge
+     - not yet run
+   * - wires at the busiest spine cut
+     - about 1,700
+     - not yet run
+   * - spine height
+     - about 70 um
+     - not yet run
+   * - die
+     - about 370 x 245 um
+     - not yet run
+
+The tile outline is fixed at RTL freeze, from the first synthesis's area at 54% utilization. The die, the channel
+widths and the wire lengths in the budgets below follow from it. Channels between neighbouring tiles are at most
+12 um wide, and each tile's aspect stays between 1.0 and 1.2.
+
+Clock and power
+---------------
+
+``clk`` enters at the southwest corner, far from most tiles. M6 is closed over the tiles, so the trunk runs up the
+west strip and then along the spine to its centre, with a non-default rule and LVT clock cells. From the centre,
+balanced branches feed each column's pair mux and the top's leaf clusters. Each tile's clock pin is at the middle
+of its pin edge. The longest path is about 560 um: 120 um up the west strip, 185 um to the spine's centre, 130
+um to the outer column, and about 125 um (38 + 84) from the tile's clock pin to its far corner.
+
+The target is at most 595 ps of insertion and 100 ps of skew over every core-clock register of the block, tile
+registers included. Both are measured on the flat design at every corner, because the tiles' own trees and the
+top's tree add. The insertion cap matches the core's other clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree figure
+     - estimate
+     - first clock tree
+   * - insertion, pin to the farthest tile register
+     - 460 to 535 ps of 595 ps
+     - not yet run
+   * - skew over the block
+     - within 100 ps
+     - not yet run
+   * - insertion inside a tile
+     - not estimated
+     - not yet run
+
+The tiles have M1 rails, M2 follow-pins, M5 and M6 straps, and their supply pins on M6. The top adds M7 straps
+and an M8 and M9 mesh, fed from bumps on a 50 um grid that alternate VDD and VSS over the whole block. A tile
+of 76 x 84 um lies under two or three bumps.
+
+The drops of the two levels add, so the 3% limit is divided between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - limit at the workload's power
+     - at 0.63 V
+   * - tile
+     - 0.6%
+     - 3.8 mV
+   * - top
+     - 1.8%
+     - 11.3 mV
+   * - sum
+     - 2.4%
+     - 15.1 mV
+   * - sum at 1.25 times the power
+     - 3.0%
+     - 18.9 mV
+
+Drop scales with current, so 2.4% at the workload's power is 3% at 1.25 times that power. The functional
+workload is the testbench's sustained run with every lane and write-back port busy, and sign-off judges its drop.
+Random-fill shift may draw more than functional operation. Its drop is measured by the project's own script at
+the same split and scale, and both results are reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power figure
+     - first analysis
+   * - functional workload power
+     - not yet run
+   * - random-fill shift power
+     - not yet run
+   * - worst drop, tile and top
+     - not yet run
+
+Timing budgets
+--------------
+
+A core cycle is 1,176 ps. Less 35 ps of uncertainty, about 60 ps for 5% OCV and about 60 ps of clock-to-output
+and setup, about 1,020 ps are usable inside the block. At a port the input or output delay comes off first. For
+example, a decode input has 1,176 - 530 - 35 = 611 ps, less about 30 ps of setup and OCV, which leaves about 580
+ps. The write-back and ``sch_ready`` inputs keep 1,176 - 650 - 35 - 30 = about 460 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at SS
+     - first synthesis
+   * - decode pins to the decode register
+     - about 580 ps after the 530 ps input delay
+     - not yet run
+   * - write-back pins to the east input register
+     - about 460 ps after the 650 ps input delay
+     - not yet run
+   * - output register to ``sch_*`` and ``dec_ready`` pins
+     - about 550 ps before the 590 ps output delay
+     - not yet run
+   * - own-lane loop, R1 through bypass and ALU to R1
+     - about 650 ps of 1,020 ps
+     - not yet run
+   * - register-copy read, bypass and ALU to R1
+     - about 850 ps of 1,020 ps
+     - not yet run
+   * - broadcast, R1 to the farthest tile's kept stage
+     - about 500 ps for about 420 um of wire
+     - not yet run
+   * - scoreboard state to scoreboard state
+     - about 600 ps
+     - not yet run
+   * - stall and flush registers to every clock-gate enable
+     - about 550 ps for about 420 um and the fanout tree
+     - not yet run
+   * - clock insertion, pin to the farthest tile register
+     - 460 to 535 ps of 595 ps for about 560 um
+     - not yet run
+
+The own-lane loop and the write-back path cannot be pipelined further. A lane's result must feed its next
+operation in one cycle, and a write-back must reach an operation within five cycles of the east pins. The
+write-back release runs through the scoreboard state path and has no spare cycle. The register-copy read has a
+fallback, described in the section "Bypass depth".
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - first synthesis
+   * - cells a tile
+     - about 24,000
+     - not yet run
+   * - flops a tile
+     - 3,100
+     - not yet run
+   * - cells in the top's own logic
+     - about 14,000
+     - not yet run
+   * - flops in the top
+     - 5,700
+     - not yet run
+   * - placed instances
+     - about 206,000 (8 x 24,000 + 14,000)
+     - not yet run
+   * - ``BYPASS_DEPTH``
+     - 2
+     - not yet run
+
+``BYPASS_DEPTH`` moves a tile by about 1,500 cells a step, more than anything else. You set it at the first
+synthesis to the depth that brings the tile nearest 24,000 cells, within 1 to 3. The top's 14,000 cells are a
+close estimate once the spine's repeaters are counted, and the first synthesis and placement give the figure.
+
+Verification
+------------
+
+The self-checking testbench drives the cluster against a reference model written from the Migmatite-FEX
+interface. It has these runs, each named by ``test=<name>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - sustained traffic on every lane and write-back port, measuring throughput and giving the activity for power
+   * - ``deps``
+     - dependence distances of one to five groups on every lane pair, with several writers of one register in a
+       group
+   * - ``stalls``
+     - scheduler refusals in every cycle pattern, including a scheduler that waits for ``sch_valid``, with
+       write-backs during the stalls
+   * - ``disable``
+     - lane-disable masks and the cluster enable, changed in mid-traffic
+   * - ``resets``
+     - each reset alone and both together in mid-traffic, an access in the first cycle after each reset ends, and
+       reset with a lane disabled
+   * - ``reset_min``
+     - each reset at its minimum length, from a random start state and in each cycle of a crossing
+   * - ``flush``
+     - flushes in mid-traffic, during stalls and with write-backs in flight
+   * - ``review``
+     - the directed cases of the design review's findings R1 to R8
+   * - ``apb``
+     - every register, failed accesses and counter reads
+
+The scan shift simulation loads and unloads a pattern through all 32 chains with the staggered clocks, on the
+final netlists.

@@ -1,7 +1,7 @@
 // Lane tile
 
 module fex_lane #(
-  parameter int BYPASS_DEPTH = 2
+  parameter int BYPASS_DEPTH = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -260,7 +260,8 @@ the pipeline, and a scheduler may wait for ``sch_valid`` before it raises ``sch_
 and no group is ever lost or reordered.
 
 The scheduler bus shows the oldest group not yet taken. ``sch_valid``, ``sch_op``, ``sch_done`` and ``sch_taken``
-stay constant while ``sch_ready`` is low. Invalid slots of a valid group carry the input bits as they were.
+stay constant while ``sch_ready`` is low. Invalid slots of a valid group carry the input bits as they were, with
+``sch_done`` and ``sch_taken`` low.
 
 Scoreboard
 ----------
@@ -421,7 +422,8 @@ and for a counter read while the core domain is in reset. A failed access change
      - cycles with the stall register high
 
 The counters are 32 bits, wrap, live in the core domain and are cleared by a core reset only. Executed and passed
-operations are counted in the advancing cycle that evaluates their group, so a flushed group is counted. A counter
+operations are counted in the advancing cycle that evaluates their group, so a group that a flush discards later is
+counted, and one that it discards before evaluation is not. A counter
 read returns the counter's value at one cycle between the start of the access and its completion. It completes
 within 12 APB cycles while the core clock runs.
 
@@ -437,7 +439,8 @@ each group.
 After a core reset the core holds no settings. Every operation is then passed unexecuted until the next value
 arrives, and the core asks for one as soon as its reset ends, which takes about 3 to 5 APB cycles. A core reset alone
 leaves ``CTRL`` and ``LANE_DISABLE`` as they were, so the values that return are the ones written last. An APB reset
-alone returns both registers to their reset values, and the core receives those values after the reset ends.
+alone returns both registers to their reset values. The core can receive those values during the reset, and
+receives them again after it ends.
 
 Resets
 ------
@@ -456,8 +459,8 @@ Resets
      - 4 ``apb_pclk`` cycles
      - the APB registers and the APB side of every crossing
 
-Both pins are asynchronous and are synchronized in their own domain, so a reset takes effect two or three edges of
-its clock after the pin falls, and ends two or three edges after the pin rises. The core reset's minimum length
+Both pins are asynchronous and are synchronized in their own domain, so a reset reaches the domain's registers
+three or four edges of its clock after the pin falls, and they leave it three or four edges after the pin rises. The core reset's minimum length
 makes sure that the APB domain sees it, so that a counter read that was waiting ends with ``apb_pslverr``. While the
 core domain is in reset, ``dec_ready`` is low, write-backs are ignored, ``sch_valid`` is low, and a counter read ends
 in its first access cycle with ``apb_pslverr``. While the APB domain is in reset, ``apb_pready`` is low. In test mode

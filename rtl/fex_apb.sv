@@ -1,0 +1,160 @@
+// APB3 register slave
+module fex_apb (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  input  logic        core_rst_n,
+  input  logic        core_request,
+  input  logic        counter_ack,
+  input  logic [31:0] counter_snapshot,
+  output logic        settings_toggle,
+  output logic        settings_enable,
+  output logic [7:0]  settings_lane_disable,
+  output logic        counter_request,
+  output logic [2:0]  counter_select
+);
+
+  logic [9:0]  word;
+  logic        setup;
+  logic        is_control;
+  logic        is_lane_disable;
+  logic        is_status;
+  logic        is_counter;
+  logic        access_error;
+  logic [31:0] read_value;
+  logic        counter_start;
+  logic        read_waiting;
+  logic        write_done;
+  logic        write_control;
+  logic        write_lane_disable;
+  logic        send_after_reset;
+  logic        send;
+  logic        core_running_seen;
+  logic        core_in_reset;
+  logic        core_request_seen;
+  logic        core_request_last;
+  logic        counter_ack_seen;
+
+  // Synchronize the core's signals
+  fex_sync #(
+    .WIDTH(3)
+  ) u_core_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({core_rst_n, core_request, counter_ack}),
+    .q     ({core_running_seen, core_request_seen, counter_ack_seen})
+  );
+
+  assign core_in_reset = ~core_running_seen;
+
+  // Decode the address
+  assign word = apb_paddr[11:2];
+  assign setup = apb_psel & ~apb_penable;
+  assign is_control = word == 10'd0;
+  assign is_lane_disable = word == 10'd1;
+  assign is_status = word == 10'd2;
+  assign is_counter = (word >= 10'd4) & (word <= 10'd8);
+  assign access_error = ~(is_control | is_lane_disable | is_status | is_counter) | (apb_pwrite & (is_status | is_counter)) | (~apb_pwrite & is_counter & core_in_reset);
+  assign counter_start = setup & is_counter & ~apb_pwrite & ~core_in_reset;
+
+  // Read data of the registers
+  always_comb begin
+    read_value = '0;
+    if (!apb_pwrite) begin
+      if (is_control) begin
+        read_value[0] = settings_enable;
+      end else if (is_lane_disable) begin
+        read_value[7:0] = settings_lane_disable;
+      end else if (is_status) begin
+        read_value[0] = core_in_reset;
+      end
+    end
+  end
+
+  // Response, registered in the setup phase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+    end else if (setup && !counter_start) begin
+      apb_pready <= 1'b1;
+      apb_pslverr <= access_error;
+      apb_prdata <= read_value;
+    end else if (read_waiting && core_in_reset) begin
+      apb_pready <= 1'b1;
+      apb_pslverr <= 1'b1;
+      apb_prdata <= '0;
+    end else if (read_waiting && counter_request && counter_ack_seen) begin
+      apb_pready <= 1'b1;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= counter_snapshot;
+    end else begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+    end
+  end
+
+  // Counter read handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_waiting <= 1'b0;
+      counter_request <= 1'b0;
+    end else begin
+      read_waiting <= (counter_start | read_waiting) & ~core_in_reset & ~(counter_request & counter_ack_seen);
+      // Raise the request only after the previous acknowledge has fallen
+      counter_request <= (counter_start | read_waiting) & ~core_in_reset & ~counter_ack_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counter_select <= '0;
+    end else if (counter_start) begin
+      counter_select <= 3'(word - 10'd4);
+    end
+  end
+
+  // Settings registers
+  assign write_done = apb_psel & apb_penable & apb_pready & apb_pwrite & ~apb_pslverr;
+  assign write_control = write_done & is_control;
+  assign write_lane_disable = write_done & is_lane_disable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settings_enable <= 1'b1;
+      settings_lane_disable <= '0;
+    end else begin
+      if (write_control) begin
+        settings_enable <= apb_pwdata[0];
+      end
+      if (write_lane_disable) begin
+        settings_lane_disable <= apb_pwdata[7:0];
+      end
+    end
+  end
+
+  // Send settings to the core
+  assign send = write_control | write_lane_disable | send_after_reset | (core_request_seen & ~core_request_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_after_reset <= 1'b1;
+      core_request_last <= 1'b0;
+      settings_toggle <= 1'b0;
+    end else begin
+      send_after_reset <= 1'b0;
+      core_request_last <= core_request_seen;
+      settings_toggle <= settings_toggle ^ send;
+    end
+  end
+
+endmodule

@@ -1,0 +1,35 @@
+# Repair and detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+read_stage stitch
+
+# Buffer the scan enable and long nets, then legalize
+set_routing_layers -signal $routing_layers
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Report the placed design at the slow corner
+estimate_parasitics -placement
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set area [cell_area]
+set macro_area 0.0
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  } else {
+    incr cells
+  }
+}
+puts [format "place: %d cells, cell area %.1f um2 (taps included), block area %.1f um2" $cells $area $macro_area]
+puts [format "place: utilization %.1f%% of the core, %.1f%% of the core outside blocks" \
+  [expr {100 * ($area + $macro_area) / $core_area}] [expr {100 * $area / ($core_area - $macro_area)}]]
+report_stage_timing place
+write_stage place
+write_def $build_dir/place.def

@@ -1,0 +1,56 @@
+# Top settings by stage
+
+# Timing
+set signal_wire_layers {M2 M3 M4 M5 M6 M7}
+set clock_wire_layer M5
+set derate_late 1.05
+set derate_early 0.95
+
+# Floorplan
+set site asap7sc7p5t
+set tile_master fex_lane
+set tile_instance_pattern {u_lane([0-9]+)}
+set columns 4
+set channel_width 10.8
+set spine_height 70.2
+set west_strip 21.6
+set east_strip 21.6
+set south_margin 5.4
+set north_margin 2.7
+set core_margin 1.08
+set tile_halo 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set west_ports {dec_*}
+set east_ports {sch_* wb_*}
+set south_ports {apb_* test_mode scan_en scan_clk* scan_in* scan_out*}
+set corner_ports {clk rst_n}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M7}
+set corner_pin_offset 4.0
+
+# Scan
+set scan_enable_port scan_en
+set scan_in_ports scan_in*
+set scan_out_ports scan_out*
+set chain_count 32
+set tile_chain_count 4
+set scan_buffer BUFx2_ASAP7_75t_R
+set scan_inverter INVx1_ASAP7_75t_R
+set sync_first_stage_pattern *first_stage*
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
+set m8_strap {-width 1.6 -spacing 2.4 -pitch 25.0 -offset 10.0}
+set m9_strap {-width 1.6 -spacing 2.4 -pitch 25.0 -offset 10.0}
+set m6_m7_cut_pitch {0.34 0.08}
+set m7_m8_cut_pitch 0.114
+set m8_m9_cut_pitch 0.114
+set bump_pitch 50.0
+set bump_size 16.0
+
+# Placement
+set place_density 0.55
+set routing_layers M2-M7

@@ -1,0 +1,39 @@
+# Lane tile settings by stage
+
+# Timing
+set signal_wire_layers {M2 M3 M4 M5}
+set clock_wire_layer M5
+set derate_late 1.05
+set derate_early 0.95
+
+# Floorplan
+set site asap7sc7p5t
+set core_utilization 0.54
+set aspect_ratio 1.1
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_edge top
+set clock_port clk
+set pin_layers_horizontal {M4}
+set pin_layers_vertical {M5 M3}
+
+# Scan
+set scan_enable_port scan_en
+set scan_in_ports scan_in*
+set scan_out_ports scan_out*
+set chain_count 4
+set scan_buffer BUFx2_ASAP7_75t_R
+set scan_inverter INVx1_ASAP7_75t_R
+set sync_first_stage_pattern ""
+
+# Power grid
+set grid_pin_layer M6
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# Placement
+set place_density 0.62
+set routing_layers M2-M6

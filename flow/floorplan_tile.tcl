@@ -1,0 +1,55 @@
+# Tile floorplan
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_libraries
+read_verilog $build_dir/synth.v
+link_design $design
+read_sdc $::env(SDC_FILE)
+
+# Derive the outline from the cell area after scan
+set synth_area [cell_area]
+set scan_area [cell_area 1]
+set row_height 0.270
+set site_width 0.054
+set core_area [expr {$scan_area / $core_utilization}]
+set core_width [expr {sqrt($core_area / $aspect_ratio)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: synthesized cell area %.1f um2, %.1f um2 with scan flops" $synth_area $scan_area]
+puts [format "floorplan: core %.3f x %.3f um (%d rows), die %.3f x %.3f um, aspect %.3f" \
+  $core_width $core_height [expr {round($core_height / $row_height)}] $die_width $die_height \
+  [expr {$core_height / $core_width}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Insert well taps and end caps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Put the clock pin at the middle of the pin edge
+set pin_y [expr {$pin_edge eq "top" ? $die_height : 0}]
+place_pin -pin_name $clock_port -layer [lindex $pin_layers_vertical 0] \
+  -location [list [expr {$die_width / 2}] $pin_y] -pin_size {0.024 0.4} -force_to_die_boundary
+
+# Put every other pin on the pin edge
+set signal_ports {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name ne $clock_port} {
+    lappend signal_ports $name
+  }
+}
+set_io_pin_constraint -region $pin_edge:* -pin_names $signal_ports
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+puts "floorplan: [llength $signal_ports] signal pins on the $pin_edge edge"
+write_stage floorplan

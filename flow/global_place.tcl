@@ -1,0 +1,11 @@
+# Global placement
+
+source [file join [file dirname [info script]] common.tcl]
+read_stage grid
+
+set_routing_layers -signal $routing_layers
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_stage_timing global_place
+write_stage global_place

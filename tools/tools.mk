@@ -21,6 +21,7 @@ kit_libs = $(foreach vt,$(VT_NAMES),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 LIBS_SS := $(call kit_libs,SS)
 LIBS_FF := $(call kit_libs,FF)
+LIBS_TT := $(call kit_libs,TT)
 
 # Synthesis settings
 # DFFHQx4 and DFFLQx4 have no scan twin, and scan flops, latches and the
@@ -28,7 +29,7 @@ LIBS_FF := $(call kit_libs,FF)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASR* DHL* DLL*
 SYNTH_EFFORT ?= medium
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_FF NUM_THREADS
+export PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_FF LIBS_TT NUM_THREADS
 
 # run_synth LEVEL NETLIST SDC RTL [BLACKBOXES] [MACRO_LIBS]
 run_synth = @DESIGN=$(1) SYNTH_NETLIST=$(2) SDC_FILE=$(3) RTL_FILES="$(4)" \

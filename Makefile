@@ -16,7 +16,7 @@ TOP_SDC_ALL := $(TOP_SDC) $(wildcard constraints/$(TOP).*.sdc)
 
 LANE_DIR := $(BUILD)/$(LANE)
 TOP_DIR := $(BUILD)/$(TOP)
-LANE_VIEWS := $(LANE_DIR)/$(LANE).lef $(LANE_DIR)/$(LANE).ss.lib $(LANE_DIR)/$(LANE).ff.lib
+LANE_VIEWS := $(LANE_DIR)/$(LANE).lef $(LANE_DIR)/$(LANE).ss.lib $(LANE_DIR)/$(LANE).tt.lib $(LANE_DIR)/$(LANE).ff.lib
 
 .PHONY: all place synth-lane floorplan-lane scan-lane grid-lane global-place-lane stitch-lane place-lane views-lane
 .PHONY: synth-top floorplan-top scan-top grid-top global-place-top stitch-top place-top clean-lane clean-top FORCE
@@ -67,6 +67,7 @@ $(LANE_DIR)/views.inputs: flow/views.tcl $(FLOW_COMMON) $(LANE_DIR)/place.odb $(
 $(LANE_VIEWS) &: $(LANE_DIR)/views.inputs
 	@echo "== $(LANE) views"
 	$(LANE_ENV) CORNER=SS $(call run_pnr,flow/views.tcl,$(LANE_DIR)/views_ss.log)
+	$(LANE_ENV) CORNER=TT $(call run_pnr,flow/views.tcl,$(LANE_DIR)/views_tt.log)
 	$(LANE_ENV) CORNER=FF $(call run_pnr,flow/views.tcl,$(LANE_DIR)/views_ff.log)
 
 synth-lane: $(LANE_DIR)/synth.v

@@ -1,0 +1,92 @@
+# Migmatite-FEX top: sign-off configuration
+include = "signoff/fex_cluster.limits.toml"
+design = "design.json"
+patience = 3
+
+# The shift clocks share one period at fixed quarter-period offsets
+related_clocks = [["shift_clk0", "shift_clk1", "shift_clk2", "shift_clk3"]]
+
+[files]
+synth = "build/fex_cluster/synth.v"
+def = "build/fex_cluster/final.def"
+gds = "build/fex_cluster/final.gds"
+
+# Modes, the first is the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/fex_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fex_cluster.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/fex_cluster.capture.sdc"]
+
+# Scan ports in func and capture, which carry nothing while scan_en is low and are timed with a token budget
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.1]
+
+# The lane tile, hardened once and placed eight times
+[[macro]]
+name = "fex_lane"
+lef = "build/fex_lane/fex_lane.lef"
+gds = "build/fex_lane/final.gds"
+lib = { slow = "build/fex_lane/fex_lane.ss.lib", typical = "build/fex_lane/fex_lane.tt.lib", fast = "build/fex_lane/fex_lane.ff.lib" }
+
+# Scan flops, chains and their ports come after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# In test mode the pins drive the resets directly, through the synchronizers' bypass muxes
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both pins while the clocks run"
+
+# Reset pins, each into a synchronizer of its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asynchronous pins, synchronized in their own domains and used as synchronous resets"
+
+# APB to core: the settings toggle and the counter request
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.settings_toggle*", "u_apb.counter_request*"]
+reason = "toggle and four-phase request, each through a two-flop synchronizer in the core domain"
+
+# APB to core: held settings and counter select
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.settings_enable*", "u_apb.settings_lane_disable*", "u_apb.counter_select*"]
+reason = "held while the synchronized toggle or request that takes them is in flight"
+
+# Core to APB: reset state, settings request and counter acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.u_sync.q*", "u_core_control.core_request*", "u_core_control.counter_ack*"]
+reason = "levels and a four-phase acknowledge, each through a two-flop synchronizer in the APB domain"
+
+# Core to APB: the counter snapshot
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_control.counter_snapshot*"]
+reason = "held from the acknowledge until the request falls, and read only after the synchronized acknowledge"
+
+# Activity of the testbench's sustained run; the bumps are the grid's M9 pins
+[power]
+workload = "test=workload"

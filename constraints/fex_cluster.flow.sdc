@@ -15,7 +15,7 @@ set_clock_groups -logically_exclusive -group {core_clk apb_clk} -group {shift_cl
 
 # The tester stops every clock while scan_en changes, and test_mode is static, so
 # the clock muxes' select pins need no gating check while both are left free here
-set_disable_clock_gating_check [get_cells -hierarchical *clock_mux.u_mux]
+set_disable_inferred_clock_gating [get_cells -hierarchical *clock_mux.u_mux]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

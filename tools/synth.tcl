@@ -40,7 +40,10 @@ foreach parameter [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PA
 read_rtl {*}$options {*}[setting RTL_FILES]
 read_sdc -read_dir /opt/signoff [setting SDC_FILE]
 
-synthesize -effort [setting SYNTH_EFFORT]
+# Keep the inner stages as hints for the equivalence check, which leaves the netlist unchanged
+set stages [setting SYNTH_STAGES]
+file delete -force $stages
+synthesize -effort [setting SYNTH_EFFORT] -stages $stages
 
 # Report and write
 report_results

@@ -1,0 +1,644 @@
+// Execution cluster testbench runs
+
+  // Sustained throughput with all slots and write-back ports busy
+  task automatic run_workload();
+    longint first_cycle;
+    longint first_count;
+    real rate;
+    bit reads_done;
+    traffic = TRAFFIC_FULL;
+    ready_policy = READY_ALWAYS;
+    wb_all_busy = 1;
+    wb_delay_max = 2;
+    ticks(100);
+    first_cycle = cycle;
+    first_count = accepted_operations;
+    reads_done = 0;
+    fork
+      begin
+        repeat (3)
+          read_counters();
+        reads_done = 1;
+      end
+    join_none
+    ticks(1500);
+    rate = real'(accepted_operations - first_count) / (real'(cycle - first_cycle) * period_ns);
+    $display("steady window: %0d operations in %0d cycles", accepted_operations - first_count, cycle - first_cycle);
+    $display("FIGURE sustained_gops %0.3f", rate);
+    $display("FIGURE cycles %0d", cycle);
+    wait (reads_done);
+    finish_run();
+  endtask
+
+  // Random traffic with settings changes, flushes and counter reads
+  task automatic run_random();
+    string policy;
+    int span;
+    ready_policy = READY_RANDOM;
+    if ($value$plusargs("ready=%s", policy)) begin
+      if (policy == "wait")
+        ready_policy = READY_WAIT;
+      else if (policy == "always")
+        ready_policy = READY_ALWAYS;
+    end
+    if ($value$plusargs("span=%d", span))
+      stimulus.register_span = span;
+    stimulus.fill_percent = 85;
+    wb_extra_percent = 35;
+    fork
+      begin
+        repeat (8) begin
+          ticks($urandom_range(100, 250));
+          case ($urandom_range(0, 2))
+            0: write_settings(ADDRESS_LANE_DISABLE, $urandom_range(0, 3) == 0 ? 0 : $urandom);
+            1: write_settings(ADDRESS_CTRL, 32'($urandom_range(0, 3) != 0));
+            default: read_counters();
+          endcase
+        end
+        write_settings(ADDRESS_CTRL, 1);
+        write_settings(ADDRESS_LANE_DISABLE, 0);
+      end
+      begin
+        repeat (10) begin
+          ticks($urandom_range(80, 300));
+          flush_next = 1;
+        end
+      end
+    join
+    ticks(200);
+    finish_run();
+  endtask
+
+  // Producer in one lane, readers in every lane some groups later
+  task automatic dependence_case(int distance, bit [7:0] producers, bit [4:0] r);
+    bit [95:0] ops[8];
+    for (int i = 0; i < 8; i++) begin
+      if (producers[i]) begin
+        case ($urandom_range(0, 2))
+          0: ops[i] = stimulus.move_op(r, {$urandom, $urandom});
+          1: ops[i] = make_op(4'd1, stimulus.legal_function(4'd1), stimulus.pick_immediate(), r, 5'd0, 5'($urandom), '0);
+          default: ops[i] = make_op(4'd3, stimulus.legal_function(4'd3), stimulus.pick_immediate(), r, 5'd0, 5'($urandom), '0);
+        endcase
+      end else begin
+        ops[i] = stimulus.filler_op(r);
+      end
+    end
+    offer_queue.push_back(stimulus.directed_offer(8'hff, ops));
+    for (int g = 1; g < distance; g++) begin
+      for (int i = 0; i < 8; i++)
+        ops[i] = stimulus.filler_op(r);
+      offer_queue.push_back(stimulus.directed_offer(8'hff, ops));
+    end
+    for (int i = 0; i < 8; i++)
+      ops[i] = stimulus.reader_op(stimulus.other_register(r), r);
+    offer_queue.push_back(stimulus.directed_offer(8'hff, ops));
+    while (offer_queue.size() > 0)
+      tick();
+  endtask
+
+  // Dependences one to five groups apart on every lane pair
+  task automatic run_dependences();
+    stimulus.fill_percent = 100;
+    wb_extra_percent = 20;
+    for (int pass = 0; pass < 2; pass++) begin
+      ready_policy = pass == 0 ? READY_ALWAYS : READY_RANDOM;
+      for (int distance = 1; distance <= 5; distance++)
+        for (int producer = 0; producer < 8; producer++)
+          dependence_case(distance, 8'(1 << producer), 5'($urandom_range(1, 31)));
+      $display("cycle %0d: dependence pass %0d done", cycle, pass);
+    end
+    ready_policy = READY_RANDOM;
+    for (int n = 0; n < 40; n++) begin
+      bit [7:0] writers;
+      writers = 8'($urandom) | 8'(1 << $urandom_range(0, 7));
+      dependence_case($urandom_range(1, 5), writers, 5'($urandom_range(1, 31)));
+    end
+    ticks(20);
+    finish_run();
+  endtask
+
+  // Stalls that start and end in every pipeline cycle
+  task automatic run_stalls();
+    stimulus.fill_percent = 100;
+    stimulus.register_span = 10;
+    wb_extra_percent = 60;
+    wb_delay_max = 3;
+    for (int start = 0; start < 8; start++)
+      for (int length = 1; length <= 7; length++) begin
+        ready_policy = READY_ALWAYS;
+        ticks(start + 1);
+        ready_policy = READY_LOW;
+        ticks(length);
+      end
+    ready_policy = READY_ALWAYS;
+    ticks(10);
+
+    // Long stall with write-backs arriving throughout
+    ready_policy = READY_LOW;
+    ticks(30);
+    ready_policy = READY_WAIT;
+    ticks(200);
+    ready_policy = READY_RANDOM;
+    ready_percent = 40;
+    ticks(300);
+    finish_run();
+  endtask
+
+  // Lane and cluster disable in mid-traffic
+  task automatic run_lanes();
+    bit [7:0] masks[$] = '{8'h01, 8'h80, 8'h5a, 8'hff, 8'h00, 8'h18, 8'he7};
+    stimulus.fill_percent = 95;
+    ready_policy = READY_RANDOM;
+    foreach (masks[m]) begin
+      write_settings(m % 2 == 0 ? ADDRESS_LANE_DISABLE : ADDRESS_LANE_DISABLE + 12'd2, {24'($urandom), masks[m]});
+      apb_read(ADDRESS_LANE_DISABLE);
+      ticks(60);
+    end
+    write_settings(ADDRESS_CTRL, 32'hfffffffe);
+    apb_read(ADDRESS_CTRL);
+    ticks(60);
+    write_settings(ADDRESS_LANE_DISABLE + 12'd1, 32'h0000_0024);
+    ticks(40);
+    write_settings(ADDRESS_CTRL, 32'h0000_0001);
+    apb_read(ADDRESS_CTRL);
+    ticks(60);
+    write_settings(ADDRESS_CTRL + 12'd3, 32'h0000_0000);
+    ticks(30);
+    write_settings(ADDRESS_CTRL, 32'h8000_0001);
+    write_settings(ADDRESS_LANE_DISABLE, 32'h0);
+    ticks(60);
+    finish_run();
+  endtask
+
+  // Each reset alone in mid-traffic, with accesses right after
+  task automatic run_resets();
+    stimulus.fill_percent = 90;
+    ready_policy = READY_RANDOM;
+    wb_extra_percent = 40;
+
+    // Core reset after one write, counter reads in and around it
+    write_settings(ADDRESS_LANE_DISABLE, 32'h08);
+    ticks(80);
+    fork
+      apb_read(ADDRESS_EXECUTED);
+      begin
+        ticks(3);
+        core_reset(48 + $urandom_range(0, 20));
+      end
+      begin
+        ticks(30);
+        read_counters();
+        apb_read(ADDRESS_STATUS);
+      end
+    join
+    ticks(60);
+    apb_read(ADDRESS_LANE_DISABLE);
+    read_counters();
+
+    // Core reset after two writes, a counter read in the first APB cycle after it
+    write_settings(ADDRESS_LANE_DISABLE, 32'h41);
+    write_settings(ADDRESS_LANE_DISABLE, 32'h82);
+    write_settings(ADDRESS_CTRL, 32'h1);
+    ticks(60);
+    quiet_requests++;
+    rst_n_next = 0;
+    tick();
+    core_reset_changed = $realtime;
+    ticks(60);
+    fork
+      begin
+        apb_read(ADDRESS_PASSED);
+        apb_read(ADDRESS_STATUS);
+      end
+      ticks(20);
+    join
+    apb_write(ADDRESS_LANE_DISABLE, 32'h82);
+    rst_n_next = 1;
+    tick();
+    core_reset_changed = $realtime;
+    fork
+      apb_read(ADDRESS_EXECUTED);
+      ticks(2);
+    join
+    settle_after_core_reset();
+    quiet_requests--;
+    ticks(80);
+
+    // APB reset alone after one write, a write in the first APB cycle after it
+    write_settings(ADDRESS_LANE_DISABLE, 32'h10);
+    ticks(60);
+    apb_reset_quiet(4);
+    ticks(60);
+    apb_read(ADDRESS_LANE_DISABLE);
+    apb_read(ADDRESS_CTRL);
+    quiet_requests++;
+    wait (quiet_safe);
+    apb_reset(4 + $urandom_range(0, 3));
+    repeat (2) @(posedge apb_pclk);
+    #1;
+    apb_chain = 1;
+    apb_write(ADDRESS_LANE_DISABLE, 32'h21);
+    repeat (6) @(posedge apb_pclk);
+    @(posedge clk);
+    #(period_ns * 0.1);
+    foreach (hypotheses[h])
+      hypotheses[h].set_settings(apb_ctrl, apb_lane_disable);
+    quiet_requests--;
+    apb_read(ADDRESS_LANE_DISABLE);
+    ticks(80);
+
+    // APB reset after two writes
+    write_settings(ADDRESS_CTRL, 32'h0);
+    write_settings(ADDRESS_LANE_DISABLE, 32'h03);
+    ticks(40);
+    apb_reset_quiet(5);
+    ticks(80);
+
+    // APB ready stays low while its domain is in reset
+    apb_presetn = 0;
+    repeat (3) @(posedge apb_pclk);
+    #1;
+    apb_psel = 1;
+    apb_paddr = ADDRESS_CTRL;
+    apb_pwrite = 0;
+    @(posedge apb_pclk);
+    #1;
+    apb_penable = 1;
+    repeat (2) begin
+      #4;
+      if (apb_pready !== 1'b0)
+        fail("apb_pready is high while the APB domain is in reset");
+      @(posedge apb_pclk);
+      #1;
+    end
+    apb_psel = 0;
+    apb_penable = 0;
+    quiet_requests++;
+    apb_presetn = 1;
+    apb_ctrl = 1;
+    apb_lane_disable = 0;
+    repeat (8) @(posedge apb_pclk);
+    @(posedge clk);
+    #(period_ns * 0.1);
+    foreach (hypotheses[h])
+      hypotheses[h].set_settings(apb_ctrl, apb_lane_disable);
+    quiet_requests--;
+    ticks(60);
+
+    // Core reset in mid-traffic with a counter read waiting
+    fork
+      read_counters();
+      begin
+        ticks($urandom_range(2, 12));
+        core_reset(48);
+      end
+    join
+    ticks(60);
+    finish_run();
+  endtask
+
+  // Minimum-length resets during a settings transfer
+  task automatic transfer_with_reset(int offset, int kind, bit [7:0] mask);
+    quiet_requests++;
+    wait (quiet_safe);
+    apb_write(ADDRESS_LANE_DISABLE, {24'd0, mask});
+    ticks(offset);
+    fork
+      if (kind != 1)
+        begin
+          rst_n_next = 0;
+          tick();
+          core_reset_changed = $realtime;
+          ticks(47);
+          rst_n_next = 1;
+          tick();
+          core_reset_changed = $realtime;
+        end
+      if (kind != 0)
+        begin
+          #(period_ns * 0.3);
+          apb_presetn = 0;
+          #(4 * apb_period_ns);
+          apb_presetn = 1;
+          apb_ctrl = 1;
+          apb_lane_disable = 0;
+        end
+    join
+    repeat (14) @(posedge apb_pclk);
+    @(posedge clk);
+    #(period_ns * 0.1);
+    foreach (hypotheses[h])
+      hypotheses[h].set_settings(apb_ctrl, apb_lane_disable);
+    quiet_requests--;
+    ticks(25);
+  endtask
+
+  task automatic run_reset_minimum();
+    bit [7:0] mask;
+    stimulus.fill_percent = 90;
+    ready_policy = READY_RANDOM;
+    mask = 8'h01;
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset <= 12; offset++) begin
+        mask = {mask[6:0], mask[7]} ^ 8'(offset);
+        transfer_with_reset(offset, kind, mask);
+      end
+    apb_read(ADDRESS_LANE_DISABLE);
+    read_counters();
+
+    // Core reset in each cycle of a counter snapshot
+    for (int offset = 0; offset < 60; offset += 5) begin
+      fork
+        apb_read(ADDRESS_EXECUTED + 12'(4 * (offset % 5)));
+        begin
+          ticks(offset);
+          core_reset(48);
+        end
+      join
+      ticks(20);
+      read_counters();
+    end
+    finish_run();
+  endtask
+
+  // Flushes with stalls, write-backs and traffic
+  task automatic run_flush();
+    stimulus.fill_percent = 90;
+    stimulus.register_span = 12;
+    wb_extra_percent = 40;
+    for (int n = 0; n < 40; n++) begin
+      ready_policy = (n % 3 == 0) ? READY_WAIT : READY_RANDOM;
+      ticks($urandom_range(3, 40));
+      if (n % 4 == 1) begin
+        ready_policy = READY_LOW;
+        ticks($urandom_range(1, 3));
+      end
+      flush_next = 1;
+      if (n % 5 == 2) begin
+        tick();
+        flush_next = 1;
+      end
+      tick();
+    end
+    ready_policy = READY_RANDOM;
+    ticks(100);
+    finish_run();
+  endtask
+
+  // Offer one group and wait until it is taken
+  task automatic offer_now(bit [7:0] valid, bit [95:0] ops[8], bit keep_tags);
+    offer_t offer;
+    offer = stimulus.directed_offer(valid, ops);
+    offer.keep_tags = keep_tags;
+    offer_queue.push_back(offer);
+    while (offer_queue.size() > 0 || offer_live)
+      tick();
+  endtask
+
+  function automatic void readers_of(bit [4:0] base, int count, int rotate, ref bit [95:0] ops[8]);
+    for (int i = 0; i < 8; i++)
+      ops[i] = stimulus.reader_op(5'(20 + i), 5'(base + (i + rotate) % count));
+  endfunction
+
+  function automatic void schedule_writeback(int port, bit [4:0] rd, bit [8:0] tag, longint at);
+    wb_direct_t entry;
+    entry.port = port;
+    entry.rd = rd;
+    entry.tag = tag;
+    entry.data = {$urandom, $urandom};
+    entry.at = at;
+    wb_directed.push_back(entry);
+  endfunction
+
+  // Directed cases of the design review and of requests that meet
+  task automatic run_review();
+    bit [95:0] ops[8];
+    bit [8:0] tags[8];
+    traffic = TRAFFIC_IDLE;
+    ready_policy = READY_ALWAYS;
+    wb_auto = 0;
+    wb_extra_percent = 0;
+    ticks(20);
+
+    // R1: back-to-back write-backs on all ports, read at the earliest cycle
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        tags[i] = allocate_tag();
+        ops[i] = stimulus.load_op(5'(1 + i));
+        ops[i][95:87] = tags[i];
+      end
+      offer_now(8'hff, ops, 1);
+      ticks(7);
+      for (int i = 0; i < 8; i++)
+        schedule_writeback((i + round) % 4, 5'(1 + i), tags[i], cycle + 1 + longint'(i / 4));
+      for (int g = 0; g < 10; g++) begin
+        readers_of(5'd1, 8, g + round, ops);
+        offer_queue.push_back(stimulus.directed_offer(8'hff, ops));
+      end
+      while (offer_queue.size() > 0)
+        tick();
+      ticks(8);
+    end
+    $display("cycle %0d: R1 cases done", cycle);
+
+    // R2: write-back compared while a group in the decode register claims x9
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [8:0] first_tag;
+      bit [8:0] second_tag;
+      first_tag = allocate_tag();
+      for (int i = 0; i < 8; i++)
+        ops[i] = stimulus.filler_op(5'd9);
+      ops[2] = stimulus.load_op(5'd9);
+      ops[2][95:87] = first_tag;
+      offer_now(8'hff, ops, 1);
+      for (int g = 0; g < 6; g++) begin
+        readers_of(5'd9, 1, 0, ops);
+        offer_queue.push_back(stimulus.directed_offer(8'hff, ops));
+      end
+      while (offer_queue.size() > 0)
+        tick();
+      second_tag = allocate_tag();
+      for (int i = 0; i < 8; i++)
+        ops[i] = stimulus.filler_op(5'd9);
+      ops[5] = stimulus.load_op(5'd9);
+      ops[5][95:87] = second_tag;
+      if (variant == 0) begin
+        schedule_writeback(1, 5'd9, first_tag, cycle + 1);
+        tick();
+        offer_now(8'h3f, ops, 1);
+      end else begin
+        offer_now(8'h3f, ops, 1);
+        ready_policy = READY_LOW;
+        schedule_writeback(1, 5'd9, first_tag, cycle + 1);
+        schedule_writeback(2, 5'd9, first_tag, cycle + 2);
+        ticks(6);
+        ready_policy = READY_ALWAYS;
+      end
+      for (int g = 0; g < 8; g++) begin
+        readers_of(5'd9, 1, 0, ops);
+        offer_queue.push_back(stimulus.directed_offer(8'hff, ops));
+      end
+      ticks(9);
+      schedule_writeback(3, 5'd9, second_tag, cycle + 1);
+      while (offer_queue.size() > 0)
+        tick();
+      ticks(8);
+    end
+    $display("cycle %0d: R2 cases done", cycle);
+
+    // R3: two and three executed writers of one register in a group
+    ready_policy = READY_RANDOM;
+    for (int n = 0; n < 24; n++) begin
+      bit [7:0] writers;
+      int first;
+      int second;
+      first = $urandom_range(0, 6);
+      second = $urandom_range(first + 1, 7);
+      writers = 8'(1 << first) | 8'(1 << second);
+      if (n % 3 == 2)
+        writers |= 8'(1 << $urandom_range(0, 7));
+      dependence_case(1 + n % 4, writers, 5'($urandom_range(1, 31)));
+    end
+    ready_policy = READY_ALWAYS;
+    ticks(10);
+    $display("cycle %0d: R3 cases done", cycle);
+
+    // R4: write-backs in each cycle of a stall, then readers
+    for (int i = 0; i < 8; i++) begin
+      tags[i] = allocate_tag();
+      ops[i] = stimulus.load_op(5'(1 + i));
+      ops[i][95:87] = tags[i];
+    end
+    offer_now(8'hff, ops, 1);
+    ticks(7);
+    for (int g = 0; g < 12; g++) begin
+      readers_of(5'd1, 8, g, ops);
+      offer_queue.push_back(stimulus.directed_offer(8'hff, ops));
+    end
+    ticks(3);
+    ready_policy = READY_LOW;
+    for (int i = 0; i < 8; i++)
+      schedule_writeback(i % 4, 5'(1 + i), tags[i], cycle + 2 + longint'(i));
+    ticks(12);
+    ready_policy = READY_ALWAYS;
+    while (offer_queue.size() > 0)
+      tick();
+    ticks(8);
+    $display("cycle %0d: R4 cases done", cycle);
+
+    // Write-backs that meet on one register
+    for (int i = 0; i < 8; i++) begin
+      tags[i] = allocate_tag();
+      ops[i] = stimulus.load_op(5'(1 + i % 4));
+      ops[i][95:87] = tags[i];
+    end
+    ops[7] = stimulus.move_op(5'd7, {$urandom, $urandom});
+    offer_now(8'hff, ops, 1);
+    ticks(7);
+    schedule_writeback(0, 5'd1, tags[0], cycle + 1);
+    schedule_writeback(1, 5'd1, tags[4], cycle + 1);
+    schedule_writeback(2, 5'd1, tags[4], cycle + 1);
+    schedule_writeback(3, 5'd2, tags[5], cycle + 1);
+    schedule_writeback(0, 5'd2, tags[5], cycle + 2);
+    schedule_writeback(1, 5'd7, tags[6], cycle + 2);
+    schedule_writeback(2, 5'd0, tags[6], cycle + 2);
+    schedule_writeback(3, 5'd3, tags[2], cycle + 2);
+    schedule_writeback(3, 5'd3, tags[6], cycle + 3);
+    schedule_writeback(2, 5'd4, tags[7], cycle + 3);
+    schedule_writeback(1, 5'd4, tags[3], cycle + 3);
+    for (int g = 0; g < 8; g++) begin
+      readers_of(5'd1, 4, g, ops);
+      offer_queue.push_back(stimulus.directed_offer(8'hff, ops));
+    end
+    while (offer_queue.size() > 0)
+      tick();
+    ticks(4);
+
+    // Flush, then write-backs that the forgotten registers drop
+    flush_next = 1;
+    tick();
+    schedule_writeback(0, 5'd3, tags[6], cycle + 1);
+    schedule_writeback(1, 5'd4, tags[7], cycle + 2);
+    ticks(3);
+    for (int g = 0; g < 4; g++) begin
+      readers_of(5'd1, 4, g, ops);
+      offer_queue.push_back(stimulus.directed_offer(8'hff, ops));
+    end
+    while (offer_queue.size() > 0)
+      tick();
+    ticks(8);
+    $display("cycle %0d: meeting cases done", cycle);
+
+    // Random traffic with a small register set
+    traffic = TRAFFIC_RANDOM;
+    stimulus.register_span = 6;
+    stimulus.fill_percent = 100;
+    wb_auto = 1;
+    wb_extra_percent = 50;
+    wb_delay_max = 1;
+    ready_policy = READY_RANDOM;
+    ticks(400);
+    finish_run();
+  endtask
+
+  // APB registers, errors and counter reads
+  task automatic run_apb();
+    bit [11:0] unmapped[$] = '{12'h00c, 12'h024, 12'h028, 12'h100, 12'h800, 12'hffc};
+    stimulus.fill_percent = 80;
+    ready_policy = READY_RANDOM;
+    apb_read(ADDRESS_CTRL);
+    apb_read(ADDRESS_LANE_DISABLE);
+    apb_read(ADDRESS_STATUS);
+    foreach (unmapped[u]) begin
+      apb_write(unmapped[u], $urandom);
+      apb_read(unmapped[u]);
+    end
+    for (int c = 0; c < 5; c++)
+      apb_write(ADDRESS_EXECUTED + 12'(4 * c), $urandom);
+    apb_write(ADDRESS_STATUS, $urandom);
+    apb_read(ADDRESS_CTRL);
+    apb_read(ADDRESS_LANE_DISABLE);
+    read_counters();
+
+    // Counter reads back to back
+    for (int n = 0; n < 6; n++) begin
+      apb_chain = 1;
+      apb_read(ADDRESS_EXECUTED + 12'(4 * (n % 5)));
+      apb_chain = 1;
+      apb_read(ADDRESS_EXECUTED + 12'(4 * ((n + 1) % 5)));
+    end
+    write_settings(ADDRESS_LANE_DISABLE, 32'hffff_ff5a);
+    apb_read(ADDRESS_LANE_DISABLE + 12'd3);
+    write_settings(ADDRESS_CTRL + 12'd2, 32'h0000_0000);
+    apb_read(ADDRESS_CTRL);
+    read_counters();
+    write_settings(ADDRESS_CTRL, 32'h0000_0003);
+    write_settings(ADDRESS_LANE_DISABLE, 32'h0);
+    for (int n = 0; n < 4; n++) begin
+      ticks($urandom_range(5, 40));
+      read_counters();
+    end
+    finish_run();
+  endtask
+
+  initial begin
+    #1;
+    if (test_name == "reset_minimum") begin
+      startup_core_cycles = 48;
+      startup_apb_cycles = 4;
+    end
+    start_run();
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "dependences": run_dependences();
+      "stalls": run_stalls();
+      "lanes": run_lanes();
+      "resets": run_resets();
+      "reset_minimum": run_reset_minimum();
+      "flush": run_flush();
+      "review": run_review();
+      "apb": run_apb();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end

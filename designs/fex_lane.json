@@ -45,12 +45,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +ready=wait",
+      "+test=random +seed=3 +span=6",
       "+test=dependences",
       "+test=stalls",
       "+test=lanes",
       "+test=resets",
-      "+test=reset_minimum",
+      "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+5",
       "+test=flush",
       "+test=review",
       "+test=apb"

@@ -314,6 +314,9 @@ A write-back is offered on port p by ``wb_valid[p]`` in cycle *w*. There is no r
 - no flush acts in cycle *w* + 2;
 - no lower-numbered port was accepted for the same register in the same cycle.
 
+The back-end writes back only operations that the scheduler has taken in an earlier cycle. A write-back that
+carries the tag of an operation still inside the cluster is outside the protocol, and its outcome is not specified.
+
 An accepted write-back clears pending at the end of cycle *w* + 2. Its value is written into all eight register
 copies at the end of cycle *w* + 3. A group evaluated in cycle *w* + 3 or later finds the register ready and, if it
 executes, reads the value. Every other write-back is dropped and counted. Write-backs offered while the core domain is
@@ -463,7 +466,8 @@ Both pins are asynchronous and are synchronized in their own domain, so a reset 
 three or four edges of its clock after the pin falls, and they leave it three or four edges after the pin rises. The core reset's minimum length
 makes sure that the APB domain sees it, so that a counter read that was waiting ends with ``apb_pslverr``. While the
 core domain is in reset, ``dec_ready`` is low, write-backs are ignored, ``sch_valid`` is low, and a counter read ends
-in its first access cycle with ``apb_pslverr``. While the APB domain is in reset, ``apb_pready`` is low. In test mode
+in its first access cycle with ``apb_pslverr``. While the APB domain is in reset, ``apb_pready`` is low, and a transfer that starts then waits until the reset
+ends and then completes as usual. In test mode
 (``test_mode`` high) the pins drive the resets directly.
 
 The register copies are not reset. After a core reset no register is read from them until a new operation has

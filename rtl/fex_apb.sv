@@ -22,7 +22,7 @@ module fex_apb (
 );
 
   logic [9:0]  word;
-  logic        setup;
+  logic        request;
   logic        is_control;
   logic        is_lane_disable;
   logic        is_status;
@@ -56,13 +56,14 @@ module fex_apb (
 
   // Decode the address
   assign word = apb_paddr[11:2];
-  assign setup = apb_psel & ~apb_penable;
+  // Take any selected transfer not yet answered, so that one whose setup phase fell in reset completes too
+  assign request = apb_psel & ~apb_pready & ~read_waiting;
   assign is_control = word == 10'd0;
   assign is_lane_disable = word == 10'd1;
   assign is_status = word == 10'd2;
   assign is_counter = (word >= 10'd4) & (word <= 10'd8);
   assign access_error = ~(is_control | is_lane_disable | is_status | is_counter) | (apb_pwrite & (is_status | is_counter)) | (~apb_pwrite & is_counter & core_in_reset);
-  assign counter_start = setup & is_counter & ~apb_pwrite & ~core_in_reset;
+  assign counter_start = request & is_counter & ~apb_pwrite & ~core_in_reset;
 
   // Read data of the registers
   always_comb begin
@@ -78,13 +79,13 @@ module fex_apb (
     end
   end
 
-  // Response, registered in the setup phase
+  // Response, registered in the first cycle of the transfer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
-    end else if (setup && !counter_start) begin
+    end else if (request && !counter_start) begin
       apb_pready <= 1'b1;
       apb_pslverr <= access_error;
       apb_prdata <= read_value;

@@ -78,3 +78,116 @@ proc cell_area {{as_scanned 0}} {
   }
   return $area
 }
+
+# Read the slow and fast corners, with the views of hardened blocks
+proc read_corners {} {
+  define_corners slow fast
+  foreach lib $::env(LIBS_SS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(LIBS_FF) {
+    read_liberty -corner fast $lib
+  }
+  foreach lib [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : {}}] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [expr {[info exists ::env(MACRO_LIBS_FAST)] ? $::env(MACRO_LIBS_FAST) : {}}] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Read the constraints again once the tree stands, so that port budgets
+# count from the registers' mean clock arrival
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+
+  # Drop the port delays first, because those set with -add_delay would
+  # otherwise stay beside the new ones
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set_timing_settings
+}
+
+# Read a stage behind the clock tree at both corners
+proc read_built_stage {stage} {
+  read_corners
+  read_db $::build_dir/$stage.odb
+  read_built_constraints
+}
+
+# Print setup and hold slack and the clock latency at each corner
+proc report_corners {stage} {
+  set report $::build_dir/$stage.timing.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
+  report_checks -path_delay min -scenes slow -group_path_count 3 >> $report
+  foreach corner {slow fast} {
+    foreach {min_max check} {max setup min hold} {
+      set worst [sta::worst_slack -$min_max -scene $corner]
+      set total [sta::total_negative_slack -$min_max -scene $corner]
+      puts [format "%s: %s %s worst slack %.1f ps, total negative slack %.1f ps" $stage $corner $check $worst $total]
+    }
+  }
+  report_clock_latency -scenes slow
+  report_clock_latency -scenes fast
+  report_clock_skew -scenes slow
+  report_clock_skew -hold -scenes fast
+  report_design_area
+}
+
+# Print cells, area, utilization and the SLVT share, fillers left out
+proc report_size {stage} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set hold_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $master_area}]
+      continue
+    }
+    if {[string match FILLER* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    set area [expr {$area + $master_area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      set hold_area [expr {$hold_area + $master_area}]
+    }
+  }
+  puts [format "%s: %d cells, cell area %.1f um2, block area %.1f um2, utilization %.1f%% of the core outside blocks" \
+    $stage $cells $area $macro_area [expr {100 * $area / ($core_area - $macro_area)}]]
+  puts [format "%s: %d SLVT cells, %.1f%% of the cells" $stage $slvt [expr {100.0 * $slvt / $cells}]]
+  puts [format "%s: hold buffers %.1f um2, %.2f%% of the cell area" $stage $hold_area [expr {100 * $hold_area / $area}]]
+  return $area
+}
+
+# Print insertion delay and skew over every register of a clock at one corner,
+# blocks' own trees included, without derates so that the spread is skew alone
+proc report_clock_spread {stage clock corner} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  with_output_to_variable report [list report_clock_latency -clocks $clock -scenes $corner -include_internal_latency]
+  set_timing_derate -late $::derate_late
+  set_timing_derate -early $::derate_early
+  if {![regexp {rise -> rise.*?([0-9.]+)\s+([0-9.]+)\s+latency} $report -> earliest latest]} {
+    puts "$stage: $corner $clock has no clock latency"
+    return
+  }
+  puts [format "%s: %s %s insertion %.1f to %.1f ps, skew %.1f ps" $stage $corner $clock $earliest $latest \
+    [expr {$latest - $earliest}]]
+}

@@ -54,3 +54,31 @@ set bump_size 16.0
 # Placement
 set place_density 0.55
 set routing_layers M2-M7
+
+# Clock tree
+set clock_port clk
+set clock_mux_pattern *clock_mux.u_mux
+set clock_routing_layers M5-M7
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 32
+set clock_cluster_diameter 50
+set clock_max_skew 30
+set clock_ndr half
+
+# Repair behind the tree
+set setup_margin 10
+set hold_margin 6
+set hold_buffer_percent 8
+
+# Routing
+set routing_adjustment 0.25
+# The repair of limits also buffers nets over and into the tiles against
+# crosstalk, which no limit asks for: 31,000 buffers at the first try
+set repair_design_after_global_route 0
+set routed_repair_options {-skip_design}
+set droute_end_iterations 64
+set routed_setup_margin 5
+set routed_hold_margin 6
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -37,3 +37,28 @@ set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 # Placement
 set place_density 0.62
 set routing_layers M2-M6
+
+# Clock tree
+set clock_mux_pattern ""
+set clock_routing_layers M4-M6
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set clock_max_skew 30
+set clock_ndr root_only
+
+# Repair behind the tree
+set setup_margin 10
+set hold_margin 6
+set hold_buffer_percent 8
+
+# Routing
+set routing_adjustment 0.25
+set repair_design_after_global_route 1
+set routed_repair_options {}
+set droute_end_iterations 64
+set routed_setup_margin 5
+set routed_hold_margin 6
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

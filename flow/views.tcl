@@ -1,4 +1,4 @@
-# Abstract and timing view of a placed block, one corner a session
+# Abstract and timing view of a routed block, one corner a session
 
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(CORNER)
@@ -6,7 +6,7 @@ set corner $::env(CORNER)
 foreach lib $::env(LIBS_$corner) {
   read_liberty $lib
 }
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 
 # Read the constraints without driving cells, which the view would count into every arc
 set source [open $::env(SDC_FILE)]
@@ -19,9 +19,11 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sink
+read_spef $build_dir/final.spef
+set ::clock_tree_built 1
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 set_timing_settings
-estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_[string tolower $corner] $build_dir/$design.[string tolower $corner].lib
 if {$corner eq "SS"} {

@@ -1,0 +1,29 @@
+# Global routing and repair on its estimates
+
+source [file join [file dirname [info script]] common.tcl]
+read_built_stage cts
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+
+# Route, and judge the overflow before any detailed routing
+global_route -congestion_report_file $build_dir/global_route.congestion.rpt
+estimate_parasitics -global_routing
+report_corners global_route_first
+
+# Repair what the routes cost, then route again from the legal placement
+if {$repair_design_after_global_route} {
+  repair_design
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
+  -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+detailed_placement
+check_placement
+global_route -congestion_report_file $build_dir/global_route.congestion.rpt
+estimate_parasitics -global_routing
+
+report_size global_route
+report_corners global_route
+report_clock_spread global_route core_clk slow
+report_clock_spread global_route core_clk fast
+write_stage global_route

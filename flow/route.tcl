@@ -1,0 +1,58 @@
+# Detailed routing, fill and the final database
+
+source [file join [file dirname [info script]] common.tcl]
+read_built_stage global_route
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+
+# Route globally again for the guides, then in detail
+global_route -congestion_report_file $build_dir/route.congestion.rpt
+detailed_route -output_drc $build_dir/route.drc.rpt -droute_end_iter $droute_end_iterations -verbose 1
+
+# Repair setup and hold on extracted wires, routing each round again
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  -extract_args [list -ext_model_file $extraction_rules] \
+  -route_args [list -droute_end_iter $droute_end_iterations] \
+  -hold_args [list -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count] {*}$routed_repair_options
+detailed_route -check_only -output_drc $build_dir/route.drc.rpt
+set report [open $build_dir/route.drc.rpt]
+set text [read $report]
+close $report
+set violations [regexp -all -line {^\s*violation type} $text]
+if {$violations == 0 && [string trim $text] ne ""} {
+  error "route: the router's report holds markers in a form not counted here"
+}
+puts "route: $violations router violations"
+
+# Check antennas by the technology LEF's rules
+set antennas [check_antennas -report_file $build_dir/route.antenna.rpt]
+puts "route: $antennas antenna violations"
+
+# Fill every gap in the rows
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Write the database, DEF and netlist before extraction, which drops the router's patches
+write_stage final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final.pg.v
+
+# Time the extracted layout at both corners
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final.spef
+report_size route
+report_corners route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/route.limits.rpt
+set report [open $build_dir/route.limits.rpt]
+set text [read $report]
+close $report
+set violations [regexp -all -line {VIOLATED} $text]
+if {$violations == 0 && [regexp {[0-9]} $text]} {
+  error "route: the limits report holds entries in a form not counted here"
+}
+puts "route: $violations slew, capacitance and fanout violations"
+report_clock_spread route core_clk slow
+report_clock_spread route core_clk fast

@@ -20,6 +20,7 @@ LANE_VIEWS := $(LANE_DIR)/$(LANE).lef $(LANE_DIR)/$(LANE).ss.lib $(LANE_DIR)/$(L
 
 .PHONY: all place synth-lane floorplan-lane scan-lane grid-lane global-place-lane stitch-lane place-lane views-lane
 .PHONY: synth-top floorplan-top scan-top grid-top global-place-top stitch-top place-top clean-lane clean-top FORCE
+.PHONY: gds cts-lane global-route-lane route-lane gds-lane cts-top global-route-top route-top gds-top
 all: place
 place: place-lane place-top
 
@@ -35,7 +36,7 @@ FLOW_COMMON := flow/common.tcl tools/tools.mk
 # Settings for each level's stages
 LANE_ENV := DESIGN=$(LANE) BUILD_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC)
 TOP_ENV := DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) \
-  MACRO_LIBS=$(LANE_DIR)/$(LANE).ss.lib MACRO_LEFS=$(LANE_DIR)/$(LANE).lef
+  MACRO_LIBS=$(LANE_DIR)/$(LANE).ss.lib MACRO_LIBS_FAST=$(LANE_DIR)/$(LANE).ff.lib MACRO_LEFS=$(LANE_DIR)/$(LANE).lef
 
 # stage LEVEL_DIR STAGE SCRIPT INPUTS ENVIRONMENT
 define stage
@@ -44,7 +45,25 @@ $(1)/$(2).inputs: $(3) $(FLOW_COMMON) flow/$(notdir $(1)).cfg.tcl $(4) FORCE
 $(1)/$(2).odb: $(1)/$(2).inputs
 	@echo "== $(notdir $(1)) $(2)"
 	$(5) $$(call run_pnr,$(3),$(1)/$(2).log)
-	@grep -h "^$(2):\|^floorplan:\|^scan \|^place:" $(1)/$(2).log || true
+	@grep -h "^$(2):\|^floorplan:\|^scan \|^place:\|^cts:\|^global_route:\|^route:" $(1)/$(2).log || true
+endef
+
+# GDS of a routed level with the cells' own layouts, and its picture
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT ?= klayout
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+LAYOUT_COLOURS := $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+# merge LEVEL_DIR DESIGN LEFS CELL_GDS
+define merge
+$(1)/gds.inputs: flow/gds.py $(1)/final.odb $(filter $(BUILD)/%,$(3) $(4)) FORCE
+	$$(content_stamp)
+$(1)/final.gds: $(1)/gds.inputs
+	@echo "== $(2) gds"
+	$(KLAYOUT) -zz -rd design=$(2) -rd def_file=$(1)/final.def -rd "lefs=$(3)" -rd "cells=$(4)" \
+	  -rd tech=$(LAYOUT_TECH) -rd layers=$(LAYOUT_COLOURS) -rd output=$(1)/final.gds -rd picture=$(1)/layout.png \
+	  -r flow/gds.py > $(1)/gds.log 2>&1 || { tail -30 $(1)/gds.log; exit 1; }
+	@grep -h "^gds:" $(1)/gds.log
 endef
 
 # Tile
@@ -61,8 +80,12 @@ $(eval $(call stage,$(LANE_DIR),grid,flow/grid_tile.tcl,$(LANE_DIR)/scan.odb,$(L
 $(eval $(call stage,$(LANE_DIR),global_place,flow/global_place.tcl,$(LANE_DIR)/grid.odb,$(LANE_ENV)))
 $(eval $(call stage,$(LANE_DIR),stitch,flow/scan_stitch.tcl,$(LANE_DIR)/global_place.odb,$(LANE_ENV)))
 $(eval $(call stage,$(LANE_DIR),place,flow/detail_place.tcl,$(LANE_DIR)/stitch.odb,$(LANE_ENV)))
+$(eval $(call stage,$(LANE_DIR),cts,flow/cts.tcl,$(LANE_DIR)/place.odb,$(LANE_ENV)))
+$(eval $(call stage,$(LANE_DIR),global_route,flow/global_route.tcl,$(LANE_DIR)/cts.odb,$(LANE_ENV)))
+$(eval $(call stage,$(LANE_DIR),final,flow/route.tcl,$(LANE_DIR)/global_route.odb,$(LANE_ENV)))
+$(eval $(call merge,$(LANE_DIR),$(LANE),$(TECH_LEF) $(CELL_LEFS),$(CELL_GDS)))
 
-$(LANE_DIR)/views.inputs: flow/views.tcl $(FLOW_COMMON) $(LANE_DIR)/place.odb $(LANE_SDC_ALL) FORCE
+$(LANE_DIR)/views.inputs: flow/views.tcl $(FLOW_COMMON) $(LANE_DIR)/final.odb $(LANE_SDC_ALL) FORCE
 	$(content_stamp)
 $(LANE_VIEWS) &: $(LANE_DIR)/views.inputs
 	@echo "== $(LANE) views"
@@ -78,8 +101,12 @@ global-place-lane: $(LANE_DIR)/global_place.odb
 stitch-lane: $(LANE_DIR)/stitch.odb
 place-lane: $(LANE_DIR)/place.odb
 views-lane: $(LANE_VIEWS)
+cts-lane: $(LANE_DIR)/cts.odb
+global-route-lane: $(LANE_DIR)/global_route.odb
+route-lane: $(LANE_DIR)/final.odb
+gds-lane: $(LANE_DIR)/final.gds
 
-# Top, with the placed tile's views
+# Top, with the routed tile's views
 $(TOP_DIR)/synth.inputs: $(RTL) $(TOP_SDC_ALL) tools/synth.tcl tools/tools.mk $(LANE_DIR)/$(LANE).ss.lib FORCE
 	$(content_stamp)
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs
@@ -93,6 +120,10 @@ $(eval $(call stage,$(TOP_DIR),grid,flow/grid_top.tcl,$(TOP_DIR)/scan.odb,$(TOP_
 $(eval $(call stage,$(TOP_DIR),global_place,flow/global_place.tcl,$(TOP_DIR)/grid.odb,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),stitch,flow/scan_stitch.tcl,$(TOP_DIR)/global_place.odb,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),place,flow/detail_place.tcl,$(TOP_DIR)/stitch.odb,$(TOP_ENV)))
+$(eval $(call stage,$(TOP_DIR),cts,flow/cts.tcl,$(TOP_DIR)/place.odb $(LANE_VIEWS),$(TOP_ENV)))
+$(eval $(call stage,$(TOP_DIR),global_route,flow/global_route.tcl,$(TOP_DIR)/cts.odb,$(TOP_ENV)))
+$(eval $(call stage,$(TOP_DIR),final,flow/route.tcl,$(TOP_DIR)/global_route.odb,$(TOP_ENV)))
+$(eval $(call merge,$(TOP_DIR),$(TOP),$(TECH_LEF) $(CELL_LEFS) $(LANE_DIR)/$(LANE).lef,$(CELL_GDS) $(LANE_DIR)/final.gds))
 
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/floorplan.odb
@@ -101,6 +132,12 @@ grid-top: $(TOP_DIR)/grid.odb
 global-place-top: $(TOP_DIR)/global_place.odb
 stitch-top: $(TOP_DIR)/stitch.odb
 place-top: $(TOP_DIR)/place.odb
+cts-top: $(TOP_DIR)/cts.odb
+global-route-top: $(TOP_DIR)/global_route.odb
+route-top: $(TOP_DIR)/final.odb
+gds-top: $(TOP_DIR)/final.gds
+
+gds: gds-lane gds-top
 
 clean-lane:
 	rm -rf $(LANE_DIR)
@@ -108,3 +145,66 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 FORCE:
+
+# Equivalence of the placed tile
+include tools/eqcheck.mk
+
+# Continuous integration, step by step, stopping at the first failure
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_DIR := $(BUILD)/ci
+CI_STEPS := function-top function-lane place-lane equiv-lane early-lane views-lane synth-top early-top \
+  floorplan floorplan-faults
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step; then \
+	    passed=$$((passed + 1)); \
+	    echo "== ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "== ci: $$step failed after $$(( $$(date +%s) - start )) s"; \
+	    echo "$$passed passed, 1 failed"; \
+	    exit 1; \
+	  fi; \
+	done; \
+	echo "$$passed passed, 0 failed"
+
+ci-function-top:
+	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/$(TOP)_function
+ci-function-lane:
+	signoff run signoff/$(LANE).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/$(LANE)_function
+ci-place-lane: place-lane
+ci-equiv-lane: equiv-lane
+ci-early-lane:
+	signoff run signoff/$(LANE).toml --early $(LANE_DIR)/place.def --out $(CI_DIR)/$(LANE)_early
+ci-views-lane: views-lane
+ci-synth-top: synth-top
+ci-early-top:
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/$(TOP)_early
+ci-floorplan:
+	python3 scripts/check_floorplan.py --lane-def $(LANE_DIR)/place.def
+ci-floorplan-faults:
+	bash tests/check_floorplan_faults.sh
+
+# Shift simulation and reset check
+include tools/sim.mk
+
+# Targets the sign-off command does not measure, on the routed levels.
+# The flat sessions run in the router's timer, which takes half a minute
+# where sta takes eight. sta gave the same slack within 1 ps on func SS.
+OWN_CHECK_ENV := TIMER=$(PNR_EXE) THREADS=4
+.PHONY: flat-timing clock-tree cell-mix own-check-faults
+flat-timing:
+	$(OWN_CHECK_ENV) bash scripts/flat_timing.sh
+clock-tree:
+	$(OWN_CHECK_ENV) bash scripts/clock_tree.sh
+cell-mix:
+	python3 scripts/cell_mix.py --lane-def $(LANE_DIR)/final.def --top-def $(TOP_DIR)/final.def \
+	  --lane-lef $(LANE_DIR)/$(LANE).lef
+own-check-faults:
+	$(OWN_CHECK_ENV) bash tests/flat_timing_fault.sh
+	$(OWN_CHECK_ENV) bash tests/clock_tree_fault.sh
+	bash tests/cell_mix_fault.sh

@@ -208,3 +208,8 @@ own-check-faults:
 	$(OWN_CHECK_ENV) bash tests/flat_timing_fault.sh
 	$(OWN_CHECK_ENV) bash tests/clock_tree_fault.sh
 	bash tests/cell_mix_fault.sh
+
+# Layout picture for the README, drawn by the top's GDS stage
+.PHONY: picture
+picture: $(TOP_DIR)/final.gds
+	cp $(TOP_DIR)/layout.png doc/layout.png

@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. Slack is at SS for setup and at FF
+for hold, in the flow's own analysis unless the stage says sign-off. Overflow is global-route overflow on real tracks,
+DRC the router's marker count, and area the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 001
+     - ``cf7b3ad``
+     - tile, depth 1 to 3
+     - synthesis
+     - +4 to +5 (estimate)
+     - 0
+     -
+     -
+     -
+     - 2,804 to 3,390
+   * - 002
+     - ``dcaa744``
+     - tile
+     - placement
+     - +40.9
+     - 0
+     - -10.7 (ideal clocks)
+     -
+     -
+     - 4,007
+   * - 002
+     - ``dcaa744``
+     - top
+     - placement
+     - +53.8
+     - 0
+     - -1,776.3 (mux gating check)
+     -
+     -
+     - 5,007
+   * - 003
+     - ``01f41d5``
+     - tile
+     - GDS
+     - +23.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,209
+   * - 003
+     - ``01f41d5``
+     - top
+     - GDS
+     - +67.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 5,256
+
+Records:
+
+- ``001_depth_sweep.rst``: tile size against bypass depth, and the choice of depth 3.
+- ``002_first_placement.rst``: first placement of both levels.
+- ``003_first_route.rst``: clock trees, routing and GDS of both levels.
+- ``004_bench_and_mutants.rst``: the bench, mutants and coverage on the RTL.

@@ -10,7 +10,7 @@ plan after the first fixes.
 
 Every fix below is in the plan and in the Migmatite-FEX interface, and no target was relaxed. The last column
 names the testbench run (``test=<name>``, listed in the plan's section "Verification") or the record in
-``runs/`` that covers each finding. None of them has been run yet. A later change to the architecture is
+``runs/`` that covers each finding. Results marked "passes" are from the bench and scripts at commit ``94baa83``. A later change to the architecture is
 reviewed the same way, and its findings are added to this table.
 
 .. list-table::
@@ -29,7 +29,7 @@ reviewed the same way, and its findings are added to this table.
      - The data waits one cycle in a second east register and crosses the spine in cycle 2, so it meets its
        accept in the tiles in cycle 3. The five-cycle bound is unchanged.
      - ``test=review``, back-to-back write-backs on all four ports, each register read at the earliest cycle
-       allowed (not yet run)
+       allowed (passes)
    * - R2. A write-back releases a register that a new producer claims in the same cycle
      - x9 is pending on a load with tag 40. Its write-back is compared in the cycle in which a group passes a
        second load of x9 (tag 41). The release clears the new pending bit, a reader of x9 executes with the first
@@ -37,22 +37,22 @@ reviewed the same way, and its findings are added to this table.
      - serious
      - The group's update wins, and such a write-back is dropped and counted.
      - ``test=review``, the compare in exactly that cycle, with readers of x9 before and after the second
-       write-back (not yet run)
+       write-back (passes)
    * - R3. Identical tiles cannot resolve two writers of one register in a group
      - Slots 2 and 5 both execute and write x7. Each tile sees its own result and the other's on a remote port,
        and without a lane number one of them keeps the older value, so the copies differ.
      - serious
      - The scoreboard marks the youngest writer of each register in the group. The mark travels with the slot
        and its broadcast, and tiles write and bypass only marked results.
-     - ``test=review`` and ``test=deps``, two and three writers in different lanes, read from every lane one to
-       four groups later (not yet run)
+     - ``test=review`` and ``test=dependences``, two and three writers in different lanes, read from every lane one to
+       four groups later (passes)
    * - R4. The stall froze write-back releases
      - x9's write-back reaches the scoreboard during a stall. The whole scoreboard is held, so the copy is
        written but the release is lost, and x9 stays pending for good.
      - serious
      - The stall holds only the group's update. Compare and release run in every cycle.
      - ``test=review`` and ``test=stalls``, write-backs in each cycle of a stall, followed by readers that must
-       execute (not yet run)
+       execute (passes)
    * - R5. Moving the register-copy read earlier broke the bypass
      - With the read in cycle 2 and depth 2, a reader three groups after the producer reads the copy before it
        is written, and no kept stage still holds the value.
@@ -60,8 +60,8 @@ reviewed the same way, and its findings are added to this table.
      - An early read needs one more kept stage (about 1,500 cells a tile) and rules out depth 1. Every group's
        copy write must land by the end of cycle 6, or a held copy write could land on top of a write-back after
        a stall.
-     - ``test=deps`` with stalls, dependence distances of one to five groups on every lane pair, at each depth
-       the design supports (not yet run)
+     - ``test=dependences`` with stalls, dependence distances of one to five groups on every lane pair (passes at
+       depth 3 only, because the bench does not override parameters)
    * - R6. Scan chains lost a bit from the top into a later pair
      - The top shifts on pair 0 (edge at 0 ns) and fed the first flop of a tile on pair 1 to 3, which sampled it
        after it had already shifted. The timer passes this, but 24 of the 32 chains were one bit short.
@@ -69,7 +69,7 @@ reviewed the same way, and its findings are added to this table.
      - Each chain runs from ``scan_in`` through its tile first and then through the top's share, so data only
        passes from a later edge to an earlier one.
      - shift simulation through all 32 chains with the staggered clocks on the final netlists, alternating and
-       random patterns (not yet run)
+       random patterns (passes on the first routed netlists, chains of 1,069 and 1,070 flops)
    * - R7. Settings after a reset of one domain alone depended on history
      - After two APB writes the settings toggle is back at 0. A core reset clears the core's settings and its
        copy of the toggle, so the core sees no change and runs with an empty lane mask while ``LANE_DISABLE``
@@ -78,62 +78,62 @@ reviewed the same way, and its findings are added to this table.
      - Settings are sent again after every write, after an APB reset and when the core asks after a core reset.
        An APB reset alone returns the core's settings to their reset values.
      - ``test=resets`` and ``test=review``, each reset alone after one and after two writes and in mid-traffic,
-       checking the mask on the first group after the reset (not yet run)
+       checking the mask on the first group after the reset (passes)
    * - R8. A counter read during a core reset hung the bus
      - With ``rst_n`` held low the snapshot request is never acknowledged, and ``apb_pready`` stays low.
      - serious
      - The core's reset state is synchronized into the APB domain, and a counter read while the core is in reset
        ends at once with ``apb_pslverr``. ``rst_n`` lasts at least 48 core cycles so that the APB domain sees it.
-     - ``test=review``, ``test=resets`` and ``test=reset_min``, reads during a core reset, in the first APB
-       cycle after it, and during a reset in mid-traffic (not yet run)
+     - ``test=review``, ``test=resets`` and ``test=reset_minimum``, reads during a core reset, in the first APB
+       cycle after it, and during a reset in mid-traffic (passes)
    * - R9. The tile's cell area was too low for 54% utilization
      - The 12-source write select alone is about 1,400 um2 and 10,000 cells, so the tile is about 3,400 um2.
        The first outline of 72 x 78 um would have started near 60%.
      - serious
      - The outline is derived at 54% from the area (about 76 x 84 um, 312 rows) and fixed from the first
        synthesis. The die and wire lengths follow from it.
-     - ``runs/`` record of the first synthesis, with the area per tile and the outline derived from it (not
-       yet run)
+     - ``runs/`` record of the bypass-depth sweep: 3,390 um2 at depth 3, outline 78.408 x 86.400 um of core
+       at 54%
    * - M1. Clock insertion estimate too low
      - The estimate was 450 ps. With the trunk forced up the west strip and along the spine, because M6 is
        closed over the tiles, it is 460 to 535 ps at SS with RVT clock cells.
      - minor
      - The clock tree uses LVT cells and a non-default rule, and the plan carries the new estimate against the
        595 ps cap.
-     - ``runs/`` record of the first clock tree, flat insertion and skew at every corner (not yet run)
+     - ``runs/`` record of the first routing: flat insertion 444.7 to 494.7 ps and skew 50.0 ps at SS
    * - M2. The write-back release path has no spare cycle
      - The copy write has one spare cycle within the five-cycle bound, but the release reaches the scoreboard in
        exactly the cycle in which the next group is evaluated.
      - minor
      - None. Nothing on the release path can be pipelined without breaking the five-cycle bound, so the plan
        states it and the path is closed by timing alone.
-     - ``test=review``, R1's earliest reads (not yet run), and the scoreboard path in the ``runs/`` record of
-       the first synthesis (not yet run)
+     - ``test=review``, R1's earliest reads (passes), and the routed slack in the ``runs/`` record of the first
+       routing, which covers the path but does not measure it alone
    * - M3. The top's cell estimate is borderline
      - 14,000 cells for the top's own logic leaves little room once the spine's repeaters are counted.
      - minor
      - None yet. The first synthesis and placement give the figure, and the plan marks it as an estimate.
-     - ``runs/`` record of the first synthesis and placement (not yet run)
+     - ``runs/`` records of the first placement and routing: 17,868 cells at synthesis, 44,991 after routing
    * - S1. Pipeline deadlock with a scheduler that waits for valid
      - The stall was registered from ``sch_ready`` low alone. A scheduler that raises ``sch_ready`` only after
        it sees ``sch_valid`` holds the pipeline while the output is empty, and no group ever arrives.
      - serious
      - The stall is loaded with ``sch_valid`` high and ``sch_ready`` low, so an empty output never stalls.
-     - ``test=stalls`` with a scheduler that waits for ``sch_valid`` (not yet run)
+     - ``test=random +seed=2 +ready=wait``, a scheduler that waits for ``sch_valid`` (passes)
    * - S2. Wrong-path results stay in the register copies
      - After a mispredicted branch, younger groups in the cluster still execute and write the copies, and no
        port lets the core discard them. Later readers get wrong-path values.
      - serious
      - A new input ``sch_flush`` on the east edge discards every group in the cluster and marks x1 to x31
        pending and not known.
-     - ``test=flush`` (not yet run)
+     - ``test=flush`` (passes)
    * - S3. Register readiness after a core reset was undefined
      - The usual choice of clearing every pending bit makes the copies' stale contents readable, because the
        copies are not reset, and drops the write-back of a load that was in flight.
      - serious
      - A core reset marks x1 to x31 pending and not known, so no copy is read until an operation has written
        it again.
-     - ``test=resets`` (not yet run)
+     - ``test=resets`` (passes)
    * - S4. A disabled lane can execute after a core reset
      - After a core reset the core's lane mask is back at its reset value, so a lane that ``LANE_DISABLE``
        disables executes until the settings are sent again.
@@ -141,4 +141,5 @@ reviewed the same way, and its findings are added to this table.
      - After a core reset every operation passes unexecuted until the settings arrive. A core reset alone keeps
        the APB registers, so the settings that return are the ones written last. This replaces the earlier rule
        that an outcome never depends on earlier writes.
-     - ``test=resets`` with a lane disabled (not yet run)
+     - ``test=resets`` with a lane disabled (passes for the mask after the settings return; the window before
+       they return is not yet checked with executable operations)

@@ -605,27 +605,29 @@ Die height
 
    * - figure
      - estimate
-     - first synthesis
+     - first synthesis and floorplan
    * - tile cell area
      - about 3,400 um2
-     - not yet run
+     - 3,390 um2, and 3,651 um2 with every flop counted as its scan twin
    * - tile outline
      - about 76 x 84 um (312 rows) at 54%
-     - not yet run
+     - core 78.408 x 86.400 um (320 rows, aspect 1.10), die 80.568 x 88.560 um
    * - tile pins
      - about 1,000 on the spine edge
-     - not yet run
+     - 983 signal pins and the clock on the spine edge
    * - wires at the busiest spine cut
      - about 1,700
-     - not yet run
+     - not counted
    * - spine height
      - about 70 um
-     - not yet run
+     - 70.2 um
    * - die
      - about 370 x 245 um
-     - not yet run
+     - 397.926 x 255.420 um, with channels of 10.7 to 10.9 um
 
-The tile outline is fixed at RTL freeze, from the first synthesis's area at 54% utilization. The die, the channel
+The first synthesis at BYPASS_DEPTH 3 has more flops than the estimate (3,580 against 3,100), so the outline came
+out about 6% wider and 5% taller, and the die with it. The tile outline is fixed at RTL freeze, from the first
+synthesis's area at 54% utilization. The die, the channel
 widths and the wire lengths in the budgets below follow from it. Channels between neighbouring tiles are at most
 12 um wide, and each tile's aspect stays between 1.0 and 1.2.
 
@@ -647,20 +649,20 @@ top's tree add. The insertion cap matches the core's other clusters.
 
    * - clock tree figure
      - estimate
-     - first clock tree
+     - first clock tree, flat at SS
    * - insertion, pin to the farthest tile register
      - 460 to 535 ps of 595 ps
-     - not yet run
+     - 444.7 to 494.7 ps
    * - skew over the block
      - within 100 ps
-     - not yet run
+     - 50.0 ps
    * - insertion inside a tile
      - not estimated
-     - not yet run
+     - 185 to 218 ps
 
 The tiles have M1 rails, M2 follow-pins, M5 and M6 straps, and their supply pins on M6. The top adds M7 straps
 and an M8 and M9 mesh, fed from bumps on a 50 um grid that alternate VDD and VSS over the whole block. A tile
-of 76 x 84 um lies under two or three bumps.
+of 81 x 89 um lies under two or three bumps.
 
 The drops of the two levels add, so the 3% limit is divided between them.
 
@@ -713,34 +715,27 @@ ps. The write-back and ``sch_ready`` inputs keep 1,176 - 650 - 35 - 30 = about 4
 
    * - path
      - budget at SS
-     - first synthesis
    * - decode pins to the decode register
      - about 580 ps after the 530 ps input delay
-     - not yet run
    * - write-back pins to the east input register
      - about 460 ps after the 650 ps input delay
-     - not yet run
    * - output register to ``sch_*`` and ``dec_ready`` pins
      - about 550 ps before the 590 ps output delay
-     - not yet run
    * - own-lane loop, R1 through bypass and ALU to R1
      - about 650 ps of 1,020 ps
-     - not yet run
    * - register-copy read, bypass and ALU to R1
      - about 850 ps of 1,020 ps
-     - not yet run
    * - broadcast, R1 to the farthest tile's kept stage
      - about 500 ps for about 420 um of wire
-     - not yet run
    * - scoreboard state to scoreboard state
      - about 600 ps
-     - not yet run
    * - stall and flush registers to every clock-gate enable
      - about 550 ps for about 420 um and the fanout tree
-     - not yet run
    * - clock insertion, pin to the farthest tile register
      - 460 to 535 ps of 595 ps for about 560 um
-     - not yet run
+
+After the first routing the worst setup slack at SS is +23.0 ps in the tile and +67.6 ps at the top, so every path
+above fits its cycle. The paths were not measured one by one against their budgets.
 
 The own-lane loop and the write-back path cannot be pipelined further. A lane's result must feed its next
 operation in one cycle, and a write-back must reach an operation within five cycles of the east pins. The
@@ -755,29 +750,31 @@ Size
 
    * - figure
      - plan
-     - first synthesis
+     - first synthesis, and after routing
    * - cells a tile
      - about 24,000
-     - not yet run
+     - 21,952, and 28,372 after routing
    * - flops a tile
      - 3,100
-     - not yet run
+     - 3,580
    * - cells in the top's own logic
      - about 14,000
-     - not yet run
+     - 17,868, and 44,991 after routing
    * - flops in the top
      - 5,700
-     - not yet run
+     - 5,590
    * - placed instances
      - about 206,000 (8 x 24,000 + 14,000)
-     - not yet run
+     - 271,967 after routing, without fill
    * - ``BYPASS_DEPTH``
      - 2
-     - not yet run
+     - 3 (17,607 cells at depth 1, 20,292 at depth 2, 21,952 at depth 3)
 
 ``BYPASS_DEPTH`` moves a tile by about 1,500 cells a step, more than anything else. You set it at the first
 synthesis to the depth that brings the tile nearest 24,000 cells, within 1 to 3. The top's 14,000 cells are a
-close estimate once the spine's repeaters are counted, and the first synthesis and placement give the figure.
+close estimate once the spine's repeaters are counted, and the first synthesis and placement give the figure. The
+spine's long wires took about 17,000 repeaters at placement, so the top's own cells are about three times the
+estimate after routing.
 
 Verification
 ------------
@@ -792,25 +789,28 @@ interface. It has these runs, each named by ``test=<name>``.
      - what it covers
    * - ``workload``
      - sustained traffic on every lane and write-back port, measuring throughput and giving the activity for power
-   * - ``deps``
+   * - ``random`` (three seeds)
+     - random traffic with flushes, settings writes and counter reads, under a random scheduler, a scheduler that
+       waits for ``sch_valid`` before it raises ``sch_ready``, and a small register set so that requests collide
+   * - ``dependences``
      - dependence distances of one to five groups on every lane pair, with several writers of one register in a
        group
    * - ``stalls``
-     - scheduler refusals in every cycle pattern, including a scheduler that waits for ``sch_valid``, with
-       write-backs during the stalls
-   * - ``disable``
+     - scheduler refusals of one to seven cycles starting in every pipeline cycle, with write-backs during the stalls
+   * - ``lanes``
      - lane-disable masks and the cluster enable, changed in mid-traffic
    * - ``resets``
-     - each reset alone and both together in mid-traffic, an access in the first cycle after each reset ends, and
-       reset with a lane disabled
-   * - ``reset_min``
-     - each reset at its minimum length, from a random start state and in each cycle of a crossing
+     - each reset alone in mid-traffic after one and two writes, counter reads around a core reset, and an access in
+       the first cycle after each reset ends
+   * - ``reset_minimum``
+     - both resets at their minimum length from a random start state, alone and together, and in each cycle of a
+       settings transfer and of a counter snapshot
    * - ``flush``
      - flushes in mid-traffic, during stalls and with write-backs in flight
    * - ``review``
-     - the directed cases of the design review's findings R1 to R8
+     - the directed cases of the design review's findings R1 to R4 and the write-back cases of the interface
    * - ``apb``
-     - every register, failed accesses and counter reads
+     - every register, failed accesses and counter reads back to back
 
 The scan shift simulation loads and unloads a pattern through all 32 chains with the staggered clocks, on the
 final netlists.

@@ -43,13 +43,13 @@ set result_registers [get_pins u_sched_out.*/D]
 # scan_out to an SI pin of the top.
 
 # Pair 0's tiles take nothing from the later pairs in shift
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk1 shift_clk2 shift_clk3}] -to $pair_inputs(0)
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk1 shift_clk2 shift_clk3}] -through $pair_inputs(0) -to [get_clocks shift_clk0]
 # Pair 1's tiles take nothing from the other pairs in shift
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk0 shift_clk2 shift_clk3}] -to $pair_inputs(1)
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk0 shift_clk2 shift_clk3}] -through $pair_inputs(1) -to [get_clocks shift_clk1]
 # Pair 2's tiles take nothing from the other pairs in shift
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk0 shift_clk1 shift_clk3}] -to $pair_inputs(2)
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk0 shift_clk1 shift_clk3}] -through $pair_inputs(2) -to [get_clocks shift_clk2]
 # Pair 3's tiles take nothing from the other pairs in shift
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk0 shift_clk1 shift_clk2}] -to $pair_inputs(3)
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk0 shift_clk1 shift_clk2}] -through $pair_inputs(3) -to [get_clocks shift_clk3]
 # The top's output and skid registers take nothing from the later pairs' results in shift
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk1 shift_clk2 shift_clk3}] -to $result_registers
 

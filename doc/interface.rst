@@ -440,7 +440,9 @@ own reset ends, and whenever the core domain asks for them. A sent value is in f
 each group.
 
 After a core reset the core holds no settings. Every operation is then passed unexecuted until the next value
-arrives, and the core asks for one as soon as its reset ends, which takes about 3 to 5 APB cycles. A core reset alone
+arrives, and the core asks for one as soon as its reset ends, which takes about 3 to 5 APB cycles. After a core
+reset alone, with no APB write in flight, no settings arrive within 16 core cycles after ``dec_ready`` rises, because
+the request and the reply each cross two synchronizer stages of the other clock. A core reset alone
 leaves ``CTRL`` and ``LANE_DISABLE`` as they were, so the values that return are the ones written last. An APB reset
 alone returns both registers to their reset values. The core can receive those values during the reset, and
 receives them again after it ends.

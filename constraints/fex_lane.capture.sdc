@@ -5,8 +5,6 @@ create_clock -name core_clk -period 1176 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Capture mode: test_mode high
-set_case_analysis 1 [get_ports test_mode]
 # Capture mode: scan_en low, so the scan flops take D and the clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 

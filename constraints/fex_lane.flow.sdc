@@ -9,14 +9,14 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# test_mode and scan_en stay free, so that the flow repairs hold on the scan paths
+# scan_en stays free, so that the flow repairs hold on the scan paths
 # too. scan_out keeps the shift mode's 465 ps inside the tile.
 set tile_clock core_clk
 set scan_input_delay 400
 set scan_output_delay 676
 source constraints/fex_lane.boundary.sdc
 
-# Test inputs from the south pins
-set test_inputs [get_ports {test_mode scan_en}]
+# Scan enable from the south pins
+set test_inputs [get_ports scan_en]
 set_input_delay {*}$outside -max 620 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs

@@ -5,8 +5,6 @@ create_clock -name shift_clk -period 4000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks shift_clk]
 set_clock_uncertainty -hold 8 [get_clocks shift_clk]
 
-# Shift mode: test_mode high
-set_case_analysis 1 [get_ports test_mode]
 # Shift mode: scan_en high, so the scan flops take SI and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 

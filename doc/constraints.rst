@@ -195,10 +195,12 @@ Every exception stands in the mode files with its reason in a comment right abov
        matched, because a chain only passes between pairs from a tile's ``scan_out`` to an SI pin of the top.
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
      - all
-     - They select the mode.
+     - They select the mode. The tile has no ``test_mode`` pin, because nothing in it depends on the mode beyond
+       ``scan_en``.
 
-The exceptions name tile pins by instance (``u_lane2/in_op[5]``), because sign-off reads the layout flat with the
-tiles as blocks. A false path would leave these paths between the shift clocks without any bound, which sign-off
+The exceptions name tile pins by instance (``u_lane2/in_op[5]``), because sign-off reads the layout with the
+tiles as blocks. They pass through those pins and end on the capturing pair's clock, so they also hold when the
+tiles are read flat, where a tile pin is no endpoint. A false path would leave these paths between the shift clocks without any bound, which sign-off
 counts as an unconstrained crossing, so a maximum delay stands in its place.
 
 Flow constraints

@@ -450,10 +450,6 @@ number. The broadcast register number is ``out_op[76:72]`` and the broadcast dat
      - in
      - 1
      - synchronous reset, active low, already synchronized by the top and bypassed in test mode
-   * - ``test_mode``
-     - in
-     - 1
-     - test mode
    * - ``scan_en``
      - in
      - 1

@@ -193,7 +193,6 @@ module fex_cluster (
   fex_lane u_lane0 (
     .clk          (pair_clock[0]),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3:0]),
     .scan_out     (),
@@ -219,7 +218,6 @@ module fex_cluster (
   fex_lane u_lane1 (
     .clk          (pair_clock[0]),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:4]),
     .scan_out     (),
@@ -245,7 +243,6 @@ module fex_cluster (
   fex_lane u_lane2 (
     .clk          (pair_clock[1]),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:8]),
     .scan_out     (),
@@ -271,7 +268,6 @@ module fex_cluster (
   fex_lane u_lane3 (
     .clk          (pair_clock[1]),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:12]),
     .scan_out     (),
@@ -297,7 +293,6 @@ module fex_cluster (
   fex_lane u_lane4 (
     .clk          (pair_clock[2]),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[19:16]),
     .scan_out     (),
@@ -323,7 +318,6 @@ module fex_cluster (
   fex_lane u_lane5 (
     .clk          (pair_clock[2]),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[23:20]),
     .scan_out     (),
@@ -349,7 +343,6 @@ module fex_cluster (
   fex_lane u_lane6 (
     .clk          (pair_clock[3]),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[27:24]),
     .scan_out     (),
@@ -375,7 +368,6 @@ module fex_cluster (
   fex_lane u_lane7 (
     .clk          (pair_clock[3]),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in[31:28]),
     .scan_out     (),

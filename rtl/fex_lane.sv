@@ -5,7 +5,6 @@ module fex_lane #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
   input  logic         scan_en,
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out,

@@ -69,7 +69,7 @@ load_ff = 5.0
 
 # Scan flops, chains and their ports come after synthesis
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"

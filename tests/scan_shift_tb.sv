@@ -26,7 +26,6 @@ module scan_shift_tb;
   fex_lane dut (
     .clk          (scan_clock[0]),
     .rst_n        (1'b1),
-    .test_mode    (1'b1),
     .scan_en      (1'b1),
     .scan_in      (scan_in),
     .scan_out     (scan_out),

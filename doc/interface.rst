@@ -468,8 +468,8 @@ Both pins are asynchronous and are synchronized in their own domain, so a reset 
 three or four edges of its clock after the pin falls, and they leave it three or four edges after the pin rises. The core reset's minimum length
 makes sure that the APB domain sees it, so that a counter read that was waiting ends with ``apb_pslverr``. While the
 core domain is in reset, ``dec_ready`` is low, write-backs are ignored, ``sch_valid`` is low, and a counter read ends
-in its first access cycle with ``apb_pslverr``. While the APB domain is in reset, ``apb_pready`` is low, and a transfer that starts then waits until the reset
-ends and then completes as usual. In test mode
+in its first access cycle with ``apb_pslverr``. While the APB domain is in reset, and for three ``apb_pclk`` cycles after it ends while the domain learns the
+core's state, ``apb_pready`` is low. A transfer that starts then waits and then completes as usual. In test mode
 (``test_mode`` high) the pins drive the resets directly.
 
 The register copies are not reset. After a core reset no register is read from them until a new operation has

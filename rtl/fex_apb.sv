@@ -23,6 +23,8 @@ module fex_apb (
 
   logic [9:0]  word;
   logic        request;
+  logic [2:0]  startup;
+  logic        armed;
   logic        is_control;
   logic        is_lane_disable;
   logic        is_status;
@@ -54,10 +56,22 @@ module fex_apb (
 
   assign core_in_reset = ~core_running_seen;
 
+  // Wait after reset until the synchronizer shows the core's state, so that no transfer
+  // is answered from the synchronizer's reset value
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      startup <= '0;
+    end else begin
+      startup <= {startup[1:0], 1'b1};
+    end
+  end
+
+  assign armed = startup[2];
+
   // Decode the address
   assign word = apb_paddr[11:2];
   // Take any selected transfer not yet answered, so that one whose setup phase fell in reset completes too
-  assign request = apb_psel & ~apb_pready & ~read_waiting;
+  assign request = apb_psel & ~apb_pready & ~read_waiting & armed;
   assign is_control = word == 10'd0;
   assign is_lane_disable = word == 10'd1;
   assign is_status = word == 10'd2;

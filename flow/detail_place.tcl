@@ -3,8 +3,11 @@
 source [file join [file dirname [info script]] common.tcl]
 read_stage stitch
 
-# Buffer the scan enable and long nets, then legalize
+# Buffer every data port, so that each meets one cell of known drive
 set_routing_layers -signal $routing_layers
+buffer_ports -inputs -outputs
+
+# Buffer the scan enable and long nets, then legalize
 estimate_parasitics -placement
 repair_design
 detailed_placement

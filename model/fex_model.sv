@@ -9,6 +9,9 @@ package fex_model_pkg;
   localparam int COUNTERS = 5;
   localparam int HISTORY = 8192;
 
+  // Core cycles after dec_ready rises in which a core reset alone leaves no settings
+  localparam int SETTINGS_ABSENT_CYCLES = 16;
+
   // Counter indices, in register order
   localparam int COUNT_EXECUTED = 0;
   localparam int COUNT_PASSED = 1;
@@ -221,6 +224,12 @@ package fex_model_pkg;
     bit       cluster_enable;
     bit [7:0] lane_disable;
 
+    // Settings after a core reset: certainly absent in the first cycles, then in flight until the bench sets them
+    bit       reset_alone;
+    bit       settings_unknown;
+    int       ready_age;
+    int       unknown_evaluations;
+
     // Event counters and their history
     bit [31:0] counter[COUNTERS];
     bit [31:0] counter_history[COUNTERS][HISTORY];
@@ -233,6 +242,8 @@ package fex_model_pkg;
       for (int i = 0; i < 4; i++)
         pin_history[i] = 0;
       reset_active = 0;
+      reset_alone = 0;
+      unknown_evaluations = 0;
       cycle = 0;
       clear_state();
       for (int r = 0; r < 32; r++)
@@ -259,6 +270,8 @@ package fex_model_pkg;
       settings_held = 0;
       cluster_enable = 0;
       lane_disable = '0;
+      settings_unknown = !reset_alone;
+      ready_age = -1;
       for (int c = 0; c < COUNTERS; c++)
         counter[c] = '0;
     endfunction
@@ -276,8 +289,27 @@ package fex_model_pkg;
     // Settings as the bench knows them to be in force
     function void set_settings(bit enable, bit [7:0] mask);
       settings_held = 1;
+      settings_unknown = 0;
+      reset_alone = 0;
       cluster_enable = enable;
       lane_disable = mask;
+    endfunction
+
+    // Declare the next core reset to be alone, with no APB write in flight
+    function void expect_reset_alone();
+      reset_alone = 1;
+    endfunction
+
+    // Close the window of certain absence once it has passed
+    function void age_settings();
+      if (ready_age >= 0)
+        ready_age++;
+      else if (dec_ready)
+        ready_age = 0;
+      if (!settings_held && ready_age > SETTINGS_ABSENT_CYCLES) begin
+        settings_unknown = 1;
+        reset_alone = 0;
+      end
     endfunction
 
     function outputs_t predict();
@@ -364,6 +396,9 @@ package fex_model_pkg;
           go = 0;
         if (reads_rs2(op) && !source_ready(g, i, op_rs2(op)))
           go = 0;
+        if (is_executable(op) && !settings_held && settings_unknown && (!reads_rs1(op) ||
+            source_ready(g, i, op_rs1(op))) && (!reads_rs2(op) || source_ready(g, i, op_rs2(op))))
+          unknown_evaluations++;
         if (!go) begin
           passed_count++;
           continue;
@@ -553,6 +588,7 @@ package fex_model_pkg;
         stall = output_visible && !in.sch_ready;
       end
       dec_ready = (decode_skid.valid == 0);
+      age_settings();
       flush_pending = in.sch_flush;
       cycle++;
       record_history();

@@ -7,6 +7,8 @@ package fex_stimulus_pkg;
     bit [7:0]  valid;
     bit [95:0] op[8];
     bit        keep_tags;
+    bit        checked;
+    bit [7:0]  expect_done;
   } offer_t;
 
   class fex_stimulus;
@@ -150,6 +152,8 @@ package fex_stimulus_pkg;
       offer_t offer;
       int count;
       offer.keep_tags = 0;
+      offer.checked = 0;
+      offer.expect_done = '0;
       offer.valid = '0;
       if (full)
         count = 8;
@@ -183,6 +187,8 @@ package fex_stimulus_pkg;
       offer_t offer;
       offer.valid = valid;
       offer.keep_tags = 0;
+      offer.checked = 0;
+      offer.expect_done = '0;
       for (int i = 0; i < 8; i++)
         offer.op[i] = ops[i];
       return offer;

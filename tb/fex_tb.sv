@@ -197,6 +197,16 @@ module fex_tb;
   int wb_queue_limit = 48;
   bit wb_all_busy = 0;
 
+  // Outcomes that directed offers must have on the scheduler bus
+  bit outcome_expected[512];
+  bit outcome_done[512];
+  int outcomes_open = 0;
+  int outcomes_seen = 0;
+  longint first_checked_take = -1;
+  longint last_checked_take = -1;
+  longint ready_rise_cycle = -1;
+  bit ready_before = 0;
+
   // Reset and flush requests
   bit rst_n_next = 0;
   bit flush_next = 0;
@@ -263,6 +273,8 @@ module fex_tb;
         dec_op[96*i +: 96] = current_offer.op[i];
       if (ready_seen) begin
         accepted_operations += $countones(current_offer.valid);
+        if (current_offer.checked)
+          expect_outcomes(current_offer);
         stimulus.note_destinations(current_offer);
         offer_live = 0;
       end
@@ -292,6 +304,24 @@ module fex_tb;
     sch_ready = ready;
   endfunction
 
+  // Note the outcome that each slot of a taken offer must have
+  function automatic void expect_outcomes(offer_t offer);
+    if (first_checked_take < 0)
+      first_checked_take = cycle;
+    last_checked_take = cycle;
+    for (int i = 0; i < 8; i++) begin
+      bit [8:0] tag;
+      if (!offer.valid[i])
+        continue;
+      tag = op_tag(offer.op[i]);
+      if (outcome_expected[tag])
+        fail($sformatf("tag %0d is checked twice", tag));
+      outcome_expected[tag] = 1;
+      outcome_done[tag] = offer.expect_done[i];
+      outcomes_open++;
+    end
+  endfunction
+
   // Record the passed operations that the scheduler takes
   function automatic void record_scheduler_take();
     if (!(sch_valid != 0 && sch_ready))
@@ -300,6 +330,14 @@ module fex_tb;
       bit [95:0] op;
       wb_entry_t entry;
       op = sch_op[96*i +: 96];
+      if (sch_valid[i] && outcome_expected[op_tag(op)]) begin
+        if (sch_done[i] !== outcome_done[op_tag(op)])
+          fail($sformatf("slot %0d tag %0d: sch_done %b, expected %b", i, op_tag(op), sch_done[i],
+                         outcome_done[op_tag(op)]));
+        outcome_expected[op_tag(op)] = 0;
+        outcomes_open--;
+        outcomes_seen++;
+      end
       if (!sch_valid[i] || sch_done[i] || !writes_rd(op) || !wb_auto)
         continue;
       entry.rd = op_rd(op);
@@ -471,6 +509,9 @@ module fex_tb;
       $display("start state: dec_ready %b sch_valid %b apb_pready %b", dec_ready, sch_valid, apb_pready);
     check_outputs();
     ready_seen = dec_ready === 1'b1;
+    if (ready_seen && !ready_before)
+      ready_rise_cycle = cycle;
+    ready_before = ready_seen;
     if (ready_seen || traffic == TRAFFIC_IDLE || !rst_n)
       blocked_cycles = 0;
     else
@@ -489,6 +530,10 @@ module fex_tb;
     drive_writeback();
     record_scheduler_take();
     step_models();
+    foreach (hypotheses[h])
+      if (hypotheses[h].unknown_evaluations != 0)
+        fail($sformatf("model (%s) evaluated an executable operation while settings were in flight",
+                       hypotheses[h].name));
     quiet_safe = quiet_requests > 0 && !model().holds_settings_sensitive() &&
                  !(offer_live && offer_has_executable(current_offer));
   endtask
@@ -520,6 +565,19 @@ module fex_tb;
   bit apb_ctrl = 1;
   bit [7:0] apb_lane_disable = '0;
   bit apb_chain = 0;
+
+  // Wait cycles of a transfer that starts while the APB domain is in reset
+  int apb_waits_minimum = 0;
+  int apb_waits_extra = 0;
+
+  // APB reset release: synchronizer edges, then cycles with ready low while the domain learns the core's state
+  localparam int APB_RESET_EDGES_MIN = 3;
+  localparam int APB_RESET_EDGES_MAX = 4;
+  localparam int APB_LEARNING_CYCLES = 3;
+
+  // Last read's outcome
+  bit [31:0] apb_read_data;
+  bit apb_read_error;
   realtime core_reset_changed = 0;
 
   // The core's reset state is certain in the APB domain this long after a pin change
@@ -592,8 +650,9 @@ module fex_tb;
     bit expect_error;
     expect_error = !(address[11:2] inside {10'h000, 10'h001});
     apb_transfer(1, address, data, read_data, error, waits, first, last);
-    if (waits != 0)
-      fail($sformatf("APB write to 0x%03h took %0d wait cycles", address, waits));
+    if (waits < apb_waits_minimum || waits > apb_waits_extra)
+      fail($sformatf("APB write to 0x%03h took %0d wait cycles, expected %0d to %0d", address, waits,
+                     apb_waits_minimum, apb_waits_extra));
     if (error !== expect_error)
       fail($sformatf("APB write to 0x%03h: pslverr %b, expected %b", address, error, expect_error));
     if (!expect_error) begin
@@ -619,6 +678,8 @@ module fex_tb;
     reset_before = !rst_n;
     settled_before = core_reset_settled();
     apb_transfer(0, address, 0, read_data, error, waits, first, last);
+    apb_read_data = read_data;
+    apb_read_error = error;
     if (is_counter(address)) begin
       bit in_reset_certain;
       bit running_certain;
@@ -631,8 +692,11 @@ module fex_tb;
                        read_data, waits));
       if (running_certain && error !== 1'b0)
         fail($sformatf("counter read 0x%03h with the core running ended with pslverr", address));
-      if (!error && waits > 12)
+      if (!error && waits > 12 + apb_waits_extra)
         fail($sformatf("counter read 0x%03h took %0d wait cycles", address, waits));
+      if (waits < apb_waits_minimum)
+        fail($sformatf("counter read 0x%03h completed after %0d wait cycles, in the APB reset or learning",
+                       address, waits));
       if (error && read_data !== 0)
         fail($sformatf("failed counter read 0x%03h returned 0x%08h", address, read_data));
       if (!error) begin
@@ -650,8 +714,9 @@ module fex_tb;
       else
         $display("cycle %0d: APB read 0x%03h = %0d", cycle, address, read_data);
     end else begin
-      if (waits != 0)
-        fail($sformatf("APB read of 0x%03h took %0d wait cycles", address, waits));
+      if (waits < apb_waits_minimum || waits > apb_waits_extra)
+        fail($sformatf("APB read of 0x%03h took %0d wait cycles, expected %0d to %0d", address, waits,
+                       apb_waits_minimum, apb_waits_extra));
       if (address[11:2] == 10'h002) begin
         if (error !== 1'b0 || read_data[31:1] !== 0)
           fail($sformatf("STATUS read 0x%08h pslverr %b", read_data, error));
@@ -697,6 +762,8 @@ module fex_tb;
   // Core reset of a given length, in core cycles
   task automatic core_reset(int length);
     quiet_requests++;
+    foreach (hypotheses[h])
+      hypotheses[h].expect_reset_alone();
     rst_n_next = 0;
     tick();
     core_reset_changed = $realtime;
@@ -711,8 +778,42 @@ module fex_tb;
     quiet_requests--;
   endtask
 
+  // Wait bounds of an access whose setup phase ends at the given APB edge after the reset pin rises
+  function automatic void apb_waits_after_reset(int setup_edge);
+    apb_waits_minimum = APB_RESET_EDGES_MIN + APB_LEARNING_CYCLES - setup_edge;
+    apb_waits_extra = APB_RESET_EDGES_MAX + APB_LEARNING_CYCLES - setup_edge;
+    if (apb_waits_minimum < 0)
+      fail($sformatf("no wait bound for a setup phase ending at APB edge %0d after the reset", setup_edge));
+  endfunction
+
+  // Ready low from the certain start of an APB reset to the certain end of learning
+  task automatic watch_apb_ready_low();
+    realtime fall;
+    int edges;
+    int after_rise;
+    fall = $realtime;
+    edges = 0;
+    after_rise = 0;
+    forever begin
+      @(posedge apb_pclk);
+      if ($realtime > fall)
+        edges++;
+      if (apb_presetn === 1'b1)
+        after_rise++;
+      if (after_rise >= APB_RESET_EDGES_MIN + APB_LEARNING_CYCLES)
+        break;
+      #5;
+      if (edges > APB_RESET_EDGES_MAX && apb_pready !== 1'b0)
+        fail($sformatf("apb_pready is high in APB cycle %0d after the reset pin rose, in the reset or learning",
+                       after_rise));
+    end
+  endtask
+
   task automatic apb_reset(int length);
     apb_presetn = 0;
+    fork
+      watch_apb_ready_low();
+    join_none
     repeat (length) @(posedge apb_pclk);
     #1;
     apb_presetn = 1;

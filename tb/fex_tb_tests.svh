@@ -170,6 +170,118 @@
     finish_run();
   endtask
 
+  // Executable operations in every lane, reading only x0
+  function automatic offer_t executable_offer(bit [7:0] expect_done);
+    bit [95:0] ops[8];
+    offer_t offer;
+    for (int i = 0; i < 8; i++) begin
+      bit [3:0] class_code;
+      class_code = 4'($urandom_range(0, 5));
+      if (class_code == 4'd4)
+        class_code = 4'd1;
+      if (class_code == 4'd5)
+        ops[i] = stimulus.move_op(stimulus.pick_destination(), stimulus.pick_immediate());
+      else
+        ops[i] = make_op(class_code, stimulus.legal_function(class_code), stimulus.pick_immediate(),
+                         stimulus.pick_destination(), 5'd0, class_code[0] ? 5'($urandom) : 5'd0, '0);
+    end
+    offer = stimulus.directed_offer(8'hff, ops);
+    offer.checked = 1;
+    offer.expect_done = expect_done;
+    return offer;
+  endfunction
+
+  // S4: a core reset alone with a lane disabled, executable operations before and after the settings return
+  task automatic settings_window_case(int lane);
+    int saved_traffic;
+    int saved_policy;
+    bit [7:0] executing;
+    if (!apb_ctrl)
+      write_settings(ADDRESS_CTRL, 32'h1);
+    write_settings(ADDRESS_LANE_DISABLE, 32'(1 << lane));
+    saved_traffic = traffic;
+    saved_policy = ready_policy;
+    traffic = TRAFFIC_IDLE;
+    ready_policy = READY_ALWAYS;
+    while (offer_live || offer_queue.size() > 0)
+      tick();
+    ticks(20);
+
+    // Hold the reset with sixteen groups offered
+    foreach (hypotheses[h])
+      hypotheses[h].expect_reset_alone();
+    rst_n_next = 0;
+    tick();
+    core_reset_changed = $realtime;
+    ticks(47 + $urandom_range(0, 16));
+    for (int g = 0; g < 16; g++)
+      offer_queue.push_back(executable_offer(8'h00));
+    first_checked_take = -1;
+    last_checked_take = -1;
+    rst_n_next = 1;
+    tick();
+    core_reset_changed = $realtime;
+    while (offer_live || offer_queue.size() > 0)
+      tick();
+    $display("cycle %0d: dec_ready rose in cycle %0d, groups taken in cycles %0d to %0d", cycle, ready_rise_cycle,
+             first_checked_take, last_checked_take);
+    if (first_checked_take != ready_rise_cycle || last_checked_take != ready_rise_cycle + 15)
+      fail("the groups were not taken in the first 16 cycles after dec_ready rose");
+
+    // Lane stays disabled once the settings are back
+    settle_after_core_reset();
+    ticks(10);
+    executing = ~(8'(1) << lane);
+    for (int g = 0; g < 8; g++)
+      offer_queue.push_back(executable_offer(executing));
+    drain();
+    if (outcomes_open != 0)
+      fail($sformatf("%0d checked operations never reached the scheduler", outcomes_open));
+    $display("cycle %0d: S4 case with lane %0d disabled done, %0d outcomes checked", cycle, lane, outcomes_seen);
+    traffic = saved_traffic;
+    ready_policy = saved_policy;
+  endtask
+
+  // APB reset, then an access whose setup phase ends at the given APB edge after the pin rises
+  task automatic access_after_apb_reset(int setup_edge, bit write, bit [11:0] address, bit [31:0] data);
+    quiet_requests++;
+    wait (quiet_safe);
+    if (!rst_n || !core_reset_settled())
+      fail("an access after the APB reset needs the core running");
+    apb_reset(4 + $urandom_range(0, 2));
+    if (setup_edge > 1) begin
+      repeat (setup_edge - 1) @(posedge apb_pclk);
+      #1;
+    end
+
+    // Ready is low until the domain has left reset and learnt the core's state
+    apb_waits_after_reset(setup_edge);
+    apb_chain = 1;
+    if (write)
+      apb_write(address, data);
+    else
+      apb_read(address);
+    if (!write && (is_counter(address) || address == ADDRESS_STATUS)) begin
+      if (apb_read_error !== 1'b0)
+        fail($sformatf("read of 0x%03h right after the APB reset ended with pslverr while the core runs", address));
+      if (address == ADDRESS_STATUS && apb_read_data[0] !== 1'b0)
+        fail("STATUS bit 0 reads 1 right after the APB reset while the core runs");
+    end
+    apb_waits_minimum = 0;
+    apb_waits_extra = 0;
+    if (write) begin
+      apb_chain = 1;
+      apb_read(address);
+    end
+    repeat (8) @(posedge apb_pclk);
+    @(posedge clk);
+    #(period_ns * 0.1);
+    foreach (hypotheses[h])
+      if (hypotheses[h].settings_held)
+        hypotheses[h].set_settings(apb_ctrl, apb_lane_disable);
+    quiet_requests--;
+  endtask
+
   // Each reset alone in mid-traffic, with accesses right after
   task automatic run_resets();
     stimulus.fill_percent = 90;
@@ -195,12 +307,21 @@
     apb_read(ADDRESS_LANE_DISABLE);
     read_counters();
 
+    // S4: no settings in the first 16 cycles after a core reset alone
+    settings_window_case(3);
+    settings_window_case($urandom_range(0, 7));
+    ticks(40);
+
     // Core reset after two writes, a counter read in the first APB cycle after it
     write_settings(ADDRESS_LANE_DISABLE, 32'h41);
     write_settings(ADDRESS_LANE_DISABLE, 32'h82);
     write_settings(ADDRESS_CTRL, 32'h1);
     ticks(60);
     quiet_requests++;
+
+    // The write during the reset arrives only on the core's request
+    foreach (hypotheses[h])
+      hypotheses[h].expect_reset_alone();
     rst_n_next = 0;
     tick();
     core_reset_changed = $realtime;
@@ -236,8 +357,11 @@
     apb_reset(4 + $urandom_range(0, 3));
     repeat (2) @(posedge apb_pclk);
     #1;
+    apb_waits_after_reset(3);
     apb_chain = 1;
     apb_write(ADDRESS_LANE_DISABLE, 32'h21);
+    apb_waits_minimum = 0;
+    apb_waits_extra = 0;
     repeat (6) @(posedge apb_pclk);
     @(posedge clk);
     #(period_ns * 0.1);
@@ -246,6 +370,19 @@
     quiet_requests--;
     apb_read(ADDRESS_LANE_DISABLE);
     ticks(80);
+
+    // Accesses whose setup phase is in the first or second APB cycle after the reset pin rises
+    for (int setup_edge = 1; setup_edge <= 2; setup_edge++) begin
+      access_after_apb_reset(setup_edge, 1, ADDRESS_LANE_DISABLE, 32'($urandom_range(1, 255)));
+      ticks(30);
+      access_after_apb_reset(setup_edge, 1, ADDRESS_CTRL, 32'h0);
+      ticks(30);
+      access_after_apb_reset(setup_edge, 0, ADDRESS_EXECUTED + 12'(4 * setup_edge), 0);
+      ticks(30);
+      access_after_apb_reset(setup_edge, 0, ADDRESS_STATUS, 0);
+      ticks(30);
+    end
+    $display("cycle %0d: accesses right after the APB reset done", cycle);
 
     // APB reset after two writes
     write_settings(ADDRESS_CTRL, 32'h0);

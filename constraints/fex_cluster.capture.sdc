@@ -8,6 +8,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Capture mode: test_mode high, so the pins drive the resets and the pair muxes still pass clk
 set_case_analysis 1 [get_ports test_mode]
+
 # scan_en low, so the scan flops take D and the clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
@@ -23,15 +24,19 @@ source constraints/fex_cluster.ports_at_speed.sdc
 # only after a toggle or a request has passed two synchronizer flops, so one core
 # period bounds their skew
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
 # The synchronizers choose the capturing edge, so no hold relation exists between the clocks
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
 # The counter snapshot crosses the same way behind the synchronized acknowledge,
 # and the core's reset state, request and acknowledge pass two-flop synchronizers
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
 # The synchronizers choose the capturing edge, so no hold relation exists between the clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # The reset pins are asynchronous, so they get a bound of one core period
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+
 # No clock launches the reset pins, so no hold relation exists
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]

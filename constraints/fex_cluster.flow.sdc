@@ -38,16 +38,20 @@ set_input_delay {*}$shift_outside -min 0 -add_delay $test_inputs
 # only after a toggle or a request has passed two synchronizer flops, so one core
 # period bounds their skew
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
 # The synchronizers choose the capturing edge, so no hold relation exists between the clocks
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
 # The counter snapshot crosses the same way behind the synchronized acknowledge,
 # and the core's reset state, request and acknowledge pass two-flop synchronizers
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
 # The synchronizers choose the capturing edge, so no hold relation exists between the clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # The reset pins are asynchronous, so they get a bound of one core period
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+
 # No clock launches the reset pins, so no hold relation exists
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
@@ -74,11 +78,15 @@ set result_registers [get_pins u_sched_out.*/D]
 
 # Pair 0's tiles take nothing from the later pairs in shift
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk1 shift_clk2 shift_clk3}] -through $pair_inputs(0) -to [get_clocks shift_clk0]
+
 # Pair 1's tiles take nothing from the other pairs in shift
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk0 shift_clk2 shift_clk3}] -through $pair_inputs(1) -to [get_clocks shift_clk1]
+
 # Pair 2's tiles take nothing from the other pairs in shift
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk0 shift_clk1 shift_clk3}] -through $pair_inputs(2) -to [get_clocks shift_clk2]
+
 # Pair 3's tiles take nothing from the other pairs in shift
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk0 shift_clk1 shift_clk2}] -through $pair_inputs(3) -to [get_clocks shift_clk3]
+
 # The top's output and skid registers take nothing from the later pairs' results in shift
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk1 shift_clk2 shift_clk3}] -to $result_registers

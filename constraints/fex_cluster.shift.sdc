@@ -10,6 +10,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Shift mode: test_mode high, so the pins drive the resets
 set_case_analysis 1 [get_ports test_mode]
+
 # Shift mode: scan_en high, so the pair muxes pass the shift clocks, the scan flops take SI and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
@@ -44,16 +45,21 @@ set result_registers [get_pins u_sched_out.*/D]
 
 # Pair 0's tiles take nothing from the later pairs in shift
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk1 shift_clk2 shift_clk3}] -through $pair_inputs(0) -to [get_clocks shift_clk0]
+
 # Pair 1's tiles take nothing from the other pairs in shift
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk0 shift_clk2 shift_clk3}] -through $pair_inputs(1) -to [get_clocks shift_clk1]
+
 # Pair 2's tiles take nothing from the other pairs in shift
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk0 shift_clk1 shift_clk3}] -through $pair_inputs(2) -to [get_clocks shift_clk2]
+
 # Pair 3's tiles take nothing from the other pairs in shift
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk0 shift_clk1 shift_clk2}] -through $pair_inputs(3) -to [get_clocks shift_clk3]
+
 # The top's output and skid registers take nothing from the later pairs' results in shift
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks {shift_clk1 shift_clk2 shift_clk3}] -to $result_registers
 
 # The reset pins are asynchronous, so they get a bound of one core period
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+
 # No clock launches the reset pins, so no hold relation exists
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]

@@ -68,6 +68,16 @@ DRC the router's marker count, and area the standard-cell area without fill.
      - 0
      - 0
      - 5,256
+   * - 005
+     - ``51c4b65``
+     - tile
+     - sign-off
+     - +48.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,176
 
 Records:
 
@@ -75,3 +85,4 @@ Records:
 - ``002_first_placement.rst``: first placement of both levels.
 - ``003_first_route.rst``: clock trees, routing and GDS of both levels.
 - ``004_bench_and_mutants.rst``: the bench, mutants and coverage on the RTL.
+- ``005_tile_signoff_1.rst``: the first whole sign-off of the tile.

@@ -213,3 +213,28 @@ own-check-faults:
 .PHONY: picture
 picture: $(TOP_DIR)/final.gds
 	cp $(TOP_DIR)/layout.png doc/layout.png
+
+# Random-fill shift drop of both levels, at the split and scale of the
+# functional drop that sign-off judges
+.PHONY: shift-ir shift-ir-fault
+shift-ir:
+	THREADS=4 bash scripts/shift_ir.sh
+shift-ir-fault:
+	THREADS=4 bash tests/shift_ir_fault.sh
+
+# Sign-off of every level, then the project's own checks. Every step runs, and
+# the target fails if any of them failed.
+OWN_CHECKS := flat-timing clock-tree cell-mix shift-sim xcheck shift-ir
+.PHONY: signoff signoff-lane signoff-top
+signoff: gds
+	@failed=0; \
+	for step in signoff-lane signoff-top $(OWN_CHECKS); do \
+	  echo "== signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed step(s) failed"; \
+	test $$failed -eq 0
+signoff-lane:
+	signoff run signoff/$(LANE).toml -j $(NUM_THREADS) --out $(BUILD)/signoff/$(LANE)
+signoff-top:
+	signoff run signoff/$(TOP).toml -j 4 --out $(BUILD)/signoff/$(TOP)

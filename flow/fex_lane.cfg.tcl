@@ -31,8 +31,10 @@ set sync_first_stage_pattern ""
 set grid_pin_layer M6
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+# M5 straps at half the M6 pitch, and M6 straps centred on the core, keep the rails' share of
+# the drop down: at 5.4 um and a 6 um gap under the pin edge the tile read 0.62% against 0.6%
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213}
 
 # Placement
 set place_density 0.62

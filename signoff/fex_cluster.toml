@@ -41,6 +41,7 @@ name = "fex_lane"
 lef = "build/fex_lane/fex_lane.lef"
 gds = "build/fex_lane/final.gds"
 lib = { slow = "build/fex_lane/fex_lane.ss.lib", typical = "build/fex_lane/fex_lane.tt.lib", fast = "build/fex_lane/fex_lane.ff.lib" }
+report = "build/signoff/fex_lane/report.json"
 
 # Scan flops, chains and their ports come after synthesis
 [[inserted]]

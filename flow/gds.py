@@ -29,9 +29,12 @@ for cell in list(layout.each_cell()):
     if not base or not number.isdigit() or not layout.has_cell(base):
         continue
     original = layout.cell(base).cell_index()
-    instances = [parent.inst() for parent in cell.each_parent_inst()]
+    # Point the placed instances themselves at the library cell; inst() would give copies
+    instances = [parent.child_inst() for parent in cell.each_parent_inst()]
     for instance in instances:
         instance.cell_index = original
+    if not cell.is_top():
+        raise RuntimeError(f"gds: {cell.name} is still placed after folding")
     layout.delete_cell(cell.cell_index())
     folded += 1
 print(f"gds: folded {folded} copies of library cells")

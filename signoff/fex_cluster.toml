@@ -35,6 +35,13 @@ name = ["scan_out*"]
 modes = ["func", "capture"]
 output_ns = [0.0, 0.1]
 
+# The APB3 port is 32 bits wide, but the register map reads only word addresses and
+# the low eight bits of write data
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "byte-address bits and write-data bits above bit 7 carry nothing that any register uses"
+
 # The lane tile, hardened once and placed eight times
 [[macro]]
 name = "fex_lane"

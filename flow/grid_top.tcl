@@ -30,7 +30,7 @@ define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 pdngen
 
-# Bumps at a square pitch, VDD and VSS alternating, each a pin on the nearest M9 strap of its net
+# Bumps at a square pitch, VDD and VSS alternating, each a pin on every M9 strap of its net under the pad
 set m9 [$tech findLayer M9]
 set die [$block getDieArea]
 set half [expr {round($bump_size * $dbu / 2)}]
@@ -41,26 +41,28 @@ for {set x [expr {$pitch / 2}]} {$x < [$die xMax]} {incr x $pitch} {
     set column [expr {$x / $pitch}]
     set row [expr {$y / $pitch}]
     set net [$block findNet [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]]
-    set best ""
+    set boxes {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box getTechLayer] ne $m9 || [$box yMin] > $y - $half || [$box yMax] < $y + $half} {
           continue
         }
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance [$box xMin] [$box xMax]]
+        if {[$box xMax] < $x - $half || [$box xMin] > $x + $half} {
+          continue
         }
+        lappend boxes [list [expr {max([$box xMin], $x - $half)}] [expr {min([$box xMax], $x + $half)}]]
       }
     }
-    if {$best eq ""} {
+    if {[llength $boxes] == 0} {
       continue
     }
     set bterm [odb::dbBTerm_create $net "[$net getName]_bump_${column}_${row}"]
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
     set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $m9 [lindex $best 1] [expr {$y - $half}] [lindex $best 2] [expr {$y + $half}]
+    foreach box $boxes {
+      odb::dbBox_create $pin $m9 [lindex $box 0] [expr {$y - $half}] [lindex $box 1] [expr {$y + $half}]
+    }
     $pin setPlacementStatus FIRM
     incr bumps
   }

@@ -2,13 +2,28 @@
 # Equivalence check against a damaged netlist
 set -uo pipefail
 cd "$(dirname "$0")/.."
-good=build/fex_lane/equiv
-work=build/fex_lane/equiv_fault
+level=${1:-lane}
+case $level in
+  lane)
+    target=equiv-lane
+    good=build/fex_lane/equiv
+    work=build/fex_lane/equiv_fault
+    ;;
+  top)
+    target=equiv-top
+    good=build/equiv/fex_cluster
+    work=build/equiv/fex_cluster_fault
+    ;;
+  *)
+    echo "equiv fault: unknown level $level (lane or top)"
+    exit 1
+    ;;
+esac
 
-# Prove the placed tile first
-echo "equiv fault: proving the placed tile"
-if ! make --no-print-directory equiv-lane; then
-  echo "equiv fault: the placed tile does not pass, so no fault can be judged"
+# Prove the good netlist first
+echo "equiv fault: proving the $level netlist"
+if ! make --no-print-directory $target; then
+  echo "equiv fault: the $level netlist does not pass, so no fault can be judged"
   exit 1
 fi
 
@@ -16,14 +31,29 @@ fi
 rm -rf $work
 mkdir -p $work
 cp -r $good/in $good/job.yaml $work/
-python3 - $work/in/netlist.v <<'PY'
+python3 - $work/in/netlist.v $level <<'PY'
 import re
 import sys
 
 path = sys.argv[1]
+level = sys.argv[2]
 text = open(path).read()
 pattern = re.compile(r"^ (A[OI]+21x\w+|OA[I]?21x\w+) (\S+) \((.*?)\);", re.M | re.S)
-for match in pattern.finditer(text):
+candidates = list(pattern.finditer(text))
+
+# At the top, take a gate that feeds a scoreboard register
+if level == "top":
+    cell = re.compile(r"^ (\S+) (\S+) +\((.*?)\);", re.M | re.S)
+    driven = set()
+    for match in cell.finditer(text):
+        name = match.group(2)
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        if name.startswith("\\u_scoreboard.") and "D" in pins:
+            driven.add(pins["D"])
+    outputs = lambda match: dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))).get("Y")
+    candidates = [match for match in candidates if outputs(match) in driven]
+
+for match in candidates:
     pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
     if "A1" in pins and "B" in pins and pins["A1"] != pins["B"] and "'" not in pins["A1"] + pins["B"]:
         body = match.group(3)

@@ -1,34 +1,88 @@
-# Equivalence of the placed tile and its RTL
+# Equivalence of the placed tile, the routed top and their RTL
 
 EQUIV_EXE ?= eqcheck
 EQUIV_WALL_S ?= 900
 
 # The checker refuses paths through a symbolic link, and inputs in its own folder
 REAL_BUILD = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))
-LANE_EQUIV = $(REAL_BUILD)/$(LANE)/equiv
 EQUIV_LIBERTY = $(subst $(eval) ,$(comma) ,$(foreach lib,$(LIBS_SS),'$(lib)'))
 comma := ,
 
-.PHONY: equiv-lane equiv-run
+# Settings of each level's job
+LANE_EQUIV = $(REAL_BUILD)/$(LANE)/equiv
+LANE_EQUIV_DATABASE = $(LANE_DIR)/place.odb
+LANE_EQUIV_NETLIST = $(LANE_DIR)/place.v
+LANE_EQUIV_STAGES = $(LANE_DIR)/synth.stages
+LANE_EQUIV_BOXES :=
+LANE_EQUIV_CLOCKS := 'clk'
+LANE_EQUIV_CONSTANTS := scan_en: 0
+LANE_EQUIV_CONTROL_RULE := on
+LANE_EQUIV_WALL_S = $(EQUIV_WALL_S)
+
+# The top runs outside its build folder, from copies, so a rebuild can't change what it proves
+TOP_EQUIV = $(REAL_BUILD)/equiv/$(TOP)
+TOP_EQUIV_SOURCE = $(TOP_DIR)/final.odb
+TOP_EQUIV_DATABASE = $(TOP_EQUIV)/source/final.odb
+TOP_EQUIV_NETLIST = $(TOP_EQUIV)/source/final.v
+TOP_EQUIV_STAGES = $(TOP_EQUIV)/source/synth.stages
+TOP_EQUIV_BOXES := $(LANE)
+TOP_EQUIV_CLOCKS := 'clk', 'apb_pclk'
+TOP_EQUIV_CONSTANTS := scan_en: 0$(comma) test_mode: 0
+# With two clocks the guard against pulses has to be off
+TOP_EQUIV_CONTROL_RULE := off
+TOP_EQUIV_WALL_S ?= 1800
+
+# The stages name the black boxes, which synthesis took from their Liberty, so they get the boxes' ports
+define equiv_stage_boxes
+for stage in $($(1)_EQUIV)/in/stages/*.v; do cat $($(1)_EQUIV)/in/reference.v.boxes >> $$stage; done
+endef
+
+# equiv_check LEVEL DESIGN
+# Writes the reference, the netlist and the job into LEVEL_EQUIV and runs it
+define equiv_check
+	@echo "reference: RTL of $(2) without scan_out$(if $($(1)_EQUIV_BOXES), and with $($(1)_EQUIV_BOXES) as a black box)"
+	@$(SYNTH_EXE) ref --top $(2) $(foreach lib,$(LIBS_SS),--lib $(lib)) --remove-port scan_out \
+	  $(foreach box,$($(1)_EQUIV_BOXES),--blackbox $(box)) \
+	  --findings $($(1)_EQUIV)/in/reference.findings -o $($(1)_EQUIV)/in/reference.v $(RTL) \
+	  > $($(1)_EQUIV)/reference.log 2>&1 || { tail -20 $($(1)_EQUIV)/reference.log; exit 1; }
+	@echo "netlist: $($(1)_EQUIV_DATABASE) without scan_out"
+	@DESIGN=$(2) EQUIV_DATABASE=$($(1)_EQUIV_DATABASE) EQUIV_NETLIST=$($(1)_EQUIV_NETLIST) \
+	  EQUIV_FUNCTIONAL_NETLIST=$($(1)_EQUIV)/in/netlist.v \
+	  $(call run_pnr,tools/equiv_netlist.tcl,$($(1)_EQUIV)/netlist.log)
+	@grep -h "^equivalence netlist:" $($(1)_EQUIV)/netlist.log
+	cp -r $($(1)_EQUIV_STAGES) $($(1)_EQUIV)/in/stages
+	$(if $($(1)_EQUIV_BOXES),$(equiv_stage_boxes))
+	@sed -e "s|@TOP@|$(2)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@WALL@|$($(1)_EQUIV_WALL_S)|" \
+	  -e "s|@THREADS@|$(NUM_THREADS)|" -e "s|@CLOCKS@|$($(1)_EQUIV_CLOCKS)|" \
+	  -e "s|@CONSTANTS@|$($(1)_EQUIV_CONSTANTS)|" -e "s|@CONTROL_RULE@|$($(1)_EQUIV_CONTROL_RULE)|" \
+	  tools/equiv_job.yaml > $($(1)_EQUIV)/job.yaml
+	EQUIV_EXE=$(EQUIV_EXE) bash tools/equiv_run.sh $($(1)_EQUIV)
+endef
+
+.PHONY: equiv-lane equiv-top equiv-run
 
 # Prove the stitched and placed tile in functional mode
 equiv-lane: $(LANE_DIR)/place.odb $(LANE_DIR)/synth.v
 	@echo "== $(LANE) equivalence of the placed netlist and the RTL"
 	rm -rf $(LANE_EQUIV)
 	mkdir -p $(LANE_EQUIV)/in
-	@echo "reference: RTL of $(LANE) without scan_out"
-	@$(SYNTH_EXE) ref --top $(LANE) $(foreach lib,$(LIBS_SS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(LANE_EQUIV)/in/reference.findings -o $(LANE_EQUIV)/in/reference.v $(RTL) \
-	  > $(LANE_EQUIV)/reference.log 2>&1 || { tail -20 $(LANE_EQUIV)/reference.log; exit 1; }
-	@echo "netlist: $(LANE_DIR)/place.odb without scan_out"
-	@DESIGN=$(LANE) EQUIV_DATABASE=$(LANE_DIR)/place.odb EQUIV_NETLIST=$(LANE_DIR)/place.v \
-	  EQUIV_FUNCTIONAL_NETLIST=$(LANE_EQUIV)/in/netlist.v \
-	  $(call run_pnr,tools/equiv_netlist.tcl,$(LANE_EQUIV)/netlist.log)
-	@grep -h "^equivalence netlist:" $(LANE_EQUIV)/netlist.log
-	cp -r $(LANE_DIR)/synth.stages $(LANE_EQUIV)/in/stages
-	@sed -e "s|@TOP@|$(LANE)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
-	  -e "s|@THREADS@|$(NUM_THREADS)|" tools/equiv_job.yaml > $(LANE_EQUIV)/job.yaml
-	EQUIV_EXE=$(EQUIV_EXE) bash tools/equiv_run.sh $(LANE_EQUIV)
+	$(call equiv_check,LANE,$(LANE))
+
+# Prove the routed top in functional mode, with the tile compared at its pins.
+# It takes the routed top as it lies and does not rebuild it.
+equiv-top:
+	@echo "== $(TOP) equivalence of the routed netlist and the RTL"
+	@test -f $(TOP_EQUIV_SOURCE) && test -d $(TOP_DIR)/synth.stages \
+	  || { echo "equiv-top needs $(TOP_EQUIV_SOURCE) and $(TOP_DIR)/synth.stages"; exit 1; }
+	rm -rf $(TOP_EQUIV)
+	mkdir -p $(TOP_EQUIV)/in $(TOP_EQUIV)/source
+	cp $(TOP_EQUIV_SOURCE) $(TOP_EQUIV_DATABASE)
+	cp -r $(TOP_DIR)/synth.stages $(TOP_EQUIV_STAGES)
+	@cd $(TOP_EQUIV)/source && sha256sum final.odb > final.odb.sha256 \
+	  && sed "s|final.odb|$(abspath $(TOP_EQUIV_SOURCE))|" final.odb.sha256 | sha256sum --check --quiet \
+	  || { echo "equiv-top: $(TOP_EQUIV_SOURCE) changed while it was copied"; exit 1; }
+	@echo "source: $$(cut -c1-64 $(TOP_EQUIV)/source/final.odb.sha256) copied from $(TOP_EQUIV_SOURCE)"
+	$(call equiv_check,TOP,$(TOP))
 
 # Run a prepared folder again, such as a copy with a planted fault
 equiv-run:

@@ -70,7 +70,8 @@ set clock_ndr half
 
 # Repair behind the tree
 set setup_margin 10
-set hold_margin 6
+# Sign-off's extraction read 6 ps less hold than the flow's on an APB input in shift at FF
+set hold_margin 12
 set hold_buffer_percent 8
 
 # Routing
@@ -81,6 +82,6 @@ set repair_design_after_global_route 0
 set routed_repair_options {-skip_design}
 set droute_end_iterations 64
 set routed_setup_margin 5
-set routed_hold_margin 6
+set routed_hold_margin 12
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

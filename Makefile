@@ -146,11 +146,11 @@ clean-top:
 
 FORCE:
 
-# Equivalence of the placed tile
+# Equivalence of the placed tile, and of the routed top
 include tools/eqcheck.mk
 
 # Continuous integration, step by step, stopping at the first failure
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_DIR := $(BUILD)/ci
 CI_STEPS := function-top function-lane place-lane equiv-lane early-lane views-lane synth-top early-top \
   floorplan floorplan-faults
@@ -224,7 +224,7 @@ shift-ir-fault:
 
 # Sign-off of every level, then the project's own checks. Every step runs, and
 # the target fails if any of them failed.
-OWN_CHECKS := flat-timing clock-tree cell-mix shift-sim xcheck shift-ir
+OWN_CHECKS := flat-timing clock-tree cell-mix shift-sim xcheck shift-ir equiv-top
 .PHONY: signoff signoff-lane signoff-top
 signoff: gds
 	@failed=0; \

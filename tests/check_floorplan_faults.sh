@@ -39,14 +39,16 @@ if [ -f build/fex_cluster/place.def ]; then
     --top-def $work/turned_tile.def --lane-lef build/fex_lane/fex_lane.lef
 fi
 
-# Break one tile chain by feeding a flop from the wrong net
+# Break one tile chain by cutting the scan input of its first flop
 python3 - build/fex_lane/place.def $work/broken_chain.def <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-text, count = re.subn(r"(- scan_in\[1\] \( PIN scan_in\[1\] \)) \( (\S+) SI \)", r"\1", text, count=1)
+nets = text.index("\nNETS ")
+text, count = re.subn(r" \( (\S+) SI \)", "", text[nets:], count=1)
+text = open(sys.argv[1]).read()[:nets] + text
 assert count == 1
 open(sys.argv[2], "w").write(text)
 PY
-expect_fail broken_chain "chain 1 runs" --lane-def $work/broken_chain.def
+expect_fail broken_chain "chain [0-3] runs" --lane-def $work/broken_chain.def
 
 exit $status

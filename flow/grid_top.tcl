@@ -21,7 +21,8 @@ add_pdn_stripe -grid top -layer M7 {*}$m7_strap
 add_pdn_stripe -grid top -layer M8 {*}$m8_strap
 add_pdn_stripe -grid top -layer M9 {*}$m9_strap
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# Space the stack's cuts as for M6 to M7, whose default arrays break the V6 spacing rule
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 

@@ -78,6 +78,36 @@ DRC the router's marker count, and area the standard-cell area without fill.
      - 0
      - 0
      - 4,176
+   * - 006
+     - ``39d0487``
+     - top
+     - sign-off, stopped
+     - met
+     - 0
+     - -0.04
+     - 0
+     - 34,834
+     - 4,991
+   * - 007
+     - ``8313f27``
+     - tile
+     - sign-off, PASS
+     - +48.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,228
+   * - 007
+     - ``68593b7``
+     - top
+     - sign-off, OPEN
+     - +31.2
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 4,945
 
 Records:
 
@@ -86,3 +116,5 @@ Records:
 - ``003_first_route.rst``: clock trees, routing and GDS of both levels.
 - ``004_bench_and_mutants.rst``: the bench, mutants and coverage on the RTL.
 - ``005_tile_signoff_1.rst``: the first whole sign-off of the tile.
+- ``006_top_signoff_1.rst``: the first sign-off run of the top and its fixes.
+- ``007_top_signoff_2.rst``: the tile's passing run and the top's run with only a tool fault open.

@@ -1,4 +1,19 @@
 name,figure,value
+fex_cluster,bench_cycles,1776
+fex_cluster,bench_sustained_gops,6.803
+fex_cluster,cell_area_um2,4945.19
+fex_cluster,core_area_um2,100232
+fex_cluster,die_area_um2,101638
+fex_cluster,excepted_endpoints,5860
+fex_cluster,exceptions,24
+fex_cluster,hold_slack_ns,0.01364
+fex_cluster,max_delays_ns,1.176
+fex_cluster,period_ns,1.176
+fex_cluster,power_mw,117.84
+fex_cluster,setup_slack_ns,0.031184
+fex_cluster,synth_cells,17919
+fex_cluster,timed_endpoints,57284
+fex_cluster,wire_length_um,990017
 fex_lane,bench_cycles,1776
 fex_lane,bench_sustained_gops,6.803
 fex_lane,cell_area_um2,4227.73

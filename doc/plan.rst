@@ -690,13 +690,15 @@ the same split and scale, and both results are reported.
    :header-rows: 1
 
    * - power figure
-     - first analysis
+     - first analysis that met the limits
    * - functional workload power
-     - not yet run
+     - 10.78 mW a tile, 117.8 mW for the block
    * - random-fill shift power
-     - not yet run
-   * - worst drop, tile and top
-     - not yet run
+     - 5.85 mW a tile, 52.9 mW for the block
+   * - worst drop, tile and top, functional
+     - 0.191% and 1.585%, so 2.22% at 1.25 times the power
+   * - worst drop, tile and top, random-fill shift
+     - 0.095% and 0.589%, so 0.85% at 1.25 times the power
 
 Timing budgets
 --------------

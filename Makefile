@@ -147,7 +147,7 @@ clean-top:
 FORCE:
 
 # Equivalence of the placed tile, and of the routed top
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 # Continuous integration, step by step, stopping at the first failure
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage

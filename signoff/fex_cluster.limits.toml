@@ -80,3 +80,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_sustained_gops"
 min = 6.8
+
+# Block outline fixed at RTL freeze: eight tile outlines, the spine, the end strips and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 101700

@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.035]
+
+# Tile outline fixed at RTL freeze: 54% utilization of the first scan netlist's cell area
+[[goal]]
+figure = "die_area_um2"
+min = 7130
+max = 7140

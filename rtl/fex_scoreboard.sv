@@ -27,9 +27,9 @@ module fex_scoreboard (
   logic        advance;
   logic        group_clock;
 
-  // Register state
-  logic [31:1] pending;
-  logic [31:1] known;
+  // Register state, indexed by register number with x0's bit held at zero
+  logic [31:0] pending;
+  logic [31:0] known;
   logic [8:0]  tag [1:31];
   // Lanes that may not read the register yet: set for all but the writer's lane when the
   // youngest writer executed in the previous advancing cycle
@@ -59,21 +59,21 @@ module fex_scoreboard (
   logic [7:0]  younger_writes_rd;
   logic [7:0]  writer_hit [1:31];
   logic [7:0]  youngest [1:31];
-  logic [31:1] group_writes;
-  logic [31:1] youngest_executed;
+  logic [31:0] group_writes;
+  logic [31:0] youngest_executed;
   logic [8:0]  youngest_tag [1:31];
-  logic [31:1] pending_next;
+  logic [31:0] pending_next;
 
   // Write-back check
   logic [3:0]  check_valid;
-  logic [31:1] check_select [4];
+  logic [31:0] check_select [4];
   logic [8:0]  check_tag [4];
   // Equal register numbers for each pair of ports, lower port in the low bits
   logic [5:0]  check_pair_same;
   logic [8:0]  stored_tag [4];
   logic [3:0]  candidate;
   logic [3:0]  accept;
-  logic [31:1] release_register;
+  logic [31:0] release_register;
 
   assign advance = ~stall;
 
@@ -145,6 +145,8 @@ module fex_scoreboard (
 
   // Youngest writer of each register
   always_comb begin
+    group_writes[0] = 1'b0;
+    youngest_executed[0] = 1'b0;
     for (int r = 1; r < 32; r++) begin
       for (int slot = 0; slot < 8; slot++) begin
         writer_hit[r][slot] = writer[slot] & (rd[slot] == r[4:0]);
@@ -161,6 +163,7 @@ module fex_scoreboard (
 
   // Pending bits stay clocked in a stall, because write-back releases go on
   always_comb begin
+    pending_next[0] = 1'b0;
     for (int r = 1; r < 32; r++) begin
       if (advance && group_writes[r]) begin
         pending_next[r] = ~youngest_executed[r];
@@ -172,7 +175,7 @@ module fex_scoreboard (
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      pending <= '1;
+      pending <= 32'hFFFF_FFFE;
     end else begin
       pending <= pending_next;
     end
@@ -193,7 +196,7 @@ module fex_scoreboard (
         blocked[r] <= '0;
       end
     end else begin
-      known <= known | (group_writes & ~youngest_executed);
+      known <= {known[31:1] | (group_writes[31:1] & ~youngest_executed[31:1]), 1'b0};
       for (int r = 1; r < 32; r++) begin
         blocked[r] <= {8{youngest_executed[r]}} & ~youngest[r];
       end
@@ -219,6 +222,7 @@ module fex_scoreboard (
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
+      check_select[port][0] <= 1'b0;
       for (int r = 1; r < 32; r++) begin
         check_select[port][r] <= arrived_rd[5*port +: 5] == r[4:0];
       end
@@ -237,7 +241,7 @@ module fex_scoreboard (
         stored_tag[port] = stored_tag[port] | (tag[r] & {9{check_select[port][r]}});
       end
       // A group that writes the register wins over its write-back, even while stalled
-      candidate[port] = check_valid[port] & ~flush & (|(check_select[port] & pending & known & ~group_writes)) & (stored_tag[port] == check_tag[port]);
+      candidate[port] = check_valid[port] & ~flush & (|(check_select[port][31:1] & pending[31:1] & known[31:1] & ~group_writes[31:1])) & (stored_tag[port] == check_tag[port]);
     end
   end
 
@@ -254,7 +258,7 @@ module fex_scoreboard (
   always_comb begin
     release_register = '0;
     for (int port = 0; port < 4; port++) begin
-      release_register = release_register | (check_select[port] & {31{accept[port]}});
+      release_register = release_register | (check_select[port] & {32{accept[port]}});
     end
   end
 

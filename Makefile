@@ -120,7 +120,7 @@ $(eval $(call stage,$(TOP_DIR),grid,flow/grid_top.tcl,$(TOP_DIR)/scan.odb,$(TOP_
 $(eval $(call stage,$(TOP_DIR),global_place,flow/global_place.tcl,$(TOP_DIR)/grid.odb,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),stitch,flow/scan_stitch.tcl,$(TOP_DIR)/global_place.odb,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),place,flow/detail_place.tcl,$(TOP_DIR)/stitch.odb,$(TOP_ENV)))
-$(eval $(call stage,$(TOP_DIR),cts,flow/cts.tcl,$(TOP_DIR)/place.odb $(LANE_VIEWS),$(TOP_ENV)))
+$(eval $(call stage,$(TOP_DIR),cts,flow/cts.tcl,$(TOP_DIR)/place.odb $(LANE_VIEWS) flow/clock_trunk.tcl,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),global_route,flow/global_route.tcl,$(TOP_DIR)/cts.odb,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),final,flow/route.tcl,$(TOP_DIR)/global_route.odb,$(TOP_ENV)))
 $(eval $(call merge,$(TOP_DIR),$(TOP),$(TECH_LEF) $(CELL_LEFS) $(LANE_DIR)/$(LANE).lef,$(CELL_GDS) $(LANE_DIR)/final.gds))

@@ -40,6 +40,12 @@ foreach iterm [$clock_net getITerms] {
 }
 detailed_placement
 
+# Build the top's trunk first. The tree builder then leaves its held nets alone
+# and balances the trees behind the muxes and clock gates against the tiles' pins.
+if {$clock_trunk} {
+  source $flow_dir/clock_trunk.tcl
+}
+
 # Build the tree from LVT clock cells, with clock wires priced on M5
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \

@@ -68,6 +68,19 @@ set clock_cluster_diameter 50
 set clock_max_skew 30
 set clock_ndr half
 
+# Clock trunk from the port to the muxes
+set clock_trunk 1
+set pair_mux_pattern {g_pair*.u_pair_clock_mux.u_mux}
+set core_mux_pattern u_core_clock_mux.u_mux
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_branch_buffer BUFx12_ASAP7_75t_L
+set trunk_pair_buffer BUFx12_ASAP7_75t_L
+set trunk_repeater_distance 110
+set trunk_port_offset 3.0
+set trunk_mux_offset 3.0
+set trunk_ndr_width {M5:M7 *2}
+set trunk_ndr_spacing {M5:M7 *2}
+
 # Repair behind the tree
 set setup_margin 10
 # Sign-off's extraction read 6 ps less hold than the flow's on an APB input in shift at FF
@@ -85,3 +98,4 @@ set routed_setup_margin 5
 set routed_hold_margin 12
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+

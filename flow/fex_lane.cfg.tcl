@@ -49,6 +49,7 @@ set clock_cluster_size 24
 set clock_cluster_diameter 20
 set clock_max_skew 30
 set clock_ndr root_only
+set clock_trunk 0
 
 # Repair behind the tree
 set setup_margin 10
@@ -64,3 +65,4 @@ set routed_setup_margin 5
 set routed_hold_margin 6
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+

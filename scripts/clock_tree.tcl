@@ -4,6 +4,8 @@ set step clock_tree
 source [file join [file dirname [info script]] read_flat.tcl]
 set clock core_clk
 set insertion_limit 595.0
+# The plan's aim leaves 40 ps of the limit for changes after sign-off
+set insertion_aim 555.0
 set skew_limit 100.0
 
 # Take the derates off, so that the spread is the tree's own
@@ -68,6 +70,9 @@ say [format "earliest %.1f ps (early) at %s" $earliest $earliest_pin]
 say [format "latest %.1f ps (late) at %s" $latest $latest_pin]
 say [format "insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), without derates" \
   $latest $insertion_limit $skew $skew_limit]
+
+say [format "insertion %s the plan's aim of %.0f ps by %.1f ps" \
+  [expr {$latest <= $insertion_aim ? "meets" : "misses"}] $insertion_aim [expr {abs($insertion_aim - $latest)}]]
 
 # Judge the tree
 set failed 0

@@ -26,7 +26,7 @@ PY
 [ $? -eq 0 ] || { echo "fault slow_tile_clock: cannot damage the netlist"; exit 1; }
 
 # Expect a failure on skew or insertion at the slow corner
-if TOP_NETLIST=$work/slow_tile_clock.v CORNERS=SS OUT_DIR=$work/slow_tile_clock \
+if TOP_NETLIST=$work/slow_tile_clock.v MODES=func CORNERS=SS OUT_DIR=$work/slow_tile_clock \
   bash scripts/clock_tree.sh > $work/slow_tile_clock.log 2>&1; then
   echo "fault slow_tile_clock: not caught"
   exit 1

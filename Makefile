@@ -209,10 +209,14 @@ own-check-faults:
 	$(OWN_CHECK_ENV) bash tests/clock_tree_fault.sh
 	bash tests/cell_mix_fault.sh
 
-# Layout picture for the README, drawn by the top's GDS stage
+# Pictures of the top for the README and of one tile for the plan, with the
+# supply metal hidden and the clock trunk drawn over the cells
 .PHONY: picture
-picture: $(TOP_DIR)/final.gds
-	cp $(TOP_DIR)/layout.png doc/layout.png
+picture: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds
+	python3 scripts/draw_layout.py --design $(TOP) --def $(TOP_DIR)/final.def --gds $(TOP_DIR)/final.gds \
+	  --lef $(LANE_DIR)/$(LANE).lef --stop clock_mux --output doc/layout.png --width 1200
+	python3 scripts/draw_layout.py --design $(LANE) --def $(LANE_DIR)/final.def --gds $(LANE_DIR)/final.gds \
+	  --output doc/lane_layout.png --width 600 --trunk-pixels 2
 
 # Random-fill shift drop of both levels, at the split and scale of the
 # functional drop that sign-off judges

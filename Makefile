@@ -20,7 +20,7 @@ LANE_VIEWS := $(LANE_DIR)/$(LANE).lef $(LANE_DIR)/$(LANE).ss.lib $(LANE_DIR)/$(L
 
 .PHONY: all place synth-lane floorplan-lane scan-lane grid-lane global-place-lane stitch-lane place-lane views-lane
 .PHONY: synth-top floorplan-top scan-top grid-top global-place-top stitch-top place-top clean-lane clean-top FORCE
-.PHONY: gds cts-lane global-route-lane route-lane gds-lane cts-top global-route-top route-top gds-top
+.PHONY: gds cts-lane global-route-lane route-lane eco-lane gds-lane cts-top global-route-top route-top eco-top gds-top
 all: place
 place: place-lane place-top
 
@@ -45,7 +45,7 @@ $(1)/$(2).inputs: $(3) $(FLOW_COMMON) flow/$(notdir $(1)).cfg.tcl $(4) FORCE
 $(1)/$(2).odb: $(1)/$(2).inputs
 	@echo "== $(notdir $(1)) $(2)"
 	$(5) $$(call run_pnr,$(3),$(1)/$(2).log)
-	@grep -h "^$(2):\|^floorplan:\|^scan \|^place:\|^cts:\|^global_route:\|^route:" $(1)/$(2).log || true
+	@grep -h "^$(2):\|^floorplan:\|^scan \|^place:\|^cts:\|^global_route:\|^route:\|^eco:" $(1)/$(2).log || true
 endef
 
 # GDS of a routed level with the cells' own layouts, and its picture
@@ -82,7 +82,8 @@ $(eval $(call stage,$(LANE_DIR),stitch,flow/scan_stitch.tcl,$(LANE_DIR)/global_p
 $(eval $(call stage,$(LANE_DIR),place,flow/detail_place.tcl,$(LANE_DIR)/stitch.odb,$(LANE_ENV)))
 $(eval $(call stage,$(LANE_DIR),cts,flow/cts.tcl,$(LANE_DIR)/place.odb,$(LANE_ENV)))
 $(eval $(call stage,$(LANE_DIR),global_route,flow/global_route.tcl,$(LANE_DIR)/cts.odb,$(LANE_ENV)))
-$(eval $(call stage,$(LANE_DIR),final,flow/route.tcl,$(LANE_DIR)/global_route.odb,$(LANE_ENV)))
+$(eval $(call stage,$(LANE_DIR),route,flow/route.tcl,$(LANE_DIR)/global_route.odb $(ROUTED_REPAIR),$(LANE_ENV)))
+$(eval $(call stage,$(LANE_DIR),final,flow/eco.tcl,$(LANE_DIR)/route.odb $(LANE_SDC_ALL),$(LANE_ENV)))
 $(eval $(call merge,$(LANE_DIR),$(LANE),$(TECH_LEF) $(CELL_LEFS),$(CELL_GDS)))
 
 $(LANE_DIR)/views.inputs: flow/views.tcl $(FLOW_COMMON) $(LANE_DIR)/final.odb $(LANE_SDC_ALL) FORCE
@@ -103,7 +104,8 @@ place-lane: $(LANE_DIR)/place.odb
 views-lane: $(LANE_VIEWS)
 cts-lane: $(LANE_DIR)/cts.odb
 global-route-lane: $(LANE_DIR)/global_route.odb
-route-lane: $(LANE_DIR)/final.odb
+route-lane: $(LANE_DIR)/route.odb
+eco-lane: $(LANE_DIR)/final.odb
 gds-lane: $(LANE_DIR)/final.gds
 
 # Top, with the routed tile's views
@@ -122,7 +124,8 @@ $(eval $(call stage,$(TOP_DIR),stitch,flow/scan_stitch.tcl,$(TOP_DIR)/global_pla
 $(eval $(call stage,$(TOP_DIR),place,flow/detail_place.tcl,$(TOP_DIR)/stitch.odb,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),cts,flow/cts.tcl,$(TOP_DIR)/place.odb $(LANE_VIEWS) flow/clock_trunk.tcl,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),global_route,flow/global_route.tcl,$(TOP_DIR)/cts.odb,$(TOP_ENV)))
-$(eval $(call stage,$(TOP_DIR),final,flow/route.tcl,$(TOP_DIR)/global_route.odb,$(TOP_ENV)))
+$(eval $(call stage,$(TOP_DIR),route,flow/route.tcl,$(TOP_DIR)/global_route.odb $(ROUTED_REPAIR),$(TOP_ENV)))
+$(eval $(call stage,$(TOP_DIR),final,flow/eco.tcl,$(TOP_DIR)/route.odb $(TOP_SDC_ALL),$(TOP_ENV)))
 $(eval $(call merge,$(TOP_DIR),$(TOP),$(TECH_LEF) $(CELL_LEFS) $(LANE_DIR)/$(LANE).lef,$(CELL_GDS) $(LANE_DIR)/final.gds))
 
 synth-top: $(TOP_DIR)/synth.v
@@ -134,7 +137,8 @@ stitch-top: $(TOP_DIR)/stitch.odb
 place-top: $(TOP_DIR)/place.odb
 cts-top: $(TOP_DIR)/cts.odb
 global-route-top: $(TOP_DIR)/global_route.odb
-route-top: $(TOP_DIR)/final.odb
+route-top: $(TOP_DIR)/route.odb
+eco-top: $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds
 
 gds: gds-lane gds-top

@@ -92,10 +92,21 @@ set routing_adjustment 0.25
 # The repair of limits also buffers nets over and into the tiles against
 # crosstalk, which no limit asks for: 31,000 buffers at the first try
 set repair_design_after_global_route 0
-set routed_repair_options {-skip_design}
+set routed_limit_repair 0
 set droute_end_iterations 64
 set routed_setup_margin 5
 set routed_hold_margin 12
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# ECO
+set eco_modes {func shift capture}
+# The router's extracted setup slack reads about 17 ps below sign-off's here,
+# and its hold slack 1 ps above
+set eco_setup_margin 0
+set eco_hold_margin 2
+set eco_repair_setup_margin 5
+set eco_repair_hold_margin 4
+# Limit repair would buffer nets over the tiles against crosstalk here too
+# (see Routing), so limit violations are only reported
+set eco_repair_design 0

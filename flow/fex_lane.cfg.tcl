@@ -59,10 +59,21 @@ set hold_buffer_percent 8
 # Routing
 set routing_adjustment 0.25
 set repair_design_after_global_route 1
-set routed_repair_options {}
+set routed_limit_repair 1
 set droute_end_iterations 64
 set routed_setup_margin 5
 set routed_hold_margin 6
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# ECO
+set eco_modes {func shift capture}
+# The router's extracted setup slack reads about 24 ps below sign-off's on the
+# tile's outputs, since its timer takes the reference register's early clock
+# arrival for output budgets, and its hold slack reads 2 ps above. A mode
+# therefore fails on setup only under 0, and on hold under the routed margin.
+set eco_setup_margin 0
+set eco_hold_margin 6
+set eco_repair_setup_margin 5
+set eco_repair_hold_margin 8
+set eco_repair_design 1

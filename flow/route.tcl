@@ -9,12 +9,14 @@ set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 global_route -congestion_report_file $build_dir/route.congestion.rpt
 detailed_route -output_drc $build_dir/route.drc.rpt -droute_end_iter $droute_end_iterations -verbose 1
 
-# Repair setup and hold on extracted wires, routing each round again
+# Repair setup and hold on extracted wires where the router has a step for it.
+# The ECO stage repairs what is left in every mode either way.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $extraction_rules] \
-  -route_args [list -droute_end_iter $droute_end_iterations] \
-  -hold_args [list -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count] {*}$routed_repair_options
+if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
+  source $::env(ROUTED_REPAIR)
+} else {
+  puts "route: no routed repair step, so the ECO stage takes every repair"
+}
 detailed_route -check_only -output_drc $build_dir/route.drc.rpt
 set report [open $build_dir/route.drc.rpt]
 set text [read $report]
@@ -34,15 +36,11 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-# Write the database, DEF and netlist before extraction, which drops the router's patches
-write_stage final
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-write_verilog -include_pwr_gnd $build_dir/final.pg.v
+# Write the database before extraction, which drops the router's patches
+write_stage route
 
 # Time the extracted layout at both corners
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/final.spef
 report_size route
 report_corners route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/route.limits.rpt

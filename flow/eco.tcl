@@ -1,0 +1,285 @@
+# Sign-off timing and repair of the routed layout
+
+source [file join [file dirname [info script]] common.tcl]
+read_corners
+read_db $build_dir/route.odb
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Extract the wires and read them into every scene
+proc annotate_extraction {} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::build_dir/final.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $::build_dir/final.spef
+  }
+}
+
+# Count the violations of one limit at one scene
+proc count_limit_violations {check scene} {
+  with_output_to_variable text [list report_check_types $check -violators -scenes $scene]
+  set violations [regexp -all -line {VIOLATED} $text]
+  if {$violations == 0 && [regexp {[0-9]} $text]} {
+    error "eco: the $check report holds entries in a form not counted here"
+  }
+  return $violations
+}
+
+# Worst and total negative slack of setup and hold, and the slew and
+# capacitance violations, of one mode at one corner
+proc scene_figures {mode corner} {
+  set scene $::mode_scene($mode,$corner)
+  set figures {}
+  foreach {min_max check} {max setup min hold} {
+    set worst [sta::worst_slack -$min_max -scene $scene]
+    if {abs($worst) > 1e20} {
+      error "eco: $mode $corner has no timed path for $check"
+    }
+    lappend figures $worst [sta::total_negative_slack -$min_max -scene $scene]
+  }
+  lappend figures [count_limit_violations -max_slew $scene] [count_limit_violations -max_capacitance $scene]
+  return $figures
+}
+
+# Checks that fail in one mode at either corner, printed if asked
+proc failed_checks {mode {print 0}} {
+  set checks {}
+  foreach corner {SS FF} {
+    lassign [scene_figures $mode $corner] setup setup_total hold hold_total slews loads
+    if {$print} {
+      puts [format "eco: %s %s setup worst slack %.1f ps, total negative slack %.1f ps" \
+        $mode $corner $setup $setup_total]
+      puts [format "eco: %s %s hold worst slack %.1f ps, total negative slack %.1f ps" \
+        $mode $corner $hold $hold_total]
+      puts [format "eco: %s %s %d slew and %d capacitance violations" $mode $corner $slews $loads]
+    }
+    if {$setup < $::eco_setup_margin} {
+      lappend checks setup
+    }
+    if {$hold < $::eco_hold_margin} {
+      lappend checks hold
+    }
+    if {$slews + $loads > 0} {
+      lappend checks limits
+    }
+  }
+  return [lsort -unique $checks]
+}
+
+# Print every mode and corner, and return the checks that fail in each mode
+proc report_modes {} {
+  set failures {}
+  foreach mode $::eco_modes {
+    set checks [failed_checks $mode 1]
+    if {[llength $checks] > 0} {
+      dict set failures $mode $checks
+    }
+  }
+  dict for {mode checks} $failures {
+    puts "eco: $mode fails [join $checks {, }]"
+  }
+  return $failures
+}
+
+# Master, location and orientation of a cell
+proc cell_place {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+# Sorted pins of a net
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Placement of every cell and the pins of every signal net
+proc layout_snapshot {} {
+  set cells {}
+  set nets {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [cell_place $inst]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return [list $cells $nets]
+}
+
+# Lock the placed cells that stand as in the snapshot, and return their names
+proc lock_unchanged_cells {cells_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [cell_place $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $name
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+}
+
+# Read each sign-off mode's constraints into a mode of its own, after the
+# wires, because the port budgets count from the extracted clock arrivals. The
+# first mode takes over the slow and fast scenes of read_corners, and each
+# later one gets a pair of its own. Both corners of a mode share its
+# constraints, so the budgets' reference register is the one nearest the mean
+# at both: on the tile that moved port slack by 3 ps from sign-off's choice.
+set start [clock seconds]
+annotate_extraction
+set macro_libs [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : {}}]
+set macro_libs_fast [expr {[info exists ::env(MACRO_LIBS_FAST)] ? $::env(MACRO_LIBS_FAST) : {}}]
+set ::clock_tree_built 1
+foreach mode $eco_modes {
+  set_mode $mode
+  if {$mode eq [lindex $eco_modes 0]} {
+    set mode_scene($mode,SS) slow
+    set mode_scene($mode,FF) fast
+  } else {
+    set mode_scene($mode,SS) ${mode}_slow
+    set mode_scene($mode,FF) ${mode}_fast
+    define_scene $mode_scene($mode,SS) -mode $mode -liberty [concat $::env(LIBS_SS) $macro_libs]
+    define_scene $mode_scene($mode,FF) -mode $mode -liberty [concat $::env(LIBS_FF) $macro_libs_fast]
+    foreach corner {SS FF} {
+      read_spef -corner $mode_scene($mode,$corner) $build_dir/final.spef
+    }
+  }
+  read_sdc constraints/$design.$mode.sdc
+  set_propagated_clock [all_clocks]
+  set_timing_settings
+}
+puts "eco: timing the routed layout"
+set failures [report_modes]
+puts "eco: timed in [expr {[clock seconds] - $start}] s"
+
+if {[dict size $failures] == 0} {
+  puts "eco: nothing to fix in any mode or corner"
+} else {
+  # Take the fillers out and record the layout ahead of the edit
+  set start [clock seconds]
+  remove_fillers
+  lassign [layout_snapshot] cells_before nets_before
+  global_route -start_incremental
+
+  # Edit: repair each failing mode in turn, with its checks timed again,
+  # because a repair in one mode often mends the others too. Hold repair pushes
+  # neighbours aside to make room for its buffers, so the unchanged cells are
+  # locked for it, but setup repair must stay free to resize them.
+  foreach mode [dict keys $failures] {
+    set_mode $mode
+    set checks [failed_checks $mode]
+    if {"limits" in $checks} {
+      if {$eco_repair_design} {
+        repair_design
+      } else {
+        puts "eco: $mode slew and capacitance violations are left, since limit repair is off at this level"
+      }
+    }
+    if {"setup" in $checks} {
+      repair_timing -setup -setup_margin $eco_repair_setup_margin -skip_cell_moves
+    }
+    if {"hold" in $checks} {
+      set locked [lock_unchanged_cells $cells_before]
+      repair_timing -hold -hold_margin $eco_repair_hold_margin -setup_margin 0 -skip_cell_moves \
+        -hold_missed_only -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+      unlock_cells $locked
+    }
+  }
+
+  # Legalize new and resized cells only
+  set locked [lock_unchanged_cells $cells_before]
+  detailed_placement
+  unlock_cells $locked
+  check_placement
+
+  # Take the wires off every net whose pins changed or moved
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_place $inst]} {
+      dict set moved $name 1
+    }
+  }
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} {
+        break
+      }
+      set changed [dict exists $moved [[$iterm getInst] getName]]
+    }
+    if {!$changed} {
+      continue
+    }
+    incr rerouted
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $moved] cells new, resized or moved, $rerouted nets to route again"
+
+  # Route the changed nets, then fill the rows again
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter $droute_end_iterations -verbose 1
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+  puts "eco: edited and routed in [expr {[clock seconds] - $start}] s"
+}
+
+# Count the router's and the antenna violations
+detailed_route -check_only -output_drc $build_dir/eco.drc.rpt
+set report [open $build_dir/eco.drc.rpt]
+set text [read $report]
+close $report
+set violations [regexp -all -line {^\s*violation type} $text]
+if {$violations == 0 && [string trim $text] ne ""} {
+  error "eco: the router's report holds markers in a form not counted here"
+}
+puts "eco: $violations router violations"
+set antennas [check_antennas -report_file $build_dir/eco.antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+# Write the database, DEF and netlist ahead of a new extraction. The first
+# extraction left the wiring as it was, so an unchanged layout is written
+# after it.
+write_stage final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final.pg.v
+
+# Time the edited layout again
+if {[dict size $failures] > 0} {
+  set start [clock seconds]
+  annotate_extraction
+  puts "eco: timing the edited layout"
+  set left [report_modes]
+  puts "eco: timed in [expr {[clock seconds] - $start}] s"
+  if {[dict size $left] > 0} {
+    puts "eco: [dict size $left] modes still fail"
+  }
+}
+report_size eco

@@ -38,6 +38,10 @@ run_synth = @DESIGN=$(1) SYNTH_NETLIST=$(2) SYNTH_STAGES=$(dir $(2))synth.stages
   $(SYNTH_EXE) tools/synth.tcl > $(dir $(2))synth.log 2>&1 \
   || { tail -30 $(dir $(2))synth.log; exit 1; }
 
+# The router's own repair on extracted wires, which the routing stage sources
+ROUTED_REPAIR ?= tools/routed_repair.tcl
+export ROUTED_REPAIR
+
 # run_pnr SCRIPT LOG
 run_pnr = $(PNR_EXE) -threads $(NUM_THREADS) -exit $(1) > $(2) 2>&1 \
   || { tail -30 $(2); exit 1; }

@@ -8,9 +8,10 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # Capture mode: scan_en low, so the scan flops take D and the clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
-# Drivers and loads
+# Drivers and loads. An output drives the top's wire up to its first repeater,
+# at most about 75 um or 14 fF, and that repeater's input.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+set_load 15 [all_outputs]
 
 # Budgets on the core clock. The scan ports carry nothing while scan_en is low,
 # and the top pin's token 100 ps and 300 ps of wire keep them timed.

@@ -5,9 +5,10 @@ create_clock -name core_clk -period 1176 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Drivers and loads
+# Drivers and loads. An output drives the top's wire up to its first repeater,
+# at most about 75 um or 14 fF, and that repeater's input.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+set_load 15 [all_outputs]
 
 # scan_en stays free, so that the flow repairs hold on the scan paths
 # too. scan_out keeps the shift mode's 465 ps inside the tile.

@@ -8,9 +8,10 @@ set_clock_uncertainty -hold 8 [get_clocks shift_clk]
 # Shift mode: scan_en high, so the scan flops take SI and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
-# Drivers and loads
+# Drivers and loads. An output drives the top's wire up to its first repeater,
+# at most about 75 um or 14 fF, and that repeater's input.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+set_load 15 [all_outputs]
 
 # Budgets on the shift clock. scan_in gets the pin's 1,000 ps and 300 ps of wire.
 # scan_out leaves 465 ps in the tile, because pair 3 reaches the top's pair-0 edge

@@ -33,7 +33,9 @@ Clocks and modes
 
 The clocks and the case analysis of each mode follow the Migmatite-FEX plan, section "Levels, clocks and modes".
 Every clock has 35 ps of setup and 8 ps of hold uncertainty. Cell and net delays are derated by 5% early and late.
-Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
+Every input is driven by a ``BUFx4_ASAP7_75t_R``. A top output carries 5 fF. A tile output carries 15 fF: the top's
+wire up to its first repeater, which the router places within about 75 um of the pin (14 fF on M4 to M6), and that
+repeater's input.
 
 .. list-table::
    :header-rows: 1

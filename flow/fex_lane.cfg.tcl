@@ -8,8 +8,9 @@ set derate_early 0.95
 
 # Floorplan
 set site asap7sc7p5t
-set core_utilization 0.54
-set aspect_ratio 1.1
+# Outline fixed at RTL freeze: the first scan netlist at 54% of the core, aspect 1.1
+set core_width 78.408
+set core_height 86.400
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

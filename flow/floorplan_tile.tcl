@@ -11,21 +11,16 @@ read_verilog $build_dir/synth.v
 link_design $design
 read_sdc $::env(SDC_FILE)
 
-# Derive the outline from the cell area after scan
+# Take the outline fixed at RTL freeze, and report the utilization it gives
 set synth_area [cell_area]
 set scan_area [cell_area 1]
 set row_height 0.270
-set site_width 0.054
-set core_area [expr {$scan_area / $core_utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: synthesized cell area %.1f um2, %.1f um2 with scan flops" $synth_area $scan_area]
-puts [format "floorplan: core %.3f x %.3f um (%d rows), die %.3f x %.3f um, aspect %.3f" \
+puts [format "floorplan: core %.3f x %.3f um (%d rows), die %.3f x %.3f um, %.1f%% of the core after scan" \
   $core_width $core_height [expr {round($core_height / $row_height)}] $die_width $die_height \
-  [expr {$core_height / $core_width}]]
+  [expr {100 * $scan_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -200,7 +200,8 @@ def check_lane(args, design, masters, settings):
     height = (y1 - y0 - 2 * margin) / dbu
     print(f"tile: core {width:.3f} x {height:.3f} um")
     check(1.0 <= height / width <= 1.2, f"core aspect {height / width:.3f} within 1.0 to 1.2")
-    check(float(settings["core_utilization"]) == 0.54, "starting utilization set to 54%")
+    die_area = (x1 - x0) * (y1 - y0) / dbu / dbu
+    check(7130 <= die_area <= 7140, f"die {die_area:.1f} um2, the outline fixed at RTL freeze (7,130 to 7,140 um2)")
     core, cells, _ = placed_utilization(design, masters)
     core_only = width * height
     utilization = cells / core_only

@@ -200,7 +200,7 @@ include tools/sim.mk
 # The flat sessions run in the router's timer, which takes half a minute
 # where sta takes eight. sta gave the same slack within 1 ps on func SS.
 OWN_CHECK_ENV := TIMER=$(PNR_EXE) THREADS=4
-.PHONY: flat-timing clock-tree cell-mix own-check-faults
+.PHONY: flat-timing clock-tree cell-mix cell-breakdown own-check-faults
 flat-timing:
 	$(OWN_CHECK_ENV) bash scripts/flat_timing.sh
 clock-tree:
@@ -208,10 +208,13 @@ clock-tree:
 cell-mix:
 	python3 scripts/cell_mix.py --lane-def $(LANE_DIR)/final.def --top-def $(TOP_DIR)/final.def \
 	  --lane-lef $(LANE_DIR)/$(LANE).lef
+cell-breakdown:
+	python3 scripts/cell_breakdown.py --build $(BUILD)
 own-check-faults:
 	$(OWN_CHECK_ENV) bash tests/flat_timing_fault.sh
 	$(OWN_CHECK_ENV) bash tests/clock_tree_fault.sh
 	bash tests/cell_mix_fault.sh
+	bash tests/cell_breakdown_fault.sh $(BUILD)
 
 # Pictures of the top for the README and of one tile for the plan, with the
 # supply metal hidden and the clock trunk drawn over the cells
@@ -232,7 +235,7 @@ shift-ir-fault:
 
 # Sign-off of every level, then the project's own checks. Every step runs, and
 # the target fails if any of them failed.
-OWN_CHECKS := flat-timing clock-tree cell-mix shift-sim xcheck shift-ir equiv-top
+OWN_CHECKS := flat-timing clock-tree cell-mix cell-breakdown shift-sim xcheck shift-ir equiv-top
 .PHONY: signoff signoff-lane signoff-top
 signoff: gds
 	@failed=0; \

@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2 +ready=wait",
-      "+test=random +seed=3 +span=6",
+      "+test=capture +seed=3 +span=6",
       "+test=dependences",
       "+test=stalls",
       "+test=lanes",

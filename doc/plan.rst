@@ -787,9 +787,12 @@ interface. It has these runs, each named by ``test=<name>``.
      - what it covers
    * - ``workload``
      - sustained traffic on every lane and write-back port, measuring throughput and giving the activity for power
-   * - ``random`` (three seeds)
-     - random traffic with flushes, settings writes and counter reads, under a random scheduler, a scheduler that
-       waits for ``sch_valid`` before it raises ``sch_ready``, and a small register set so that requests collide
+   * - ``random`` (two seeds)
+     - random traffic with flushes, settings writes and counter reads, under a random scheduler and a scheduler that
+       waits for ``sch_valid`` before it raises ``sch_ready``
+   * - ``capture``
+     - capture mode (``test_mode`` high, ``scan_en`` low, the scan clocks still): core and APB resets through the
+       test-mode reset bypass, then full and random traffic on a small register set so that requests collide
    * - ``dependences``
      - dependence distances of one to five groups on every lane pair, with several writers of one register in a
        group

@@ -57,6 +57,11 @@ module fex_tb;
   logic apb_pslverr;
   logic [31:0] scan_out;
 
+  // Test pins, held for the whole run
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [3:0] scan_clock = '0;
+
   fex_cluster dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -83,12 +88,12 @@ module fex_tb;
     .apb_prdata(apb_prdata),
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_clk0(1'b0),
-    .scan_clk1(1'b0),
-    .scan_clk2(1'b0),
-    .scan_clk3(1'b0),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_clk0(scan_clock[0]),
+    .scan_clk1(scan_clock[1]),
+    .scan_clk2(scan_clock[2]),
+    .scan_clk3(scan_clock[3]),
     .scan_in(32'd0),
     .scan_out(scan_out)
   );
@@ -105,6 +110,13 @@ module fex_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+
+    // Select capture mode before the first clock edge
+    if (test_name == "capture") begin
+      test_mode = 1;
+      scan_en = 0;
+    end
+    build_hypotheses();
   end
 
   // Core clock, and an APB clock whose edges drift against it
@@ -146,14 +158,21 @@ module fex_tb;
   fex_model hypotheses[$];
   longint cycle = 0;
 
-  initial begin
+  // In test mode the pin drives the core reset directly, so it acts on the first edge
+  // after each change and only the zero-depth hypothesis is allowed.
+  function automatic void build_hypotheses();
+    fex_model hypothesis;
+    if (test_mode) begin
+      hypothesis = new("reset 0/0, test mode", 0, 0);
+      hypotheses.push_back(hypothesis);
+      return;
+    end
     for (int entry = 1; entry <= 2; entry++)
       for (int leave = 1; leave <= 2; leave++) begin
-        fex_model hypothesis;
         hypothesis = new($sformatf("reset %0d/%0d", entry, leave), entry, leave);
         hypotheses.push_back(hypothesis);
       end
-  end
+  endfunction
 
   function automatic fex_model model();
     return hypotheses[0];
@@ -570,9 +589,10 @@ module fex_tb;
   int apb_waits_minimum = 0;
   int apb_waits_extra = 0;
 
-  // APB reset release: synchronizer edges, then cycles with ready low while the domain learns the core's state
-  localparam int APB_RESET_EDGES_MIN = 3;
-  localparam int APB_RESET_EDGES_MAX = 4;
+  // APB reset release: synchronizer edges, then cycles with ready low while the domain learns the core's state.
+  // In test mode the pin drives the reset directly, so the domain leaves it on the first edge.
+  int apb_reset_edges_min = 3;
+  int apb_reset_edges_max = 4;
   localparam int APB_LEARNING_CYCLES = 3;
 
   // Last read's outcome
@@ -780,8 +800,8 @@ module fex_tb;
 
   // Wait bounds of an access whose setup phase ends at the given APB edge after the reset pin rises
   function automatic void apb_waits_after_reset(int setup_edge);
-    apb_waits_minimum = APB_RESET_EDGES_MIN + APB_LEARNING_CYCLES - setup_edge;
-    apb_waits_extra = APB_RESET_EDGES_MAX + APB_LEARNING_CYCLES - setup_edge;
+    apb_waits_minimum = apb_reset_edges_min + APB_LEARNING_CYCLES - setup_edge;
+    apb_waits_extra = apb_reset_edges_max + APB_LEARNING_CYCLES - setup_edge;
     if (apb_waits_minimum < 0)
       fail($sformatf("no wait bound for a setup phase ending at APB edge %0d after the reset", setup_edge));
   endfunction
@@ -800,10 +820,10 @@ module fex_tb;
         edges++;
       if (apb_presetn === 1'b1)
         after_rise++;
-      if (after_rise >= APB_RESET_EDGES_MIN + APB_LEARNING_CYCLES)
+      if (after_rise >= apb_reset_edges_min + APB_LEARNING_CYCLES)
         break;
       #5;
-      if (edges > APB_RESET_EDGES_MAX && apb_pready !== 1'b0)
+      if (edges > apb_reset_edges_max && apb_pready !== 1'b0)
         fail($sformatf("apb_pready is high in APB cycle %0d after the reset pin rose, in the reset or learning",
                        after_rise));
     end

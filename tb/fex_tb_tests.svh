@@ -758,6 +758,104 @@
     finish_run();
   endtask
 
+  // Core reset in test mode, with the outputs checked on the first edge after each pin change
+  task automatic capture_core_reset(int length);
+    quiet_requests++;
+    foreach (hypotheses[h])
+      hypotheses[h].expect_reset_alone();
+    rst_n_next = 0;
+    tick();
+    core_reset_changed = $realtime;
+    tick();
+    if (dec_ready !== 1'b0 || sch_valid !== '0)
+      fail($sformatf("dec_ready %b sch_valid %b on the first edge after rst_n fell in test mode", dec_ready,
+                     sch_valid));
+    ticks(length - 2);
+    rst_n_next = 1;
+    wb_all_busy = 1;
+    tick();
+    core_reset_changed = $realtime;
+    tick();
+    if (dec_ready !== 1'b1)
+      fail("dec_ready is still low on the first edge after rst_n rose in test mode");
+    ticks(5);
+    wb_all_busy = 0;
+    settle_after_core_reset();
+    quiet_requests--;
+    $display("cycle %0d: core reset of %0d cycles in test mode done", cycle, length);
+  endtask
+
+  // Capture mode at speed, with both resets driven straight from the pins
+  task automatic run_capture();
+    int span;
+    longint first_count;
+    span = stimulus.register_span;
+    void'($value$plusargs("span=%d", span));
+    stimulus.register_span = span;
+    apb_reset_edges_min = 1;
+    apb_reset_edges_max = 1;
+    stimulus.fill_percent = 90;
+    ready_policy = READY_RANDOM;
+    wb_extra_percent = 35;
+    $display("capture mode: test_mode %b scan_en %b, scan clocks held at %b", test_mode, scan_en, scan_clock);
+    ticks(100);
+
+    // Core resets in mid-traffic, with counter reads waiting
+    fork
+      read_counters();
+      begin
+        ticks($urandom_range(2, 12));
+        capture_core_reset(48);
+      end
+    join
+    ticks(40);
+    write_settings(ADDRESS_LANE_DISABLE, 32'h24);
+    ticks(40);
+    capture_core_reset(48 + $urandom_range(0, 30));
+    apb_read(ADDRESS_STATUS);
+    apb_read(ADDRESS_LANE_DISABLE);
+    ticks(40);
+
+    // Settings absent for 16 cycles after a core reset alone
+    settings_window_case($urandom_range(0, 7));
+    ticks(40);
+
+    // APB resets, with accesses in the first APB cycles after them
+    access_after_apb_reset(1, 1, ADDRESS_LANE_DISABLE, 32'h81);
+    ticks(30);
+    access_after_apb_reset(2, 0, ADDRESS_EXECUTED, 0);
+    ticks(30);
+    apb_read(ADDRESS_CTRL);
+    apb_read(ADDRESS_LANE_DISABLE);
+    write_settings(ADDRESS_LANE_DISABLE, 32'h0);
+
+    // Full groups over every register with every write-back port busy
+    stimulus.register_span = 31;
+    traffic = TRAFFIC_FULL;
+    ready_policy = READY_ALWAYS;
+    wb_all_busy = 1;
+    wb_delay_max = 2;
+    first_count = accepted_operations;
+    fork
+      read_counters();
+      ticks(400);
+    join
+    $display("cycle %0d: %0d operations taken at full rate in capture mode", cycle, accepted_operations - first_count);
+
+    // Random traffic with stalls and flushes
+    stimulus.register_span = span;
+    traffic = TRAFFIC_RANDOM;
+    ready_policy = READY_RANDOM;
+    wb_all_busy = 0;
+    wb_delay_max = 6;
+    repeat (4) begin
+      ticks($urandom_range(60, 150));
+      flush_next = 1;
+    end
+    ticks(100);
+    finish_run();
+  endtask
+
   initial begin
     #1;
     if (test_name == "reset_minimum") begin
@@ -776,6 +874,7 @@
       "flush": run_flush();
       "review": run_review();
       "apb": run_apb();
+      "capture": run_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

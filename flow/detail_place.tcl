@@ -7,6 +7,28 @@ read_stage stitch
 set_routing_layers -signal $routing_layers
 buffer_ports -inputs -outputs
 
+# Hold each data port's net as buffered. Setup repair otherwise rebuilds logic
+# onto an input whose only loads were repeaters: wb_accept[0] of the tile met two
+# AND gates after the tree.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set held 0
+foreach port [get_ports *] {
+  if {[get_full_name $port] in $clock_sources} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $port]
+  if {$net ne ""} {
+    set_dont_touch $net
+    incr held
+  }
+}
+puts "place: $held port nets held"
+
 # Buffer the scan enable and long nets, then legalize
 estimate_parasitics -placement
 repair_design

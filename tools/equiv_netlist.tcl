@@ -21,11 +21,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_cells $netlist
 
-# Drop the scan outputs, which carry nothing in functional mode
+# Drop the scan outputs, which carry nothing in functional mode. The flow holds
+# every port's net, so release the net first.
 set block [ord::get_db_block]
 set removed 0
 foreach bterm [$block getBTerms] {
   if {[string match "scan_out*" [$bterm getName]]} {
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
     odb::dbBTerm_destroy $bterm
     incr removed
   }

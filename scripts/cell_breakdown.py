@@ -54,6 +54,7 @@ STEP_NAMES = {
 REBUILT = re.compile(r"\[INFO RSZ-9903\] Rebuilt (\d+) cones")
 FILLERS = re.compile(r"\[INFO DPL-0001\] Placed (\d+) filler instances")
 SIZE_LINE = re.compile(r"^(\w+): (\d+) cells, cell area")
+TAKEN_BACK = re.compile(r"\[INFO RSZ-9930\] The repair is taken back")
 TIMING_TABLE = re.compile(r"^\s*Iter\s+\|\s+Removed\s+\|.*\|\s+Cloned\s+\|")
 TIMING_FINAL = re.compile(r"^\s*final\s+\|\s*(\d+)\s+\|\s*(\d+)\s+\|\s*(\d+)\s+\|\s*(\d+)\s+\|")
 SCAN_SWAP = re.compile(r"^scan swap: (\d+) flops replaced by scan flops, (\d+) with an inverter on Q")
@@ -162,6 +163,7 @@ def repair_steps(stage, lines, path, start_count):
     changes = collections.Counter()
     rebuilt = 0
     in_timing_table = False
+    before_repair = None
     fillers = 0
     for line in lines:
         for event, pattern in EVENTS.items():
@@ -174,8 +176,15 @@ def repair_steps(stage, lines, path, start_count):
         match = FILLERS.search(line)
         if match:
             fillers += int(match.group(1))
+        # A setup repair that the tool takes back undoes what it logged
+        if TAKEN_BACK.search(line):
+            if before_repair is None:
+                raise BreakdownError(f"{path}: a repair taken back with no repair before it")
+            changes = before_repair
+            before_repair = None
         if TIMING_TABLE.search(line):
             in_timing_table = True
+            before_repair = collections.Counter(changes)
         elif in_timing_table:
             match = TIMING_FINAL.search(line)
             if match:

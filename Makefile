@@ -245,7 +245,10 @@ signoff: gds
 	done; \
 	echo "signoff: $$failed step(s) failed"; \
 	test $$failed -eq 0
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv in place of
+# comparing them with it
+SIGNOFF_FLAGS ?=
 signoff-lane:
-	signoff run signoff/$(LANE).toml -j $(NUM_THREADS) --out $(BUILD)/signoff/$(LANE)
+	signoff run signoff/$(LANE).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LANE)
 signoff-top:
-	signoff run signoff/$(TOP).toml -j 4 --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)

@@ -9,7 +9,8 @@ buffer_ports -inputs -outputs
 
 # Hold each data port's net as buffered. Setup repair otherwise rebuilds logic
 # onto an input whose only loads were repeaters: wb_accept[0] of the tile met two
-# AND gates after the tree.
+# AND gates after the tree. The supply nets stay free, or fill added later gets
+# no supply connection.
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -17,15 +18,13 @@ foreach clock [all_clocks] {
   }
 }
 set held 0
-foreach port [get_ports *] {
-  if {[get_full_name $port] in $clock_sources} {
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in $clock_sources || $net eq "NULL" || [$net getSigType] ni {SIGNAL SCAN RESET}} {
     continue
   }
-  set net [get_nets -quiet -of_objects $port]
-  if {$net ne ""} {
-    set_dont_touch $net
-    incr held
-  }
+  set_dont_touch [get_nets [$net getName]]
+  incr held
 }
 puts "place: $held port nets held"
 

@@ -623,38 +623,99 @@ Die height
 
 The first synthesis at BYPASS_DEPTH 3 has more flops than the estimate (3,580 against 3,100), so the outline came
 out about 6% wider and 5% taller, and the die with it. The tile outline is fixed at RTL freeze, from the first
-synthesis's area at 54% utilization. The die, the channel
-widths and the wire lengths in the budgets below follow from it. Channels between neighbouring tiles are at most
-12 um wide, and each tile's aspect stays between 1.0 and 1.2.
+synthesis's area at 54% utilization, and the flow takes it as fixed: a later synthesis does not move it. The die,
+the channel widths and the wire lengths in the budgets below follow from it. Channels between neighbouring tiles are
+at most 12 um wide, and each tile's aspect stays between 1.0 and 1.2.
+
+.. figure:: lane_layout.png
+   :width: 50%
+
+   One routed tile, pin edge at the top: cells in grey, the clock tree from the pin in red, and its branches
+   behind clock gates in pale red. Drawn by ``make picture`` with every metal layer hidden.
 
 Clock and power
 ---------------
 
 ``clk`` enters at the southwest corner, far from most tiles. M6 is closed over the tiles, so the trunk runs up the
-west strip and then along the spine to its centre, with a non-default rule and LVT clock cells. From the centre,
-balanced branches feed each column's pair mux and the top's leaf clusters. Each tile's clock pin is at the middle
-of its pin edge. The longest path is about 560 um: 120 um up the west strip, 185 um to the spine's centre, 130
-um to the outer column, and about 125 um (38 + 84) from the tile's clock pin to its far corner.
+middle of the west strip and then along the spine's middle line to its centre, in LVT ``BUFx12`` cells with a rule
+of double width and spacing on M5 to M7. From the centre buffer, two branch buffers midway between their columns
+feed the four pair muxes, and the centre buffer also feeds the core mux. A ``BUFx12`` beside each pair mux drives
+its two tiles' clock pins, 35 um away on either side of the spine, because the mux's own ``AO22x2`` gave those pins
+a 167 ps edge. Each tile's clock pin is at the middle of its pin edge. The trunk is built by script at the clock
+tree stage and held as built. The tree builder then builds the top's leaf clusters and clock-gate branches behind
+the core mux, and balances them against the tiles' pins, whose insertion it takes from the tile's timing view.
 
 The target is at most 595 ps of insertion and 100 ps of skew over every core-clock register of the block, tile
-registers included. Both are measured on the flat design at every corner, because the tiles' own trees and the
-top's tree add. The insertion cap matches the core's other clusters.
+registers included. Both are measured on the flat design in func and capture at every corner, because the tiles'
+own trees and the top's tree add. The insertion cap matches the core's other clusters. The flow aims at 555 ps, so
+that 40 ps stay for later changes, and two builds that differ only in non-clock logic should agree within 15 ps.
+
+The trunk's delay follows from its segments. At SS a ``BUFx12`` that drives about 100 um of the rule's wire and
+the next ``BUFx12`` takes 35 to 42 ps. The wire of a segment of length L adds rcL^2/2, with r about 10 ohm/um and c
+about 0.2 fF/um at double width, which is 12 ps for 108 um. The path to a tile pin has the root buffer beside the port
+(30 ps), two repeaters, the centre buffer and a branch buffer (4 x 40 ps), the mux (25 ps), the pair buffer (35 ps),
+and segments of 105, 108, 108, 91 and 46 um (45 ps). That gives about 295 ps to a tile pin and, with the tile's own
+185 to 210 ps, about 480 to 505 ps at the tile registers. The top's registers behind the core mux follow at
+whatever the tree builder balances them to.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock tree figure
-     - estimate
-     - first clock tree, flat at SS
-   * - insertion, pin to the farthest tile register
-     - 460 to 535 ps of 595 ps
-     - 444.7 to 494.7 ps
-   * - skew over the block
-     - within 100 ps
-     - 50.0 ps
-   * - insertion inside a tile
-     - not estimated
-     - 185 to 218 ps
+   * - point on the trunk, SS, func, without derates
+     - length before it
+     - derived arrival
+     - routed arrival (run 010)
+   * - root buffer beside the port, output
+     - 3 um
+     - 30 ps
+     - 31.2 ps
+   * - repeater in the west strip, output
+     - 105 um
+     - 81 ps
+     - 74.7 ps
+   * - repeater at the spine's west end, output
+     - 108 um
+     - 133 ps
+     - 128.4 ps
+   * - centre buffer, output
+     - 108 um
+     - 185 ps
+     - 178.3 ps
+   * - core mux, input
+     - 3 um
+     - 185 ps
+     - 180.2 ps
+   * - branch buffer, output
+     - 91 um
+     - 233 ps
+     - 225.7 to 226.5 ps
+   * - pair mux, output
+     - 46 um
+     - 260 ps
+     - 251.8 to 254.2 ps
+   * - tile clock pin
+     - 35 um after the pair buffer
+     - 295 ps
+     - 291.5 to 295.8 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat core clock, func and capture alike (run 010)
+     - insertion
+     - skew
+   * - SS
+     - 531.9 ps, 23.1 ps under the aim
+     - 65.6 ps
+   * - TT
+     - 397.4 ps
+     - 46.8 ps
+   * - FF
+     - 322.1 ps
+     - 37.7 ps
+
+The latest registers are the top's, behind the core mux. A build whose netlist differs only in the reset
+synchronizer came within 5.6 ps at SS and 3.8 ps at FF (run 008).
 
 The tiles have M1 rails, M2 follow-pins, M5 and M6 straps, and their supply pins on M6. The top adds M7 straps
 and an M8 and M9 mesh, fed from bumps on a 50 um grid that alternate VDD and VSS over the whole block. A tile
@@ -748,31 +809,39 @@ Size
 
    * - figure
      - plan
-     - first synthesis, and after routing
+     - first synthesis, and after routing (run 010)
    * - cells a tile
      - about 24,000
-     - 21,952, and 28,372 after routing
+     - 21,969, and 29,044 after routing
    * - flops a tile
      - 3,100
      - 3,580
    * - cells in the top's own logic
      - about 14,000
-     - 17,868, and 44,991 after routing
+     - 17,839, and 43,736 after routing
    * - flops in the top
      - 5,700
-     - 5,590
-   * - placed instances
+     - 5,593
+   * - placed instances, fillers left out
      - about 206,000 (8 x 24,000 + 14,000)
-     - 271,967 after routing, without fill
+     - 193,591 at synthesis, 276,088 after routing (261,951 without taps and end caps)
    * - ``BYPASS_DEPTH``
      - 2
      - 3 (17,607 cells at depth 1, 20,292 at depth 2, 21,952 at depth 3)
 
 ``BYPASS_DEPTH`` moves a tile by about 1,500 cells a step, more than anything else. You set it at the first
-synthesis to the depth that brings the tile nearest 24,000 cells, within 1 to 3. The top's 14,000 cells are a
-close estimate once the spine's repeaters are counted, and the first synthesis and placement give the figure. The
-spine's long wires took about 17,000 repeaters at placement, so the top's own cells are about three times the
-estimate after routing.
+synthesis to the depth that brings the tile nearest 24,000 cells, within 1 to 3. At synthesis the block is within
+the plan. After routing it is about a third over, and the top alone about three times its estimate.
+
+The spine's wires account for most of the top's growth. The broadcast (8 lanes of 70 bits) and the write-back to
+the tiles (4 ports of 70 bits) are 839 nets, each spanning up to about 420 um with eight tile pins on it. A
+repeated wire of M4 and M5 (19.8 ohm/um, 0.18 fF/um) driven by ``BUFx4`` cells (1.43 kohm, 41 ps, 0.51 fF) is
+fastest with a repeater every sqrt(2 (t0 + R Cin) / (r c)) = 153 um, so each net needs two or three repeaters and
+short branches into the tiles, about 2,000 to 2,500 in all. The router's limit repair, which also runs inside the
+timing-driven placement, cuts every wire longer than about 75 um and places repeaters about 39 um apart, about ten
+on each of these nets. It leaves about 10,000 repeaters at the top after the tree's setup repair removes the ones
+that do not pay. Its rule is not a setting of the flow, and none of the options tried moved it (run 009). Taps and
+end caps add 5,153 at the top, because its rows cover the spine and both end strips, and hold buffers about 5,000.
 
 Verification
 ------------

@@ -109,6 +109,37 @@ DRC the router's marker count, and area the standard-cell area without fill.
      - 0
      - 4,945
 
+   * - 008
+     - ``c289664``
+     - top
+     - GDS, scripted clock trunk
+     - +28.3
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 5,103
+   * - 010
+     - ``1a73100``
+     - tile
+     - sign-off, PASS
+     - +58.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,211
+   * - 010
+     - ``1a73100``
+     - top
+     - sign-off, PASS
+     - +22.0
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 4,676
+
 Records:
 
 - ``001_depth_sweep.rst``: tile size against bypass depth, and the choice of depth 3.
@@ -118,3 +149,6 @@ Records:
 - ``005_tile_signoff_1.rst``: the first whole sign-off of the tile.
 - ``006_top_signoff_1.rst``: the first sign-off run of the top and its fixes.
 - ``007_top_signoff_2.rst``: the tile's passing run and the top's run with only a tool fault open.
+- ``008_clock_trunk.rst``: the scripted clock trunk at the top and its flat insertion and skew.
+- ``009_cell_growth.rst``: where the added cells come from, and the attempts to cut the spine's repeaters.
+- ``010_clean_signoff.rst``: one ``make signoff`` on a clean checkout, both levels and every own check.

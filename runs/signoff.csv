@@ -1,30 +1,30 @@
 name,figure,value
 fex_cluster,bench_cycles,1776
 fex_cluster,bench_sustained_gops,6.803
-fex_cluster,cell_area_um2,4945.19
+fex_cluster,cell_area_um2,4676.3
 fex_cluster,core_area_um2,100232
 fex_cluster,die_area_um2,101638
 fex_cluster,excepted_endpoints,5860
 fex_cluster,exceptions,24
-fex_cluster,hold_slack_ns,0.01364
+fex_cluster,hold_slack_ns,0.013762
 fex_cluster,max_delays_ns,1.176
 fex_cluster,period_ns,1.176
-fex_cluster,power_mw,117.84
-fex_cluster,setup_slack_ns,0.031184
-fex_cluster,synth_cells,17919
+fex_cluster,power_mw,116.37
+fex_cluster,setup_slack_ns,0.022049
+fex_cluster,synth_cells,17839
 fex_cluster,timed_endpoints,57284
-fex_cluster,wire_length_um,990017
+fex_cluster,wire_length_um,969426
 fex_lane,bench_cycles,1776
 fex_lane,bench_sustained_gops,6.803
-fex_lane,cell_area_um2,4227.73
+fex_lane,cell_area_um2,4211.33
 fex_lane,core_area_um2,6774.45
 fex_lane,die_area_um2,7135.1
 fex_lane,excepted_endpoints,0
 fex_lane,exceptions,3
-fex_lane,hold_slack_ns,0.005438
+fex_lane,hold_slack_ns,0.007222
 fex_lane,period_ns,1.176
-fex_lane,power_mw,10.7823
-fex_lane,setup_slack_ns,0.048613
-fex_lane,synth_cells,21973
+fex_lane,power_mw,10.8497
+fex_lane,setup_slack_ns,0.058312
+fex_lane,synth_cells,21969
 fex_lane,timed_endpoints,21897
-fex_lane,wire_length_um,309195
+fex_lane,wire_length_um,325903

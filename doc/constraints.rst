@@ -13,7 +13,7 @@ parts that the modes share. Times are in ps and capacitances in fF, the units of
    * - ``fex_cluster.func.sdc``, ``.capture.sdc``, ``.shift.sdc``
      - the top in each mode: clocks, case analysis, drivers and loads, exceptions
    * - ``fex_cluster.common.sdc``
-     - derates, and the helper that counts port delays from the mean clock arrival
+     - derates, and the script that counts port delays from the mean clock arrival
    * - ``fex_cluster.ports_at_speed.sdc``
      - the top's port budgets on ``core_clk`` and ``apb_clk``
    * - ``fex_cluster.ports_shift.sdc``
@@ -33,9 +33,9 @@ Clocks and modes
 
 The clocks and the case analysis of each mode follow the Migmatite-FEX plan, section "Levels, clocks and modes".
 Every clock has 35 ps of setup and 8 ps of hold uncertainty. Cell and net delays are derated by 5% early and late.
-Every input is driven by a ``BUFx4_ASAP7_75t_R``. A top output carries 5 fF. A tile output carries 15 fF: the top's
-wire up to its first repeater, which the router places within about 75 um of the pin (14 fF on M4 to M6), and that
-repeater's input.
+Every input is driven by a ``BUFx4_ASAP7_75t_R``. A top output carries 5 fF. A tile output carries 15 fF, which is
+the top's wire up to its first repeater, placed by the router within about 75 um of the pin (14 fF on M4 to M6),
+and that repeater's input.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ goes to the top. The rest is left inside the tile.
      - 550 ps in
      - 591 ps
    * - ``remote_write``, ``remote_rd``, ``remote_data``
-     - another tile's R1: 200 ps inside that tile, then about 500 ps for up to 420 um of spine
+     - another tile's R1, with 200 ps inside that tile and then about 500 ps for up to 420 um of spine
      - 700 ps in
      - 441 ps to the kept stage
    * - ``wb_rd``, ``wb_data``
@@ -202,8 +202,9 @@ Every exception stands in the mode files with its reason in a comment right abov
 
 The exceptions name tile pins by instance (``u_lane2/in_op[5]``), because sign-off reads the layout with the
 tiles as blocks. They pass through those pins and end on the capturing pair's clock, so they also hold when the
-tiles are read flat, where a tile pin is no endpoint. A false path would leave these paths between the shift clocks without any bound, which sign-off
-counts as an unconstrained crossing, so a maximum delay stands in its place.
+tiles are read flat, where a tile pin is no endpoint. A false path would leave these paths between the shift
+clocks without any bound, which sign-off counts as an unconstrained crossing, so a maximum delay stands in its
+place.
 
 Flow constraints
 ----------------

@@ -1,17 +1,16 @@
 Migmatite-FEX design review
 ===========================
 
-Before any design work the Migmatite-FEX plan was reviewed by engineers who had no part in it and were given
-only the plan and the project's requirements. They tried to break it by working concrete cases through it step
-by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
-power plans, and the design's own hazards. Only faults that could be shown with a failing case were reported.
-Findings R1 to R9 and the three minor ones came from that review. S1 to S4 came from a second reading of the
-plan after the first fixes.
+Before any design work, the Migmatite-FEX plan was checked against the project's requirements alone. The method
+was to work concrete cases through the plan step by step: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own hazards. A fault is listed only where
+a failing case shows it. Findings R1 to R9 and the three minor ones came from the first pass, and S1 to S4 from a
+second pass over the plan after the first fixes.
 
-Every fix below is in the plan and in the Migmatite-FEX interface, and no target was relaxed. The last column
-names the testbench run (``test=<name>``, listed in the plan's section "Verification") or the record in
-``runs/`` that covers each finding. Results marked "passes" are from the bench and scripts at commit ``94baa83``. A later change to the architecture is
-reviewed the same way, and its findings are added to this table.
+Every fix below is in the plan and in the Migmatite-FEX interface, and no target was relaxed. The last column names
+the testbench run (``test=<name>``, listed in the Migmatite-FEX plan, section "Verification") or the run in ``runs/``
+that covers each finding. Results marked "passes" are from the testbench and scripts at commit ``94baa83``. A later
+change to the architecture is checked the same way, and its findings are added to this table.
 
 .. list-table::
    :header-rows: 1
@@ -44,11 +43,11 @@ reviewed the same way, and its findings are added to this table.
      - serious
      - The scoreboard marks the youngest writer of each register in the group. The mark travels with the slot
        and its broadcast, and tiles write and bypass only marked results.
-     - ``test=review`` and ``test=dependences``, two and three writers in different lanes, read from every lane one to
-       four groups later (passes)
+     - ``test=review`` and ``test=dependences``, two and three writers in different lanes, read from every lane one
+       to four groups later (passes)
    * - R4. The stall froze write-back releases
      - x9's write-back reaches the scoreboard during a stall. The whole scoreboard is held, so the copy is
-       written but the release is lost, and x9 stays pending for good.
+       written but the release is lost, and x9 stays pending from then on.
      - serious
      - The stall holds only the group's update. Compare and release run in every cycle.
      - ``test=review`` and ``test=stalls``, write-backs in each cycle of a stall, followed by readers that must
@@ -61,7 +60,7 @@ reviewed the same way, and its findings are added to this table.
        copy write must land by the end of cycle 6, or a held copy write could land on top of a write-back after
        a stall.
      - ``test=dependences`` with stalls, dependence distances of one to five groups on every lane pair (passes at
-       depth 3 only, because the bench does not override parameters)
+       depth 3 only, because the testbench does not override parameters)
    * - R6. Scan chains lost a bit from the top into a later pair
      - The top shifts on pair 0 (edge at 0 ns) and fed the first flop of a tile on pair 1 to 3, which sampled it
        after it had already shifted. The timer passes this, but 24 of the 32 chains were one bit short.
@@ -92,7 +91,7 @@ reviewed the same way, and its findings are added to this table.
      - serious
      - The outline is derived at 54% from the area (about 76 x 84 um, 312 rows) and fixed from the first
        synthesis. The die and wire lengths follow from it.
-     - ``runs/`` record of the bypass-depth sweep: 3,390 um2 at depth 3, outline 78.408 x 86.400 um of core
+     - run 001, the bypass-depth sweep, with 3,390 um2 at depth 3 and a core outline of 78.408 x 86.400 um
        at 54%
    * - M1. Clock insertion estimate too low
      - The estimate was 450 ps. With the trunk forced up the west strip and along the spine, because M6 is
@@ -100,20 +99,20 @@ reviewed the same way, and its findings are added to this table.
      - minor
      - The clock tree uses LVT cells and a non-default rule, and the plan carries the new estimate against the
        595 ps cap.
-     - ``runs/`` record of the first routing: flat insertion 444.7 to 494.7 ps and skew 50.0 ps at SS
+     - run 003, the first routing, with flat insertion of 444.7 to 494.7 ps and skew of 50.0 ps at SS
    * - M2. The write-back release path has no spare cycle
      - The copy write has one spare cycle within the five-cycle bound, but the release reaches the scoreboard in
        exactly the cycle in which the next group is evaluated.
      - minor
      - None. Nothing on the release path can be pipelined without breaking the five-cycle bound, so the plan
        states it and the path is closed by timing alone.
-     - ``test=review``, R1's earliest reads (passes), and the routed slack in the ``runs/`` record of the first
-       routing, which covers the path but does not measure it alone
+     - ``test=review``, R1's earliest reads (passes), and the routed slack of the first routing (run 003), which
+       covers the path but does not measure it alone
    * - M3. The top's cell estimate is borderline
      - 14,000 cells for the top's own logic leaves little room once the spine's repeaters are counted.
      - minor
      - None yet. The first synthesis and placement give the figure, and the plan marks it as an estimate.
-     - ``runs/`` records of the first placement and routing: 17,868 cells at synthesis, 44,991 after routing
+     - runs 002 and 003, the first placement and routing, with 17,868 cells at synthesis and 44,991 after routing
    * - S1. Pipeline deadlock with a scheduler that waits for valid
      - The stall was registered from ``sch_ready`` low alone. A scheduler that raises ``sch_ready`` only after
        it sees ``sch_valid`` holds the pipeline while the output is empty, and no group ever arrives.
@@ -141,5 +140,5 @@ reviewed the same way, and its findings are added to this table.
      - After a core reset every operation passes unexecuted until the settings arrive. A core reset alone keeps
        the APB registers, so the settings that return are the ones written last. This replaces the earlier rule
        that an outcome never depends on earlier writes.
-     - ``test=resets`` with a lane disabled (passes for the mask after the settings return; the window before
-       they return is not yet checked with executable operations)
+     - ``test=resets`` with a lane disabled, which passes for the mask after the settings return. The window
+       before they return is not yet checked with executable operations.

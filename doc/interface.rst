@@ -1,10 +1,11 @@
 Migmatite-FEX interface
 =======================
 
-This page describes everything that you can see at the ports and registers of ``fex_cluster``: the signals, the
-cycle in which each result appears, and the outcome wherever two requests meet on one register or resource. A
-testbench or a reference model can be written from it alone. Cycle numbers count rising edges of ``clk`` unless
-the APB clock is named.
+``fex_cluster`` takes a group of up to eight operations a cycle at the decode port, executes the ALU,
+immediate-move and branch-compare operations whose sources are ready, and hands every operation on to the
+scheduler bus. Its signals, the cycle in which each result appears, and the outcome wherever two requests meet on
+one register or resource are given below. A testbench or a reference model can be written from this document
+alone. Cycle numbers count rising edges of ``clk`` unless the APB clock is named.
 
 Ports
 -----
@@ -228,7 +229,7 @@ Slot format
      - none here
      - yes
 
-A class 0 to 4 operation with a function that is not listed is treated as class "other": it is passed and writes
+A class 0 to 4 operation with a function that is not listed is treated as class "other". It is passed and writes
 ``rd``. An operation writes ``rd`` only when the table says so and ``rd`` is not 0. Branch and store operations
 never write, whatever their ``rd`` field holds. Fields that a class does not read are ignored.
 
@@ -292,10 +293,10 @@ at the start of the cycle:
 1. A source register r of slot i is *ready* when r is 0, or when r is not pending, is not marked previous with a
    lane other than i, and no valid older slot j < i of the same group writes r.
 2. Slot i *executes* when it is valid, its class is 0 to 5 with a legal function, every source it reads is ready,
-   the cluster is enabled, lane i is not disabled, and the core holds settings (see `Settings`_). Every other valid slot
-   is *passed*.
+   the cluster is enabled, lane i is not disabled, and the core holds settings (see `Settings`_). Every other
+   valid slot is *passed*.
 3. For each register r, the youngest valid slot that writes r (executed or passed) is its *youngest writer*. If it
-   executed: pending is cleared, lane becomes i and previous is set. If it was passed: pending and known are set,
+   executed, pending is cleared, lane becomes i and previous is set. If it was passed, pending and known are set,
    the tag becomes the slot's tag and previous is cleared. A register that the group does not write has previous
    cleared. The youngest writer of r also carries the *mark* to the lanes, and only marked executed results are ever
    written into the register copies or bypassed.
@@ -308,19 +309,19 @@ Write-back
 A write-back is offered on port p by ``wb_valid[p]`` in cycle *w*. There is no ready signal. It is compared in cycle
 *w* + 2 against the scoreboard state at the start of that cycle, and it is *accepted* when all of these hold:
 
-- ``wb_rd`` is not 0, the register is pending and known, and ``wb_tag`` equals its tag;
-- no valid slot of the group in the decode register in cycle *w* + 2 writes that register, whether or not that group
-  advances in that cycle;
-- no flush acts in cycle *w* + 2;
-- no lower-numbered port was accepted for the same register in the same cycle.
+- ``wb_rd`` is not 0, the register is pending and known, and ``wb_tag`` equals its tag.
+- No valid slot of the group in the decode register in cycle *w* + 2 writes that register, whether or not that
+  group advances in that cycle.
+- No flush acts in cycle *w* + 2.
+- No lower-numbered port was accepted for the same register in the same cycle.
 
 The back-end writes back only operations that the scheduler has taken in an earlier cycle. A write-back that
 carries the tag of an operation still inside the cluster is outside the protocol, and its outcome is not specified.
 
 An accepted write-back clears pending at the end of cycle *w* + 2. Its value is written into all eight register
 copies at the end of cycle *w* + 3. A group evaluated in cycle *w* + 3 or later finds the register ready and, if it
-executes, reads the value. Every other write-back is dropped and counted. Write-backs offered while the core domain is
-in reset are ignored and not counted.
+executes, reads the value. Every other write-back is dropped and counted. Write-backs offered while the core domain
+is in reset are ignored and not counted.
 
 Register values and bypass
 --------------------------
@@ -372,8 +373,8 @@ APB registers
 -------------
 
 Every access completes with ``apb_pready`` high in its first access cycle, except a counter read, which waits for a
-snapshot from the core domain. ``apb_pslverr`` is raised for an unmapped address, for a write to a read-only register,
-and for a counter read while the core domain is in reset. A failed access changes nothing and reads 0.
+snapshot from the core domain. ``apb_pslverr`` is raised for an unmapped address, for a write to a read-only
+register, and for a counter read while the core domain is in reset. A failed access changes nothing and reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -426,9 +427,8 @@ and for a counter read while the core domain is in reset. A failed access change
 
 The counters are 32 bits, wrap, live in the core domain and are cleared by a core reset only. Executed and passed
 operations are counted in the advancing cycle that evaluates their group, so a group that a flush discards later is
-counted, and one that it discards before evaluation is not. A counter
-read returns the counter's value at one cycle between the start of the access and its completion. It completes
-within 12 APB cycles while the core clock runs.
+counted, and one that it discards before evaluation is not. A counter read returns the counter's value at one cycle
+between the start of the access and its completion. It completes within 12 APB cycles while the core clock runs.
 
 Settings
 --------
@@ -441,9 +441,9 @@ each group.
 
 After a core reset the core holds no settings. Every operation is then passed unexecuted until the next value
 arrives, and the core asks for one as soon as its reset ends, which takes about 3 to 5 APB cycles. After a core
-reset alone, with no APB write in flight, no settings arrive within 16 core cycles after ``dec_ready`` rises, because
-the request and the reply each cross two synchronizer stages of the other clock. A core reset alone
-leaves ``CTRL`` and ``LANE_DISABLE`` as they were, so the values that return are the ones written last. An APB reset
+reset alone, with no APB write in flight, no settings arrive within 16 core cycles after ``dec_ready`` rises,
+because the request and the reply each cross two synchronizer stages of the other clock. A core reset alone leaves
+``CTRL`` and ``LANE_DISABLE`` as they were, so the values that return are the ones written last. An APB reset
 alone returns both registers to their reset values. The core can receive those values during the reset, and
 receives them again after it ends.
 
@@ -465,11 +465,12 @@ Resets
      - the APB registers and the APB side of every crossing
 
 Both pins are asynchronous and are synchronized in their own domain, so a reset reaches the domain's registers
-three or four edges of its clock after the pin falls, and they leave it three or four edges after the pin rises. The core reset's minimum length
-makes sure that the APB domain sees it, so that a counter read that was waiting ends with ``apb_pslverr``. While the
-core domain is in reset, ``dec_ready`` is low, write-backs are ignored, ``sch_valid`` is low, and a counter read ends
-in its first access cycle with ``apb_pslverr``. While the APB domain is in reset, and for three ``apb_pclk`` cycles after it ends while the domain learns the
-core's state, ``apb_pready`` is low. A transfer that starts then waits and then completes as usual. In test mode
+three or four edges of its clock after the pin falls, and they leave it three or four edges after the pin rises.
+The core reset's minimum length makes sure that the APB domain sees it, so that a counter read that was waiting
+ends with ``apb_pslverr``. While the core domain is in reset, ``dec_ready`` is low, write-backs are ignored,
+``sch_valid`` is low, and a counter read ends in its first access cycle with ``apb_pslverr``. While the APB domain
+is in reset, and for three ``apb_pclk`` cycles after it ends while the domain learns the core's state,
+``apb_pready`` is low. A transfer that starts then waits and then completes as usual. In test mode
 (``test_mode`` high) the pins drive the resets directly.
 
 The register copies are not reset. After a core reset no register is read from them until a new operation has
@@ -484,12 +485,13 @@ Where requests meet
    * - case
      - outcome
    * - two or more slots of one group write one register
-     - each executes or passes by its own sources; only the youngest writer sets the state and is written into the
-       copies
+     - each executes or passes by its own sources, and only the youngest writer sets the state and is written into
+       the copies
    * - a slot reads a register that an older slot of its group writes
      - the source is not ready, and the slot is passed
    * - a slot reads a register executed in the previous advancing cycle by another lane
-     - not ready, passed; by the same lane, ready through the bypass
+     - from another lane the source is not ready and the slot is passed, and from the same lane it is ready
+       through the bypass
    * - a write-back in the cycle a group in the decode register writes its register
      - the write-back is dropped, even while that group is stalled
    * - write-backs for one register on two ports in one cycle
@@ -501,7 +503,7 @@ Where requests meet
    * - a flush and a stall in the same cycle
      - the flush wins
    * - an APB write and a core reset
-     - the write completes; the core receives the new value when it asks after its reset
+     - the write completes, and the core receives the new value when it asks after its reset
    * - an APB write and an APB reset
      - a write in the cycle the reset acts is lost
    * - a counter read during a core reset, or when one starts

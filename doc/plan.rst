@@ -601,7 +601,7 @@ Die height
 
    * - figure
      - estimate
-     - first synthesis and floorplan
+     - first synthesis (run 001) and floorplan
    * - tile cell area
      - about 3,400 um2
      - 3,390 um2, and 3,651 um2 with every flop counted as its scan twin
@@ -623,7 +623,7 @@ Die height
 
 The first synthesis at BYPASS_DEPTH 3 has more flops than the estimate (3,580 against 3,100), so the outline came
 out about 6% wider and 5% taller, and the die with it. The tile outline is fixed at RTL freeze, from the first
-synthesis's area at 54% utilization, and the flow takes it as fixed: a later synthesis does not move it. The die,
+synthesis's area at 54% utilization, and the flow takes it as fixed, so a later synthesis does not move it. The die,
 the channel widths and the wire lengths in the budgets below follow from it. Channels between neighbouring tiles are
 at most 12 um wide, and each tile's aspect stays between 1.0 and 1.2.
 
@@ -751,7 +751,7 @@ the same split and scale, and both results are reported.
    :header-rows: 1
 
    * - power figure
-     - first analysis that met the limits
+     - first analysis that met the limits (run 007)
    * - functional workload power
      - 10.78 mW a tile, 117.8 mW for the block
    * - random-fill shift power
@@ -793,8 +793,8 @@ ps. The write-back and ``sch_ready`` inputs keep 1,176 - 650 - 35 - 30 = about 4
    * - clock insertion, pin to the farthest tile register
      - 460 to 535 ps of 595 ps for about 560 um
 
-After the first routing the worst setup slack at SS is +23.0 ps in the tile and +67.6 ps at the top, so every path
-above fits its cycle. The paths were not measured one by one against their budgets.
+After the first routing (run 003) the worst setup slack at SS is +23.0 ps in the tile and +67.6 ps at the top, so
+every path above fits its cycle. The paths were not measured one by one against their budgets.
 
 The own-lane loop and the write-back path cannot be pipelined further. A lane's result must feed its next
 operation in one cycle, and a write-back must reach an operation within five cycles of the east pins. The
@@ -860,8 +860,8 @@ interface. It has these runs, each named by ``test=<name>``.
      - random traffic with flushes, settings writes and counter reads, under a random scheduler and a scheduler that
        waits for ``sch_valid`` before it raises ``sch_ready``
    * - ``capture``
-     - capture mode (``test_mode`` high, ``scan_en`` low, the scan clocks still): core and APB resets through the
-       test-mode reset bypass, then full and random traffic on a small register set so that requests collide
+     - capture mode (``test_mode`` high, ``scan_en`` low, the scan clocks still), with core and APB resets through
+       the test-mode reset bypass, then full and random traffic on a small register set so that requests collide
    * - ``dependences``
      - dependence distances of one to five groups on every lane pair, with several writers of one register in a
        group

@@ -25,10 +25,10 @@ layout estimate, with 4 to 5 ps to spare.
      - 3,580
      - 3,390.3
 
-A step of depth costs 560 registers (eight lanes of 70 bits) and 1,660 to 2,690 cells, against the plan's 1,500.
-Depth 3 comes nearest the tile's estimate of 24,000 cells, so it was set as the default in commit ``6f75263``. Its
-area with every flop counted as its scan twin is 3,651 um2, which at 54% gives a core of 78.408 x 86.400 um (320 rows,
-aspect 1.10) and a die of 80.568 x 88.560 um. That is about 6% wider and 5% taller than the plan's estimate of 76 x 84
-um, because the plan counted 3,100 flops.
+A step of depth costs 560 registers (eight lanes of 70 bits) and 1,660 to 2,690 cells, against the 1,500 in the
+Migmatite-FEX plan, section "Bypass depth". Depth 3 comes nearest the tile's estimate of 24,000 cells, so it was set
+as the default in commit ``6f75263``. Its area with every flop counted as its scan twin is 3,651 um2, which at 54%
+gives a core of 78.408 x 86.400 um (320 rows, aspect 1.10) and a die of 80.568 x 88.560 um. That is about 6% wider
+and 5% taller than the plan's estimate of 76 x 84 um, because the plan counted 3,100 flops.
 
-Not checked here: timing after placement at depths 1 and 2, which were not placed.
+Timing after placement was not checked at depths 1 and 2, because those depths were not placed.

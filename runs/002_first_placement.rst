@@ -42,4 +42,4 @@ six muxes (commit ``2af2ea5``). The sign-off modes fix both pins by case analysi
 Placement added about 17,000 repeaters to the top's long spine wires, which takes its own cells from 17,868 at
 synthesis to about 36,700 before taps. The plan's 14,000 did not count them.
 
-The floorplan check passed on both levels: four tile chains of 895 flops, and 32 chains of 1,069 to 1,070 flops.
+The floorplan check passed on both levels, with four tile chains of 895 flops and 32 chains of 1,069 to 1,070 flops.

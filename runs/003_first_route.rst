@@ -45,4 +45,4 @@ Four faults were found and fixed on the way:
 - The GDS merge read the tile's files relative to the DEF's folder and brought 208 duplicate library cells. Paths are
   now absolute and the duplicates are folded back.
 
-Not checked here: sign-off's own extraction and timing, DRC and LVS, and IR drop.
+Sign-off's own extraction and timing, DRC, LVS and IR drop were not checked here.

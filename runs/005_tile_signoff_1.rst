@@ -26,7 +26,7 @@ failed. Timing passed in every mode and corner:
 Clock latency was 201 ps at SS with 21 ps of skew and 25 ps of clock slew. Power on the sustained workload was 10.03 mW
 at the typical corner, and the static drop 3.0 mV (0.43% of the rail, against the tile's 0.6%). DRC, LVS,
 equivalence with the synthesized netlist and with the RTL, crossings, coverage (100% of lines and branches) and the
-bench passed.
+testbench passed.
 
 The failures, each with its fix:
 
@@ -37,7 +37,7 @@ The failures, each with its fix:
 - ``exceptions``: ``set_case_analysis at constraints/fex_lane.func.sdc:11`` had no reason, because the checker gave the
   comment between two case analyses to the first. The tile's files now hold one case analysis each, and blank lines
   separate the top's exceptions (commit ``0566c45``).
-- ``mutants`` and ``gatesim``: the resets run failed, ``APB read 0x010 failed with pslverr``. The bench had just gained
-  counter reads right after an APB reset, and the APB slave answered them from its core-reset synchronizer's reset
-  value. The slave now waits three cycles after its reset (commit ``66f8939``).
+- ``mutants`` and ``gatesim``: the resets run failed, ``APB read 0x010 failed with pslverr``. The testbench had
+  just gained counter reads right after an APB reset, and the APB slave answered them from its core-reset
+  synchronizer's reset value. The slave now waits three cycles after its reset (commit ``66f8939``).
 - ``record``: ``runs/signoff.csv`` had no row yet. A run with ``--record`` adds it.

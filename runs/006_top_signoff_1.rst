@@ -1,10 +1,10 @@
 First sign-off run of the top
 =============================
 
-The sign-off command ran on the routed top of commit ``39d0487`` (run
-``fex_cluster``, stopped after the timing, power and drop checks, because its GDS was found broken). These checks
-passed: lock, size, design, equiv, grid, coverage, bench, power, electrical, corners, gatesim, routing, macros,
-placement, parasitics, clocks, constrained and sdc. These failed, each with its fix:
+The sign-off command ran on the routed top of commit ``39d0487`` (run ``fex_cluster``, stopped after the timing,
+power and drop checks, because its GDS was found broken). These checks passed: lock, size, design, equiv, grid,
+coverage, bench, power, electrical, corners, gatesim, routing, macros, placement, parasitics, clocks, constrained and
+sdc. These failed, each with its fix:
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ placement, parasitics, clocks, constrained and sdc. These failed, each with its 
      - ``159 of 5593 registers' next states differ from the RTL: u_scoreboard.check_select[0][10] ...``
      - The registers are declared ``[31:1]``. The checker's reader numbers them from 0, so its ``check_select[0][10]``
        holds register 11 while the netlist's holds register 10 (seen by writing a small module through the reader).
-       The gate-level bench passes, and the equivalence tool proves the routed top equal to the RTL (commit
+       The testbench passes at gate level, and the equivalence tool proves the routed top equal to the RTL (commit
        ``8f13b94``). Listed as a tool fault in ``signoff/pending``.
    * - slack
      - ``hold/shift/FF: -4.2e-05 ns ... apb_pwdata[2] to u_apb.settings_lane_disable[2]``

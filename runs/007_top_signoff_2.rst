@@ -5,7 +5,7 @@ The tile was run again on its rebuilt GDS (run ``fex_lane``, commit ``8313f27``)
 with setup +48.6 ps, hold +5.4 ps, a static drop of 0.191% at 10.78 mW, and clock latency 206 ps with 21 ps of skew.
 
 The top was then run whole on the build of commit ``68593b7`` (run ``fex_cluster``), with that tile report in place.
-It gave SIGNOFF OPEN: 28 checks passed and only ``rtl`` stayed open, as listed in ``signoff/pending``.
+It gave SIGNOFF OPEN, with 28 checks passed and only ``rtl`` open, as listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

@@ -4,10 +4,11 @@ Scripted clock trunk at the top
 The top's clock tree came from the tree builder's settings alone, from the ``clk`` port through the five muxes to
 every register. Its flat insertion at SS was 494, 587 and 525 ps over the last three builds, against the 595 ps
 limit, because nothing in the flow fixed the path from the port to the muxes. ``flow/clock_trunk.tcl`` now builds
-that path before the tree builder runs, as the plan's clock section describes it. The runs below are on the top
-netlist of commit ``c289664`` with the tile of the same build, at 8 threads for the main build and 4 for the others.
+that path before the tree builder runs, as described in the Migmatite-FEX plan, section "Clock and power". The runs
+below are on the top netlist of commit ``c289664`` with the tile of the same build, at 8 threads for the main build
+and 4 for the others.
 
-The first try handed the tree builder only the nets behind the trunk (``-clk_nets``: the muxes' outputs and every
+The first try handed the tree builder only the nets behind the trunk (``-clk_nets`` with the muxes' outputs and every
 clock gate's output). It then built each of those nets as a tree of its own and did not balance the gated trees
 against the ungated one, so the gated registers came about 100 ps late.
 
@@ -16,7 +17,7 @@ against the ungated one, so the gated registers came about 100 ps late.
    cts_tree: slow core_clk insertion 484.1 to 667.4 ps, skew 183.4 ps
 
 The trunk's cells and nets are now held with ``set_dont_touch`` instead, and the tree builder runs on the whole
-clock as before. It leaves the held nets alone (``CTS-9354 ... gets no tree: dont_touch``) and balances the trees
+clock as before. It leaves the held nets alone and balances the trees
 behind the core mux and the clock gates against the tiles' pins, whose insertion it takes from the tile's view. The
 pair muxes' own AO22x2 drove their two tile pins with a 167 ps edge, so a clock buffer now stands beside each mux.
 
@@ -73,11 +74,11 @@ included, one mode and corner a session.
      - 41.0
      -
 
-The other build is the same flow on a top netlist that differs only in non-clock logic: the RTL of commit
+The other build is the same flow on a top netlist that differs only in non-clock logic. It uses the RTL of commit
 ``66f8939``, whose reset synchronizer is built without the kit's cells (17,917 cells at synthesis against 17,927).
 Its insertion differs by 5.6 ps at SS and 3.8 ps at FF, within the 15 ps that the plan allows between such builds.
 The insertion meets the plan's aim of 555 ps by 33.6 ps at SS. The latest register is in the top
-(``u_decode_in.g_slot[5].skid_slot_op[56]``), the latest tile register arrives at 509.5 ps.
+(``u_decode_in.g_slot[5].skid_slot_op[56]``), and the latest tile register arrives at 509.5 ps.
 
 Arrival along the trunk on the routed top, at SS in func without derates:
 
@@ -93,6 +94,6 @@ Arrival along the trunk on the routed top, at SS in func without derates:
    u_lane0/clk         297.6 ps
    u_core_clock_mux/A1 182.9 ps
 
-A second build from the same inputs at 4 threads gave the same routing-stage figures to 0.1 ps. Not measured
-here: shift mode, whose clocks come through the muxes' other inputs and keep the tree builder's trees. The
-figures of the signed-off build are in run 010.
+A second build from the same inputs at 4 threads gave the same routing-stage figures to 0.1 ps. Shift mode was not
+measured here. Its clocks come through the muxes' other inputs and keep the tree builder's trees. The figures of
+the signed-off build are in run 010.

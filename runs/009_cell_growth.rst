@@ -1,12 +1,12 @@
 Where the added cells come from
 ===============================
 
-The plan counts about 206,000 placed instances: 24,000 a tile and 14,000 in the top. At synthesis the block is
-within it, and the growth comes from placement, repair and taps. ``make cell-breakdown``
+The Migmatite-FEX plan, section "Size", counts about 206,000 placed instances, 24,000 a tile and 14,000 in the top.
+At synthesis the block is within it, and the growth comes from placement, repair and taps. ``make cell-breakdown``
 (``scripts/cell_breakdown.py``) splits the cells that each stage added or removed by cause, from the synthesis
 netlist, the placed and routed DEFs and the stage logs, and checks every step's logged changes against the flow's
 size lines. The figures below are from the build of commit ``1a73100`` (run 010). The earlier build of commit
-``68593b7`` had the tile at 29,532 cells and the top at 45,327, 281,583 for the block, by the first version of the
+``68593b7`` had the tile at 29,532 cells, the top at 45,327 and the block at 281,583, by the first version of the
 same script.
 
 .. list-table:: Placed instances, fillers left out
@@ -96,8 +96,8 @@ kohm, intrinsic delay 41.3 ps, input 0.51 fF) and the M4 and M5 wire of the plat
 edge of about 145 ps at the far end. Each of the 839 nets spans up to about 420 um, so two or three repeaters and
 short branches into the tiles would serve, about 2,000 to 2,500 in all.
 
-Three kinds of attempt to bring the count down, each on the top of commit ``c289664`` (the same netlist) at
-placement. The limit repair's rows start from a placement without the placement's own repair.
+The table lists three kinds of attempt to bring the count down, each on the top of commit ``c289664`` (the same
+netlist) at placement. The limit repair's rows start from a placement without the placement's own repair.
 
 .. list-table::
    :header-rows: 1
@@ -106,12 +106,12 @@ placement. The limit repair's rows start from a placement without the placement'
      - repeaters or buffers added
      - long wires found
    * - placement without its own repair (``-keep_resize_below_overflow 0``), then the stock limit repair
-     - 10,602 at placement; 40,160 cells after the tree against 39,707
+     - 10,602 at placement, and 40,160 cells after the tree against 39,707
      - 2,132
    * - limit repair with ``-max_wire_length`` 150 or 300 um
      - 10,672 and 10,673
      - 2,160 and 2,161
-   * - limit repair with ``-spare_tight_limits``, ``-pre_placement``, or ``set_max_transition 320``
+   * - limit repair keeping the full slew limit where the cells' own is tighter, with every net planned anew (``-pre_placement``), or with ``set_max_transition 320``
      - 10,601, 10,640 and 10,633
      - 2,132 to 2,142
    * - limit repair with every buffer offered, or with buffers below ``BUFx4`` barred
@@ -120,7 +120,7 @@ placement. The limit repair's rows start from a placement without the placement'
    * - limit repair with wires priced on M5 to M7, or on M2 and M3
      - 10,832 and 10,448
      - 2,134 and 2,131
-   * - placement's repair at a lower price of speed (``-area_per_period`` 0.3 and 0)
+   * - placement's repair at two lower prices of speed against area
      - 44.96% and 44.94% more area, against 45.23%
      -
    * - power recovery behind the tree (``repair_timing -recover_power 100``)
@@ -169,12 +169,12 @@ freeze.
 Other contributors
 ------------------
 
-The hold buffers are second at the top: 2,458 after the tree, 2,935 on global routes and 1,870 in the routed
-repair, 466 um2 or 10.0% of the top's own cell area (2.76% over the block, against the 8% limit). Their count
-moves between builds (5,090 on the build of commit ``0631038``). The scan enable's tree took 534 repeaters on the
-earlier build, because the flow times ``scan_en`` as a core-clock input so that the shift paths get hold repair.
-The taps follow the rows: the top's rows cover the spine and both end strips, and each row piece has two end caps.
+The hold buffers are second at the top, with 2,458 after the tree, 2,935 on global routes and 1,870 in the routed
+repair. They take 466 um2 or 10.0% of the top's own cell area (2.76% over the block, against the 8% limit). Their
+count moves between builds (5,090 on the build of commit ``0631038``). The scan enable's tree took 534 repeaters on
+the earlier build, because the flow times ``scan_en`` as a core-clock input so that the shift paths get hold repair.
+The taps follow the rows. The top's rows cover the spine and both end strips, and each row piece has two end caps.
 
-Not checked: cells that a stage adds and removes within itself, which the logs do not show, and a step that
-rebuilt logic takes any difference as rebuilt cells. The spacing figures are from the earlier build's placement,
+Cells that a stage adds and removes within itself are not counted, because the logs do not show them. In a step that
+rebuilt logic, any difference is taken as rebuilt cells. The spacing figures are from the earlier build's placement,
 not from this build.

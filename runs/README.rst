@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command that decided something. Slack is at SS for setup and at FF
-for hold, in the flow's own analysis unless the stage says sign-off. Overflow is global-route overflow on real tracks,
-DRC the router's marker count, and area the standard-cell area without fill.
+Each row is one run of the flow or of the sign-off command that decided something. Slack is at SS for setup and at
+FF for hold, in the flow's own analysis unless the stage says sign-off. Overflow is global-route overflow on real
+tracks, DRC is the router's marker count, and area is the standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -145,10 +145,10 @@ Records:
 - ``001_depth_sweep.rst``: tile size against bypass depth, and the choice of depth 3.
 - ``002_first_placement.rst``: first placement of both levels.
 - ``003_first_route.rst``: clock trees, routing and GDS of both levels.
-- ``004_bench_and_mutants.rst``: the bench, mutants and coverage on the RTL.
+- ``004_bench_and_mutants.rst``: the testbench, mutants and coverage on the RTL.
 - ``005_tile_signoff_1.rst``: the first whole sign-off of the tile.
 - ``006_top_signoff_1.rst``: the first sign-off run of the top and its fixes.
 - ``007_top_signoff_2.rst``: the tile's passing run and the top's run with only a tool fault open.
 - ``008_clock_trunk.rst``: the scripted clock trunk at the top and its flat insertion and skew.
 - ``009_cell_growth.rst``: where the added cells come from, and the attempts to cut the spine's repeaters.
-- ``010_clean_signoff.rst``: one ``make signoff`` on a clean checkout, both levels and every own check.
+- ``010_clean_signoff.rst``: one ``make signoff`` on a clean checkout, with both levels and the project's own checks.

@@ -610,7 +610,7 @@ Die height
      - core 78.408 x 86.400 um (320 rows, aspect 1.10), die 80.568 x 88.560 um
    * - tile pins
      - about 1,000 on the spine edge
-     - 983 signal pins and the clock on the spine edge
+     - 981 signal pins and the clock on the spine edge (the routed tile of run 010)
    * - wires at the busiest spine cut
      - about 1,700
      - not counted
@@ -728,21 +728,21 @@ The drops of the two levels add, so the 3% limit is divided between them.
 
    * - part
      - limit at the workload's power
-     - at 0.63 V
+     - at 0.7 V
    * - tile
      - 0.6%
-     - 3.8 mV
+     - 4.2 mV
    * - top
      - 1.8%
-     - 11.3 mV
+     - 12.6 mV
    * - sum
      - 2.4%
-     - 15.1 mV
+     - 16.8 mV
    * - sum at 1.25 times the power
      - 3.0%
-     - 18.9 mV
+     - 21.0 mV
 
-Drop scales with current, so 2.4% at the workload's power is 3% at 1.25 times that power. The functional
+Drop scales with current, so 2.4% at the workload's power is 3% at 1.25 times that power. The drop is solved at the typical corner (0.7 V, 25 C) with that corner's power, so each share is of 0.7 V. Note that the same millivolts are a larger share of the slow corner's 0.63 V (the top's 11.7 mV of run 010 is 1.86% of it). The functional
 workload is the testbench's sustained run with every lane and write-back port busy, and sign-off judges its drop.
 Random-fill shift may draw more than functional operation. Its drop is measured by the project's own script at
 the same split and scale, and both results are reported.

@@ -7,6 +7,40 @@ read_stage stitch
 set_routing_layers -signal $routing_layers
 buffer_ports -inputs -outputs
 
+# Move each input's buffer to its pin. Placement pulls a buffer that an earlier
+# repair put on a port towards its loads, up to 90 um into the top's spine, and
+# the pin then carries that wire: the level's timing model can only show it as
+# one lumped load, which made the model's hold 12 ps optimistic on dec_op.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set inst [[lindex $loads 0] getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $y) > 10 * [$block getDbUnitsPerMicron]} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "place: $moved input buffers moved to their pins"
+
 # Hold each data port's net as buffered. Setup repair otherwise rebuilds logic
 # onto an input whose only loads were repeaters: wb_accept[0] of the tile met two
 # AND gates after the tree. The supply nets stay free, or fill added later gets

@@ -48,9 +48,10 @@ for index in top.called_cells():
 if empty:
     raise RuntimeError("gds: no layout for " + ", ".join(sorted(empty)))
 
-# Write the design's own tree only
+# Write the design's own tree only, without dates, so that a rebuild gives the same file
 save = pya.SaveLayoutOptions()
 save.select_cell(top.cell_index())
+save.gds2_write_timestamps = False
 layout.write(globals()["output"], save)
 print(f"gds: wrote {globals()['output']}, {len(top.called_cells())} cells under {design}")
 

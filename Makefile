@@ -252,3 +252,193 @@ signoff-lane:
 	signoff run signoff/$(LANE).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LANE)
 signoff-top:
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+
+# Cluster abstract and timing model for the core's integration
+
+MODEL_DIR := $(BUILD)/cluster_model
+MODEL_CORNERS := ss tt ff
+MODEL_VIEWS := $(MODEL_DIR)/$(TOP).lef $(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/$(TOP).$(corner).lib)
+
+# The routed levels are read as they stand and never rebuilt from here, so they
+# are stamped by content rather than named as prerequisites
+MODEL_LAYOUT := $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(LANE_DIR)/final.v $(LANE_DIR)/final.spef
+MODEL_ENV := MODEL_DIR=$(MODEL_DIR) TOP_DB=$(TOP_DIR)/final.odb \
+  TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
+  LANE_NETLIST=$(LANE_DIR)/final.v LANE_SPEF=$(LANE_DIR)/final.spef
+
+.PHONY: cluster-model model-compare model-compare-fault
+
+$(MODEL_DIR)/model.inputs: flow/cluster_model.tcl scripts/read_flat.tcl scripts/model_compare.py $(TOP_SDC_ALL) \
+  tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(MODEL_LAYOUT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+
+# Each corner in a session of its own, because a session with several corners
+# gives the fast view the slow clock-to-output
+$(MODEL_VIEWS): NUM_THREADS := 4
+$(MODEL_VIEWS) &: $(MODEL_DIR)/model.inputs
+	@echo "== $(TOP) abstract and timing model"
+	$(MODEL_ENV) VIEW=abstract $(call run_pnr,flow/cluster_model.tcl,$(MODEL_DIR)/abstract.log)
+	$(MODEL_ENV) VIEW=SS $(call run_pnr,flow/cluster_model.tcl,$(MODEL_DIR)/ss.log)
+	$(MODEL_ENV) VIEW=TT $(call run_pnr,flow/cluster_model.tcl,$(MODEL_DIR)/tt.log)
+	$(MODEL_ENV) VIEW=FF $(call run_pnr,flow/cluster_model.tcl,$(MODEL_DIR)/ff.log)
+	@grep -h "^cluster_model: .*\(wrote\|linked\)" $(MODEL_DIR)/abstract.log $(MODEL_DIR)/ss.log $(MODEL_DIR)/tt.log $(MODEL_DIR)/ff.log
+	@for corner in $(MODEL_CORNERS); do \
+	  python3 scripts/model_compare.py ports --liberty $(MODEL_DIR)/$(TOP).$$corner.lib \
+	    --lef $(MODEL_DIR)/$(TOP).lef --netlist $(TOP_DIR)/final.v || exit 1; \
+	done
+
+cluster-model: $(MODEL_VIEWS)
+
+# The slow model against flat timing of the same database, on every port of the
+# decode, scheduler and write-back groups. The 5 ps tolerance stays under the
+# 8 ps hold uncertainty, so a model error within it is smaller than the margin
+# that the core already keeps at these ports.
+MODEL_COMPARE_ENV := TIMER=$(PNR_EXE) THREADS=4 TOLERANCE_PS=5
+model-compare: $(MODEL_VIEWS)
+	$(MODEL_COMPARE_ENV) bash scripts/model_compare.sh
+model-compare-fault: $(MODEL_VIEWS)
+	$(MODEL_COMPARE_ENV) bash tests/model_compare_fault.sh
+
+# Hand-off views for chip integration
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_LANE := $(HANDOFF_DIR)/$(LANE)
+HANDOFF_TOP := $(HANDOFF_DIR)/$(TOP)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift capture
+CLUSTER_MODEL_DIR := $(BUILD)/cluster_model
+PYTHON_EXE ?= python3
+YOSYS ?= yosys
+
+# HANDOFF_CLUSTER_MODEL=0 leaves out the cluster's abstract and timing views, for a
+# trial before they exist. The full hand-off needs them.
+HANDOFF_CLUSTER_MODEL ?= 1
+
+# The signed-off files are named by absolute path, so that no rule of the layout
+# stages runs for them. The hand-off takes the layout as it stands and never redoes it.
+signed_off = $(abspath $(1))
+
+# Files of the tile
+HANDOFF_LANE_FILES := $(HANDOFF_LANE)/$(LANE).lef $(HANDOFF_LANE)/$(LANE).gds $(HANDOFF_LANE)/$(LANE).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/$(LANE).$(corner).lib $(HANDOFF_LANE)/$(LANE).$(corner).spef)
+
+# Files of the cluster
+HANDOFF_TOP_FILES := $(HANDOFF_TOP)/$(TOP).gds $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP).flat.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/$(TOP).$(corner).spef)
+HANDOFF_MODEL_FILES := $(HANDOFF_TOP)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/$(TOP).$(corner).lib)
+ifeq ($(HANDOFF_CLUSTER_MODEL),1)
+HANDOFF_TOP_FILES += $(HANDOFF_MODEL_FILES)
+endif
+
+# Constraints of every mode of both levels
+HANDOFF_SDC_FILES := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(level).$(mode).sdc))
+HANDOFF_FILES := $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_SDC_FILES)
+
+# handoff_copy SOURCE TARGET
+define handoff_copy
+$(2): $(1)
+	@mkdir -p $$(@D)
+	cp $$< $$@.tmp
+	mv $$@.tmp $$@
+endef
+
+# Copy the signed-off views and netlists
+$(eval $(call handoff_copy,$(call signed_off,$(LANE_DIR)/$(LANE).lef),$(HANDOFF_LANE)/$(LANE).lef))
+$(eval $(call handoff_copy,$(call signed_off,$(LANE_DIR)/final.gds),$(HANDOFF_LANE)/$(LANE).gds))
+$(eval $(call handoff_copy,$(call signed_off,$(LANE_DIR)/final.v),$(HANDOFF_LANE)/$(LANE).v))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(call signed_off,$(LANE_DIR)/$(LANE).$(corner).lib),$(HANDOFF_LANE)/$(LANE).$(corner).lib)))
+$(eval $(call handoff_copy,$(call signed_off,$(TOP_DIR)/final.gds),$(HANDOFF_TOP)/$(TOP).gds))
+$(eval $(call handoff_copy,$(call signed_off,$(TOP_DIR)/final.v),$(HANDOFF_TOP)/$(TOP).v))
+
+# Copy the cluster's abstract and timing views from their own target
+$(eval $(call handoff_copy,$(CLUSTER_MODEL_DIR)/$(TOP).lef,$(HANDOFF_TOP)/$(TOP).lef))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(CLUSTER_MODEL_DIR)/$(TOP).$(corner).lib,$(HANDOFF_TOP)/$(TOP).$(corner).lib)))
+
+# Extract each corner of the tile in a session of its own
+$(HANDOFF_LANE)/$(LANE).%.spef: $(call signed_off,$(LANE_DIR)/final.odb) flow/handoff_spef.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@echo "== handoff $(LANE) $* parasitics"
+	DESIGN=$(LANE) BUILD_DIR=$(LANE_DIR) CORNER=$$(echo $* | tr a-z A-Z) SPEF_FILE=$@ \
+	  $(call run_pnr,flow/handoff_spef.tcl,$(HANDOFF_WORK)/$(LANE).$*.spef.log)
+
+# Extract each corner of the top, with the tile as a cell
+$(HANDOFF_TOP)/$(TOP).%.spef: $(call signed_off,$(TOP_DIR)/final.odb) flow/handoff_spef.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@echo "== handoff $(TOP) $* parasitics"
+	DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) CORNER=$$(echo $* | tr a-z A-Z) SPEF_FILE=$@ \
+	  MACRO_LIBS=$(LANE_DIR)/$(LANE).$*.lib $(call run_pnr,flow/handoff_spef.tcl,$(HANDOFF_WORK)/$(TOP).$*.spef.log)
+
+# Flatten the top over eight copies of the tile. Fill and tap cells have no
+# timing view, so they are read as empty boxes.
+$(HANDOFF_TOP)/$(TOP).flat.v: $(HANDOFF_LANE)/$(LANE).v $(HANDOFF_TOP)/$(TOP).v
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "== handoff $(TOP) flat netlist"
+	awk '/^MACRO /{name = $$2} /CLASS CORE (SPACER|WELLTAP)/{print name}' $(CELL_LEFS) | sort -u \
+	  > $(HANDOFF_WORK)/physical_cells.txt
+	zcat -f $(LIBS_SS) | sed -n 's/^[[:space:]]*cell[[:space:]]*([[:space:]]*"\{0,1\}\([A-Za-z0-9_]*\).*/\1/p' | sort -u \
+	  > $(HANDOFF_WORK)/liberty_cells.txt
+	comm -23 $(HANDOFF_WORK)/physical_cells.txt $(HANDOFF_WORK)/liberty_cells.txt \
+	  | awk '{print "(* blackbox *) module " $$1 " (); endmodule"}' > $(HANDOFF_WORK)/physical_cells.v
+	{ for lib in $(LIBS_SS); do echo "read_liberty -lib $$lib"; done; \
+	  echo "read_verilog -lib $(HANDOFF_WORK)/physical_cells.v"; \
+	  echo "read_verilog $(HANDOFF_LANE)/$(LANE).v $(HANDOFF_TOP)/$(TOP).v"; \
+	  echo "hierarchy -check -top $(TOP)"; \
+	  echo "flatten"; \
+	  echo "hierarchy -top $(TOP)"; \
+	  echo "tee -o $(HANDOFF_WORK)/flat.stat stat"; \
+	  echo "write_verilog -noattr $@.tmp"; } > $(HANDOFF_WORK)/flat.ys
+	TMPDIR=/tmp $(YOSYS) -q -s $(HANDOFF_WORK)/flat.ys > $(HANDOFF_WORK)/flat.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/flat.log; exit 1; }
+	mv $@.tmp $@
+
+# Write each mode's constraints from the routed level, with the worst slack that
+# the original constraints give there
+HANDOFF_SDC_INPUTS := flow/handoff.tcl $(FLOW_COMMON) /opt/signoff/sdc.tcl
+$(HANDOFF_DIR)/sdc/$(LANE).%.sdc $(HANDOFF_WORK)/$(LANE).%.slack: constraints/$(LANE).%.sdc $(LANE_SDC_ALL) \
+    $(call signed_off,$(LANE_DIR)/final.odb $(LANE_DIR)/final.spef) $(HANDOFF_SDC_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)
+	@echo "== handoff $(LANE) $* constraints"
+	$(LANE_ENV) MODE=$* SDC_OUT=$(HANDOFF_DIR)/sdc/$(LANE).$*.sdc SLACK_OUT=$(HANDOFF_WORK)/$(LANE).$*.slack \
+	  $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/$(LANE).$*.sdc.log)
+	@grep -h "^handoff:" $(HANDOFF_WORK)/$(LANE).$*.sdc.log
+$(HANDOFF_DIR)/sdc/$(TOP).%.sdc $(HANDOFF_WORK)/$(TOP).%.slack: constraints/$(TOP).%.sdc $(TOP_SDC_ALL) \
+    $(call signed_off,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef) $(HANDOFF_SDC_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)
+	@echo "== handoff $(TOP) $* constraints"
+	$(TOP_ENV) MODE=$* SDC_OUT=$(HANDOFF_DIR)/sdc/$(TOP).$*.sdc SLACK_OUT=$(HANDOFF_WORK)/$(TOP).$*.slack \
+	  $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/$(TOP).$*.sdc.log)
+	@grep -h "^handoff:" $(HANDOFF_WORK)/$(TOP).$*.sdc.log
+
+# Read every view back, then list the files with their checksums
+HANDOFF_READ_ENV := HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DIR=$(BUILD) TIMER=$(PNR_EXE) THREADS=$(NUM_THREADS) \
+  PYTHON=$(PYTHON_EXE) CLUSTER_MODEL=$(HANDOFF_CLUSTER_MODEL)
+HANDOFF_READ_SCRIPTS := scripts/handoff_read.sh scripts/handoff_read.tcl scripts/handoff_read_gds.py
+$(HANDOFF_WORK)/read.passed: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) \
+    $(call signed_off,$(LANE_DIR)/final.def $(TOP_DIR)/final.def)
+	@rm -f $@ $(HANDOFF_DIR)/MANIFEST
+	@echo "== handoff read-back"
+	$(HANDOFF_READ_ENV) bash scripts/handoff_read.sh
+	touch $@
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/read.passed scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --output $@ $(LANE) $(TOP) sdc
+
+.PHONY: handoff handoff-read handoff-read-fault
+handoff: $(HANDOFF_DIR)/MANIFEST model-compare
+handoff-read: $(HANDOFF_FILES)
+	$(HANDOFF_READ_ENV) bash scripts/handoff_read.sh
+handoff-read-fault: $(HANDOFF_FILES)
+	$(HANDOFF_READ_ENV) bash tests/handoff_read_fault.sh
+
+# Static drop record of both levels and both workloads, from the sign-off runs
+# and the shift drop. IR_MAP_DIR=doc redraws the documents' drop maps.
+IR_RECORD_DIR := $(BUILD)/ir_record
+IR_MAP_DIR ?= $(IR_RECORD_DIR)
+
+.PHONY: ir-record ir-record-fault
+ir-record:
+	python3 scripts/ir_record.py --build $(BUILD) --out $(IR_RECORD_DIR) --map-dir $(IR_MAP_DIR)
+ir-record-fault:
+	bash tests/ir_record_fault.sh

@@ -883,4 +883,17 @@ interface. It has these runs, each named by ``test=<name>``.
      - every register, failed accesses and counter reads back to back
 
 The scan shift simulation loads and unloads a pattern through all 32 chains with the staggered clocks, on the
-final netlists.
+final netlists that ``make handoff`` ships. It runs each level three times. The first run has no cell or wire
+delay. The other two take their delays from the routed layout, at SS for setup and at FF for hold. For each level
+and corner, ``flow/sdf.tcl`` writes an SDF from the final database, that corner's Liberty, the extracted parasitics
+and the shift constraints. The SDF holds cell and wire delays and the Liberty's setup, hold and width checks, without
+derates. The tile's file is applied in each of the eight tiles, and the top's wires that end at a tile pin are
+joined to the tile's own wire from that pin. The LVT and SLVT cells run on copies of the kit's RVT models, so that
+their own delays and limits apply. A run fails on a wrong or missing bit, a wrong chain length, any timing-check
+violation, or an SDF entry that was not applied.
+
+The annotated runs leave out a few things. The scan flops' and clock gates' unconditioned checks are removed and
+their conditional ones kept, because in shift the functional data pins change between pairs, which the design
+allows. The full adders' arcs from an output are not annotated (no full adder is on a scan path). The top's SDF is
+written without the tile's pin loads, and the tile's with its own boundary assumptions, so the wires across the
+tile's edge are approximate. There is no TT run and no crosstalk.

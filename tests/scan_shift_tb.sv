@@ -10,7 +10,8 @@ module scan_shift_tb;
 `endif
   localparam realtime PERIOD = 4.0ns;
   localparam realtime PAIR_OFFSET = 1.0ns;
-  localparam realtime STROBE = 3.5ns;
+  localparam realtime STROBE = 3.9ns;
+  localparam realtime DRIVE = 0.8ns;
   localparam int SHOWN_ERRORS = 8;
 
   logic [3:0]        scan_clock;
@@ -86,16 +87,15 @@ module scan_shift_tb;
 `endif
 
   // Shift clocks, pair p rising p ns into each period.
-  // The simulation has no delays, so every flop takes its scan input at the
-  // instant of its clock edge. Within one pair all flops sample before any of
-  // them changes, as a hold-clean layout does. Between pairs the edges stand
-  // 1 ns apart, so a bit that hops from a later pair into an earlier one is
-  // taken in the next cycle, as on silicon, while a hop from an earlier pair
-  // into a later one is taken in the same cycle and the chain loses a bit, as
-  // it would on silicon. The test therefore shows connectivity, order,
-  // inversion, the shift path through the clock muxes and gates, and the
-  // length of each chain. It cannot show setup or hold margins, skew or
-  // insertion delay, which are left to the timer.
+  // Without delays every flop takes its scan input at the instant of its clock
+  // edge. Within one pair all flops sample before any of them changes, as a
+  // hold-clean layout does. Between pairs the edges stand 1 ns apart, so a bit
+  // that hops from a later pair into an earlier one is taken in the next cycle,
+  // as on silicon, while a hop from an earlier pair into a later one is taken
+  // in the same cycle and the chain loses a bit. That run shows connectivity,
+  // order, inversion, the shift path through the clock muxes and gates, and the
+  // length of each chain. With delays annotated from the layout, the cells'
+  // setup and hold checks also act, and clock skew and insertion are simulated.
   for (genvar pair = 0; pair < 4; pair++) begin : g_clock
     initial begin
       scan_clock[pair] = 1'b0;
@@ -109,17 +109,32 @@ module scan_shift_tb;
     end
   end
 
-  // Drive and strobe once a period, after every pair's edge
+  // Strobe once a period, after every pair's edge and just before pair 0's
+  // next one. Drive each chain 0.8 ns after the edge of its tile's pair. That
+  // is later than the clock reaches the registers, with less than 600 ps of
+  // insertion, and earlier than 1 ns after it, which is where the shift
+  // constraints let the scan inputs change. A bit chosen in one period is
+  // taken in the period after the next.
   logic [CHAINS-1:0] driven [];
   logic [CHAINS-1:0] sampled;
   int period;
+
+  function automatic int pair_of(int chain);
+`ifdef SCAN_TILE
+    return 0;
+`else
+    return chain / 8;
+`endif
+  endfunction
 
   task automatic shift(input logic [CHAINS-1:0] bits);
     #(PERIOD);
     period++;
     sampled = scan_out;
-    scan_in = bits;
     driven[period] = bits;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      scan_in[chain] <= #(PERIOD - STROBE + pair_of(chain) * PAIR_OFFSET + DRIVE) bits[chain];
+    end
   endtask
 
   // Chain measurements
@@ -182,7 +197,7 @@ module scan_shift_tb;
       shift('1);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (!broken[chain] && length[chain] == 0 && sampled[chain] !== inverting[chain]) begin
-          length[chain] = period - 1 - ones_start;
+          length[chain] = period - 2 - ones_start;
           if (sampled[chain] !== ~inverting[chain]) begin
             $display("scan shift: chain %0d gives %b while flushing ones", chain, sampled[chain]);
             broken[chain] = 1'b1;
@@ -235,11 +250,11 @@ module scan_shift_tb;
         if (broken[chain]) begin
           continue;
         end
-        expected = driven[period - length[chain]][chain] ^ inverting[chain];
+        expected = driven[period - length[chain] - 1][chain] ^ inverting[chain];
         if (sampled[chain] !== expected) begin
           if (errors[chain] < SHOWN_ERRORS) begin
             $display("scan shift: chain %0d cycle %0d gives %b, expected %b", chain,
-                     period - 1 - pattern_start, sampled[chain], expected);
+                     period - 2 - pattern_start, sampled[chain], expected);
           end
           errors[chain]++;
         end

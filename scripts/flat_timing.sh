@@ -20,6 +20,35 @@ if ! command -v "$timer" > /dev/null; then
   exit 1
 fi
 
+# Take the top's port budgets from its own session, where they count from the
+# mean clock arrival at the top's registers as in its sign-off. Read flat, the
+# same constraints would count from the mean over the tiles' registers too,
+# which arrive earlier, and so time the ports against other budgets.
+export TOP_DB=${TOP_DB:-build/fex_cluster/final.odb}
+export LANE_LIB_SS=${LANE_LIB_SS:-build/fex_lane/fex_lane.ss.lib}
+export LANE_LIB_FF=${LANE_LIB_FF:-build/fex_lane/fex_lane.ff.lib}
+for path in "$TOP_NETLIST" "$TOP_SPEF" "$LANE_NETLIST" "$LANE_SPEF" "$TOP_DB" "$LANE_LIB_SS" "$LANE_LIB_FF"; do
+  if [ ! -r "$path" ]; then
+    echo "flat_timing: cannot read $path"
+    echo "FLAT TIMING FAIL"
+    exit 1
+  fi
+done
+budget_dir=$out/budgets
+mkdir -p "$budget_dir"
+for mode in $modes; do
+  export MODE=$mode BUDGET_SDC=$budget_dir/fex_cluster.$mode.sdc
+  rm -f "$BUDGET_SDC"
+  "$timer" -threads "$threads" -exit scripts/top_budgets.tcl > "$budget_dir/$mode.log" 2>&1
+  grep "^top_budgets:" "$budget_dir/$mode.log"
+  if [ ! -s "$BUDGET_SDC" ]; then
+    echo "flat_timing: no port budgets for $mode, see $budget_dir/$mode.log"
+    echo "FLAT TIMING FAIL"
+    exit 1
+  fi
+done
+export SDC_DIR=$budget_dir
+
 # Time each mode and corner in a session of its own, one at a time
 failed=0
 summary=()

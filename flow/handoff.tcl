@@ -78,6 +78,8 @@ foreach line [split [read $source] \n] {
     set line [format "%s %.4f %s %s" $command $delay $before $after]
     incr replaced
   }
+  # Name a driving cell without its library, so that each corner's finds it
+  regsub {^(set_driving_cell) -library \S+ } $line {\1 } line
   if {[string match "*_delay *-reference_pin*" $line]} {
     error "handoff: a port delay still names a pin: $line"
   }

@@ -1,19 +1,19 @@
 name,figure,value
 fex_cluster,bench_cycles,1776
 fex_cluster,bench_sustained_gops,6.803
-fex_cluster,cell_area_um2,4676.3
+fex_cluster,cell_area_um2,4781.23
 fex_cluster,core_area_um2,100232
 fex_cluster,die_area_um2,101638
 fex_cluster,excepted_endpoints,5860
 fex_cluster,exceptions,24
-fex_cluster,hold_slack_ns,0.013762
+fex_cluster,hold_slack_ns,0.009178
 fex_cluster,max_delays_ns,1.176
 fex_cluster,period_ns,1.176
-fex_cluster,power_mw,116.37
-fex_cluster,setup_slack_ns,0.022049
+fex_cluster,power_mw,117.637
+fex_cluster,setup_slack_ns,0.072333
 fex_cluster,synth_cells,17839
 fex_cluster,timed_endpoints,57284
-fex_cluster,wire_length_um,969426
+fex_cluster,wire_length_um,973952
 fex_lane,bench_cycles,1776
 fex_lane,bench_sustained_gops,6.803
 fex_lane,cell_area_um2,4211.33

@@ -1,0 +1,318 @@
+Migmatite-FEX integration notes
+===============================
+
+Migmatite-FEX is the front-end integer execution cluster, and you place one ``fex_cluster`` in each of the
+processor's 96 cores. It takes up to eight decoded RV64I operations a cycle from decode, executes the ready ALU,
+immediate-move and branch-compare operations in eight identical lane tiles (``fex_lane``), and hands every operation
+on to the scheduler, at 850 MHz at the slow corner in ASAP7.
+
+Each figure names its source. Run 012 is release 1.0, the sign-off of commit ``8d36b84`` from a clean checkout, and
+the layout figures were read from that build's routed DEF, its LEF abstracts and its sign-off reports. What you see at
+the ports, cycle by cycle, is specified in the Migmatite-FEX interface.
+
+Outline and pins
+----------------
+
+The die is 397.926 x 255.420 um (101,638 um2), and the core area inside a 1.08 um margin is 395.766 x 253.260 um
+(100,232 um2), as the sign-off of run 012 reads them. The tiles stand in two rows of four on either side of a 70.2 um
+spine, lane 2c north and lane 2c+1 south in column c, with the north tiles mirrored so that the pins of all eight
+face the spine. Each tile is 80.568 x 88.560 um, the channels between columns are 10.73 to 10.87 um wide, and the
+west and east end strips are 21.6 um (routed DEF of run 012). The floorplan is derived in the Migmatite-FEX plan,
+section "Floorplan".
+
+.. list-table:: Signal pins of ``fex_cluster`` (routed DEF of run 012)
+   :header-rows: 1
+   :widths: 10 42 16 32
+
+   * - edge
+     - ports
+     - layers
+     - position
+   * - west
+     - ``dec_valid[7:0]``, ``dec_op[767:0]``, ``dec_ready`` (777 pins)
+     - M4 (448), M6 (329)
+     - y = 90.4 to 167.0 um, level with the spine
+   * - east
+     - ``sch_valid``, ``sch_op``, ``sch_done``, ``sch_taken``, ``sch_ready``, ``sch_flush``, ``wb_valid``, ``wb_rd``,
+       ``wb_tag``, ``wb_data`` (1,110 pins)
+     - M4 (646), M6 (464)
+     - y = 89.8 to 167.6 um
+   * - south, corner
+     - ``clk``, ``rst_n``
+     - M7, 0.032 x 0.4 um
+     - x = 4.0 and 5.0 um
+   * - south
+     - APB3 (83 pins)
+     - M7
+     - x = 1.0 to 59.0 um, with ``apb_pwdata[31:8]``, which no register reads, at the two ends of the edge
+   * - south
+     - ``test_mode``, ``scan_en``
+     - M7
+     - x = 17.4 and 178.3 um
+   * - south
+     - ``scan_clk0`` to ``scan_clk3``
+     - M7
+     - x = 60.6 um for ``scan_clk0``, 146.6 to 146.8 um for the others
+   * - south
+     - ``scan_in[31:0]``
+     - M7
+     - groups of eight at about x = 101, 193, 284 and 375 um, ``scan_in[8p+7:8p]`` for pair p
+   * - south
+     - ``scan_out[31:0]``
+     - M7
+     - x = 194.8 to 198.8 um
+   * - north
+     - none
+     -
+     -
+
+The cluster has 2,042 signal pins, 1,183 inputs and 859 outputs. Pins on M4 are 0.084 x 0.024 um, on M6 0.069 x
+0.032 um and on M7 0.032 x 0.069 um.
+
+The tiles route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power only (Migmatite-FEX plan, section
+"Levels, clocks and modes"). The top's signals cross the tiles on M7. The pitches below are those of the kit's
+technology LEF.
+
+.. table:: Layers
+
+   ======  =========  =====  ======================================  ================================================
+   layer   direction  pitch  tile                                    top
+   ======  =========  =====  ======================================  ================================================
+   M1, M2  V, H       36 nm  rails and follow-pins, signals on M2    rails and follow-pins, signals on M2
+   M3      V          36 nm  signals, 592 pins                       signals
+   M4      H          48 nm  signals                                 signals, west and east pins
+   M5      V          48 nm  signals, 390 pins with ``clk``, straps  signals, clock trunk
+   M6      H          64 nm  signals, straps, supply pins            signals, west and east pins, clock trunk
+   M7      V          64 nm  not used                                signals over the tiles, south pins, clock trunk,
+                                                                     straps
+   M8, M9  H, V       80 nm  not used                                supply mesh, bump pins on M9
+   ======  =========  =====  ======================================  ================================================
+
+The cluster's LEF abstract blocks M1 to M9 over the whole die. You cannot route across the cluster on any metal
+layer, and only the pad layer above M9 is left to you, for the bumps. The tile's abstract blocks M1 to M6 over the
+tile, and the top keeps no cell rows in the channels, which carry wires only. The top's DEF holds no placement or
+routing blockages of its own.
+
+Power
+-----
+
+The cluster has one supply pair, VDD and VSS, with no switch or second domain. It is fed from 40 bumps on a 50 um
+grid over the whole die, centred at x = 25 to 375 um and y = 25 to 225 um. The nets alternate in both directions,
+and the bump at (25, 25) um is VDD. Each bump is a pin on M9 made of the straps of its net under a 16 um pad
+(routed DEF of run 012).
+
+Under the bumps the top has an M9 mesh and an M8 mesh, each of straps 1.6 um wide, a VDD and VSS pair every 8 um.
+M7 straps 0.544 um wide at a 10.8 um pitch run over the tiles and join each tile's M6 supply pins, 16 of each net
+on a tile (tile LEF of run 012). Inside a tile the grid continues on M6 and M5 straps down to the M2 follow-pins and
+M1 rails.
+
+Your supply must reach each of the 40 bump sites, with the net given above, through the pad layer onto the M9 bump
+pins. The cluster has no other supply pins. The sign-off's drop analysis takes the bumps as ideal sources, and the
+figures under "IR drop" begin there. The functional workload draws 117.6 mW, of which 10.85 mW are a tile's, and
+random-fill shift draws 53.1 mW (run 012).
+
+Clock
+-----
+
+``clk`` enters on the south edge 4 um from the southwest corner. A held trunk of LVT ``BUFx12`` cells runs up the
+west strip and along the spine to its centre, and balanced branches drive the four pair muxes, whose clock buffers
+feed the tiles' clock pins, and the core mux that clocks the top's own registers (Migmatite-FEX plan, section
+"Clock and power"). The plan derives the trunk's delay to a tile's clock pin, 291.5 to 295.8 ps at SS in run 010.
+
+Balance the core's clock spine against the insertion below, which is measured flat over all 34,171 core-clock
+registers of the cluster, the tiles' included. Func and capture give the same figures. The limits are 595 ps of
+insertion and 100 ps of skew, which match the core's other clusters.
+
+.. table:: Flat core-clock tree from the ``clk`` pin, without derates (run 012)
+
+   ======  =================  ===========================  =======
+   corner  earliest register  latest register (insertion)  skew
+   ======  =================  ===========================  =======
+   SS      465.1 ps           523.3 ps                     58.2 ps
+   TT      349.6 ps           390.4 ps                     40.7 ps
+   FF      283.5 ps           314.6 ps                     31.1 ps
+   ======  =================  ===========================  =======
+
+The earliest registers are in the tiles' register copies and the latest are the top's, behind the core mux.
+
+Port budgets
+------------
+
+Each port delay counts from the mean clock arrival at the top's registers (Migmatite-FEX constraints, section
+"Clocks and modes"). Sign-off reads that mean as 504.0 ps at SS, 377.1 ps at TT and 305.0 ps at FF for ``clk``,
+and as 121.8 ps, 88.6 ps and 70.6 ps for ``apb_pclk`` (run 012). The budgets therefore assume that the registers on
+your side of each interface see the same clock edge as the cluster's registers, that is, that your spine delivers
+``clk`` to the pin earlier by that mean. Any skew between your registers and the cluster's comes out of your share
+of the cycle, because the cluster's budgets hold none.
+
+.. table:: Top port budgets at SS, with the share of the cycle left inside the cluster
+
+   ======================================================  ============  ======  ======  ============
+   ports                                                   clock         input   output  inside
+   ======================================================  ============  ======  ======  ============
+   ``dec_valid``, ``dec_op``                               ``core_clk``  530 ps          about 580 ps
+   ``dec_ready``                                           ``core_clk``          590 ps  about 550 ps
+   ``sch_ready``, ``sch_flush``                            ``core_clk``  650 ps          about 460 ps
+   ``sch_valid``, ``sch_op``, ``sch_done``, ``sch_taken``  ``core_clk``          590 ps  about 550 ps
+   ``wb_valid``, ``wb_rd``, ``wb_tag``, ``wb_data``        ``core_clk``  650 ps          about 460 ps
+   APB3 signals                                            ``apb_clk``   4 ns    4 ns
+   ``scan_in``, ``scan_out`` in func and capture           ``core_clk``  100 ps  100 ps  not captured
+   ======================================================  ============  ======  ======  ============
+
+The delays are those of the Migmatite-FEX constraints, section "Top port budgets", and the shares inside are those of
+the Migmatite-FEX plan, section "Timing budgets". The minimum delays are all 0. The cluster therefore closes hold
+against inputs that change at its clock edge, and its outputs keep their value until that edge. Sign-off assumes a
+``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. With these budgets the top closed in all three modes,
+with a worst setup slack of +72.3 ps at SS and a worst hold slack of +9.2 ps at FF, and flat timing gave +47.4 ps
+and +7.4 ps (run 012).
+
+The cluster's Liberty model, ``fex_cluster.ss.lib``, ``.tt.lib`` and ``.ff.lib``, lets you time the core with the
+cluster as one cell. Use the SS model for setup and the FF model for hold. Each model is written from the routed
+cluster linked flat over its eight tiles, each tile with its own extracted wires, under the functional constraints,
+so it covers ``core_clk`` and ``apb_clk`` and not the test modes. Its arcs are measured from the ``clk`` and
+``apb_pclk`` pins and include the cluster's clock tree. The models were written without driving cells on the
+inputs, because a view would otherwise count the clock port's driver into each arc. The input arcs start at the
+pins, and your timer adds your own drivers. Timed at SS under the same port delays, the SS model agrees with flat timing of the same layout within 0.99 ps of setup and 0.36 ps of hold at every ``dec_*``, ``sch_*`` and ``wb_*`` port (run 012). Its ``area`` is the sum of the cells' areas (38,472 um2), not the outline. The test-mode ports (``scan_*``, ``scan_en``, ``test_mode``) have no arcs, because the model is written in functional mode.
+
+Scan and test
+-------------
+
+All registers are scanned, in 32 chains. Chain k starts at ``scan_in[k]``, runs through chain k mod 4 of tile k/4 and
+then through its share of the top's registers, and ends at ``scan_out[k]`` (Migmatite-FEX plan, section "Test"). Each
+tile chain holds 895 flops and each top share 174 or 175, which makes the chains 1,069 or 1,070 long (shift
+simulation of run 012).
+
+.. table:: Tile pairs in shift
+
+   ====  ================================================  =============  ============  ========
+   pair  tiles                                             shift clock    rising edge   chains
+   ====  ================================================  =============  ============  ========
+   0     ``u_lane0``, ``u_lane1`` and the top's registers  ``scan_clk0``  0 ns          0 to 7
+   1     ``u_lane2``, ``u_lane3``                          ``scan_clk1``  1 ns          8 to 15
+   2     ``u_lane4``, ``u_lane5``                          ``scan_clk2``  2 ns          16 to 23
+   3     ``u_lane6``, ``u_lane7``                          ``scan_clk3``  3 ns          24 to 31
+   ====  ================================================  =============  ============  ========
+
+Chains 0, 4, 9, 13, 18, 22 and 27 are 1,069 flops long and give their data inverted at ``scan_out``. The other 25 are
+1,070 long and not inverted (shift simulation of run 012). Each chain runs through its tile first, so the data only
+passes from a later edge to an earlier one, and no lockup latch is needed.
+
+The shift clocks run at 4 ns (250 MHz) with a 50% duty cycle. The tester drives ``scan_in[k]`` within 0 to 1 ns
+after the rising edge of pair k/8, and ``scan_out`` is valid from 1 ns before the next rising edge of pair 0 until
+that edge. The other ports are timed against ``scan_clk0`` with 1 ns either way. These delays count from the mean
+arrival of each shift clock at the registers, which is 515.9 ps at SS at the top's registers for ``scan_clk0``
+(sign-off of run 012).
+
+Apply the modes in this order:
+
+#. With all clocks stopped, raise ``test_mode`` and keep it high for the whole test. The reset pins then drive the
+   resets directly, without their synchronizers.
+#. Raise ``scan_en`` with the clocks stopped. The pair and APB clock muxes then pass the shift clocks, the clock
+   gates are open and each flop takes its scan input.
+#. Shift with ``scan_clk0`` to ``scan_clk3``. Hold ``clk`` and ``apb_pclk`` still, as the shift simulation does.
+#. Stop the shift clocks and lower ``scan_en``.
+#. Capture at speed on ``clk`` (1.176 ns) and ``apb_pclk`` (10 ns), with the shift clocks still.
+#. Stop ``clk`` and ``apb_pclk`` before ``scan_en`` rises again.
+
+Because the muxes have no glitch protection, ``scan_en`` and ``test_mode`` must not change while a clock runs. In
+test mode, ``rst_n`` and ``apb_presetn`` reach the registers' synchronous resets as data, and they must likewise be
+changed only while the clocks are stopped. The testbench's capture run exercises both resets through this bypass.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both are active low and asynchronous at the
+pins. Each is synchronized in its own domain. Keep both clocks running while either reset is asserted, because the
+synchronizers and the core reset's handshake with the APB domain need their edges.
+
+.. list-table:: Resets (Migmatite-FEX plan, section "Resets")
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - reset
+     - minimum low time
+     - after it ends
+   * - ``rst_n``
+     - 48 ``clk`` cycles (56.4 ns)
+     - ``dec_ready`` rises. Operations pass unexecuted until the core has asked for and received the settings,
+       and after that until their sources have been written again, because every register starts pending.
+       ``CTRL`` and ``LANE_DISABLE`` keep the values last written.
+   * - ``apb_presetn``
+     - 4 ``apb_pclk`` cycles (40 ns)
+     - ``apb_pready`` stays low for three more ``apb_pclk`` cycles. ``CTRL`` and ``LANE_DISABLE`` return to
+       0x1 and 0x00, and the core receives them.
+
+The core reset's minimum is long enough for the APB domain to see it, so that a counter read that was waiting ends
+with ``apb_pslverr`` before the core leaves reset. Neither reset depends on the other. You can assert and release
+them in any order, alone or together. While the core domain is in reset, ``dec_ready`` and ``sch_valid`` are low and
+write-backs are ignored. While the APB domain is in reset, ``apb_pready`` is low. The full behaviour is in the
+Migmatite-FEX interface, sections "Resets" and "Settings".
+
+IR drop
+-------
+
+Add these drops to your grid's own drop from the supply to the bumps. They are static drops from the bumps, in
+percent of the 0.7 V supply at which the analysis runs. The functional figures are the sign-off's, at the
+testbench's sustained workload, and the shift figures are from the project's random-fill shift analysis at the same
+split and scale (run 012, drop record run 013).
+
+.. table:: Worst static drop at the workload's power, and both levels' sum at 1.25 times it (run 012)
+
+   ====  ================  ================  ================  ================  =========  ==========
+   rail  tile, func        top, func         tile, shift       top, shift        sum, func  sum, shift
+   ====  ================  ================  ================  ================  =========  ==========
+   VDD   0.232% (1.62 mV)  1.602% (11.2 mV)  0.094% (0.66 mV)  0.573% (4.01 mV)  2.29%      0.833%
+   VSS   0.229% (1.60 mV)  1.615% (11.3 mV)  0.089% (0.63 mV)  0.590% (4.13 mV)  2.31%      0.849%
+   ====  ================  ================  ================  ================  =========  ==========
+
+The limits are 0.6% in the tile and 1.8% at the top at the workload's power, and 3% per rail for the sum at 1.25
+times the power (Migmatite-FEX plan, section "Clock and power"). The tile's drop adds to the top's because the
+tiles are fed through the top's grid.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the signed-off layout to ``build/handoff/``, with one folder for each level,
+``sdc/`` for the constraints and a ``MANIFEST`` that lists the commit and a checksum of each file.
+
+.. table:: Views in ``build/handoff/``, LEVEL being ``fex_lane`` or ``fex_cluster``
+
+   =============  ===================================================  ===============================================
+   view           files                                                use
+   =============  ===================================================  ===============================================
+   LEF abstract   ``LEVEL/LEVEL.lef``                                  placing and routing the core around the cluster
+   GDS            ``LEVEL/LEVEL.gds``                                  the core's GDS merge, DRC and LVS
+   Liberty        ``LEVEL/LEVEL.ss.lib``, ``.tt.lib``, ``.ff.lib``     timing with the level as one cell
+   final netlist  ``LEVEL/LEVEL.v``                                    timing, simulation and equivalence, the
+                                                                       top with eight ``fex_lane`` instances
+   flat netlist   ``fex_cluster/fex_cluster.flat.v``                   the top with the tiles' cells in place
+   SPEF           ``LEVEL/LEVEL.ss.spef``, ``.tt.spef``, ``.ff.spef``  the level's own wires, the tile's read
+                                                                       once for each instance
+   SDC            ``sdc/LEVEL.MODE.sdc``                               MODE being ``func``, ``shift`` or ``capture``
+   =============  ===================================================  ===============================================
+
+The kit has a single RC rule set, so the three SPEF files of a level come from the same rules. Each is extracted in
+a session of its own, and they differ only in the last digits of a few hundred values. Read the tile's SPEF once for
+each of the eight instances (``read_spef -path u_laneN``).
+
+The SDC files are written from the routed sessions. Each stands alone and sources no other file. The project's own
+constraints count each port delay from the mean clock arrival at the registers, and the written files give that as a
+number from the ideal clock edge at the pin instead. The ``-max`` delays take the arrival at SS, and the ``-min``
+delays the arrival at FF. Use them for setup at SS and for hold at FF. Because a number has no clock path in
+common with the register, it loses the common-path credit of the reference, so the written files read setup at up to
+the spread between that register's early and late arrival below the original constraints. The read-back checks
+exactly that for every file.
+
+``make handoff`` fails if any view does not read back, or if the cluster's SS model differs from flat timing by more
+than 5 ps at any ``dec_*``, ``sch_*`` or ``wb_*`` port.
+
+Open items
+----------
+
+- The block has 274,365 placed instances without fillers against the plan's about 206,000 (run 012). The top's spine takes
+  about 10,000 repeaters from the router's limit repair, and no setting of the flow moved that rule (run 009).
+- Hold buffers are 2.32% of the block's cell area, under the 8% limit, but 6.2% of the top's own cells (run 012).
+- Two mutants survive, each with its reason: the top's ``executed_count[23]`` stuck at 0 and the tile's reset term
+  of ``out_done`` (run 004).
+- The ECO stage's timer reads setup 10 to 26 ps below sign-off's and hold up to 2.1 ps above it. Its repair path has
+  not yet been used on a real late change.

@@ -610,7 +610,7 @@ Die height
      - core 78.408 x 86.400 um (320 rows, aspect 1.10), die 80.568 x 88.560 um
    * - tile pins
      - about 1,000 on the spine edge
-     - 981 signal pins and the clock on the spine edge (the routed tile of run 010)
+     - 981 signal pins and the clock on the spine edge (the routed tile of run 012)
    * - wires at the busiest spine cut
      - about 1,700
      - not counted
@@ -701,18 +701,18 @@ whatever the tree builder balances them to.
 .. list-table::
    :header-rows: 1
 
-   * - flat core clock, func and capture alike (run 010)
+   * - flat core clock, func and capture alike (run 012)
      - insertion
      - skew
    * - SS
-     - 531.9 ps, 23.1 ps under the aim
-     - 65.6 ps
+     - 523.3 ps, 31.7 ps under the aim
+     - 58.2 ps
    * - TT
-     - 397.4 ps
-     - 46.8 ps
+     - 390.4 ps
+     - 40.7 ps
    * - FF
-     - 322.1 ps
-     - 37.7 ps
+     - 314.6 ps
+     - 31.1 ps
 
 The latest registers are the top's, behind the core mux. A build whose netlist differs only in the reset
 synchronizer came within 5.6 ps at SS and 3.8 ps at FF (run 008).
@@ -742,7 +742,7 @@ The drops of the two levels add, so the 3% limit is divided between them.
      - 3.0%
      - 21.0 mV
 
-Drop scales with current, so 2.4% at the workload's power is 3% at 1.25 times that power. The drop is solved at the typical corner (0.7 V, 25 C) with that corner's power, so each share is of 0.7 V. Note that the same millivolts are a larger share of the slow corner's 0.63 V (the top's 11.7 mV of run 010 is 1.86% of it). The functional
+Drop scales with current, so 2.4% at the workload's power is 3% at 1.25 times that power. The drop is solved at the typical corner (0.7 V, 25 C) with that corner's power, so each share is of 0.7 V. Note that the same millivolts are a larger share of the slow corner's 0.63 V (the top's 11.3 mV of run 012 is 1.79% of it). The functional
 workload is the testbench's sustained run with every lane and write-back port busy, and sign-off judges its drop.
 Random-fill shift may draw more than functional operation. Its drop is measured by the project's own script at
 the same split and scale, and both results are reported.
@@ -809,7 +809,7 @@ Size
 
    * - figure
      - plan
-     - first synthesis, and after routing (run 010)
+     - first synthesis, and after routing (run 012)
    * - cells a tile
      - about 24,000
      - 21,969, and 29,044 after routing
@@ -818,13 +818,13 @@ Size
      - 3,580
    * - cells in the top's own logic
      - about 14,000
-     - 17,839, and 43,736 after routing
+     - 17,839, and 42,013 after routing
    * - flops in the top
      - 5,700
      - 5,593
    * - placed instances, fillers left out
      - about 206,000 (8 x 24,000 + 14,000)
-     - 193,591 at synthesis, 276,088 after routing (261,951 without taps and end caps)
+     - 193,591 at synthesis, 274,365 after routing (260,228 without taps and end caps)
    * - ``BYPASS_DEPTH``
      - 2
      - 3 (17,607 cells at depth 1, 20,292 at depth 2, 21,952 at depth 3)
@@ -841,7 +841,8 @@ short branches into the tiles, about 2,000 to 2,500 in all. The router's limit r
 timing-driven placement, cuts every wire longer than about 75 um and places repeaters about 39 um apart, about ten
 on each of these nets. It leaves about 10,000 repeaters at the top after the tree's setup repair removes the ones
 that do not pay. Its rule is not a setting of the flow, and none of the options tried moved it (run 009). Taps and
-end caps add 5,153 at the top, because its rows cover the spine and both end strips, and hold buffers about 5,000.
+end caps add 5,153 at the top, because its rows cover the spine and both end strips, and hold buffers about 4,600
+(run 012).
 
 Verification
 ------------

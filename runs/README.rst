@@ -139,6 +139,36 @@ tracks, DRC is the router's marker count, and area is the standard-cell area wit
      - 0
      - 0
      - 4,676
+   * - 011
+     - ``e7464f6``
+     - top
+     - sign-off, PASS, input buffers at their pins
+     - +72.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,781
+   * - 012
+     - ``8d36b84``
+     - tile
+     - release 1.0, sign-off PASS
+     - +58.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,211
+   * - 012
+     - ``8d36b84``
+     - top
+     - release 1.0, sign-off PASS
+     - +72.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,781
 
 Records:
 
@@ -152,3 +182,8 @@ Records:
 - ``008_clock_trunk.rst``: the scripted clock trunk at the top and its flat insertion and skew.
 - ``009_cell_growth.rst``: where the added cells come from, and the attempts to cut the spine's repeaters.
 - ``010_clean_signoff.rst``: one ``make signoff`` on a clean checkout, with both levels and the project's own checks.
+- ``011_port_buffers.rst``: the input buffers moved to their pins for the cluster's timing model, and flat timing
+  with the top's own port budgets.
+- ``012_release_1_0.rst``: release 1.0, with the sign-off command's release run at both levels, every own check and
+  the hand-off views.
+- ``013_ir_results.rst``: the static drop of each rail at both levels, functional and shift, with drop maps.

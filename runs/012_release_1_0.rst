@@ -137,6 +137,10 @@ port, under the same numeric port delays:
 
 The largest difference between the model and flat timing is 0.99 ps, in setup at ``sch_op[643]``.
 
+After the release, ``make handoff-read-fault model-compare-fault ir-record-fault`` ran on the same build. Every
+damaged view failed the read-back, the comparison caught a setup arc 50 ps too slow and a missing port, and the drop
+record caught each of its five faults.
+
 Worst paths
 -----------
 

@@ -90,6 +90,7 @@ route, simulation and equivalence tools described in `tools/README.rst`, and Ver
 | `make handoff` | every view for chip integration in `build/handoff/`, read back, with the cluster's model compared against flat timing and a manifest of checksums |
 | `make cluster-model`, `make model-compare` | the cluster's LEF abstract and Liberty at SS, TT and FF, and the SS model against flat timing at every port |
 | `make ir-record` | the drop of each rail at both levels, functional and shift, summed and at 1.25 times the power, with drop maps |
+| `make own-check-faults shift-sim-fault handoff-read-fault model-compare-fault ir-record-fault` | the fault tests of the own checks, each of which must see its check fail on a damaged input |
 | `make picture` | the layout pictures of the top (`doc/layout.png`) and of one tile (`doc/lane_layout.png`) |
 
 The last stage of each level is the ECO stage (`flow/eco.tcl`). It times the routed layout as sign-off does, each

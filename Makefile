@@ -426,7 +426,8 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/read.passed scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --output $@ $(LANE) $(TOP) sdc
 
 .PHONY: handoff handoff-read handoff-read-fault
-handoff: $(HANDOFF_DIR)/MANIFEST model-compare
+# The layout comes first, which does nothing once it is built and signed off
+handoff: gds $(HANDOFF_DIR)/MANIFEST model-compare
 handoff-read: $(HANDOFF_FILES)
 	$(HANDOFF_READ_ENV) bash scripts/handoff_read.sh
 handoff-read-fault: $(HANDOFF_FILES)

@@ -92,6 +92,10 @@ Hand-off
 The shipped netlists are the files that the shift simulation ran on. Their checksums in the manifest equal those of
 ``build/fex_lane/final.v`` and ``build/fex_cluster/final.v`` (``f842f8dc...`` and ``6a97bbdf...``).
 
+``make handoff`` also builds the layout first, so that it serves from a clean checkout. Run alone in a new clone of
+commit ``8847ca5`` with an empty ``build/``, it built both levels and every view in 480 s, and the 25 files carry the
+same checksums as the release's.
+
 Each SDC was timed again on the shipped netlist and SPEF, for setup at SS and hold at FF, against the worst slack of
 the original constraints. The numbers lose the reference register's common-path credit, which the check allows for.
 

@@ -58,7 +58,7 @@ Release 1.0 is commit `8d36b84`. A new clone of it, with `build/` linked to an e
 ```
 make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release
 make handoff NUM_THREADS=8
-make ir-record
+make ir-record IR_MAP_DIR=doc
 ```
 
 The first command built both levels to GDS and ran `signoff run signoff/NAME.toml --release` on the tile and on the
@@ -69,14 +69,15 @@ check (flat timing, clock tree, cell mix, cell breakdown, shift simulation with 
 shift drop and the top's equivalence proof). `make handoff` built and read back every view of both levels, and the
 cluster's model agrees with flat timing within 0.99 ps.
 
-Open at the release: the placed-instance estimate (274,365 against about 206,000), as listed below. The integration
+Open at the release: the placed-instance estimate (274,365 against about 206,000), and the weaknesses listed under
+Open items below. The integration
 notes (Migmatite-FEX integration notes) describe the views, the power and clock connections, the port budgets, and
 scan and test for the core's integrator.
 
 ## Building
 
 You need the installed `signoff` command, which is the project's sign-off, together with the synthesis, place and
-route, simulation and equivalence tools described in `tools/README.rst`, and Verilator, OpenROAD, KLayout and Python
+route, simulation and equivalence tools described in `tools/README.rst`, and Verilator, OpenROAD, Yosys (for the flat netlist), KLayout and Python
 3 with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |

@@ -38,6 +38,10 @@ run_synth = @DESIGN=$(1) SYNTH_NETLIST=$(2) SYNTH_STAGES=$(dir $(2))synth.stages
   $(SYNTH_EXE) tools/synth.tcl > $(dir $(2))synth.log 2>&1 \
   || { tail -30 $(dir $(2))synth.log; exit 1; }
 
+# The router's own settings, which every stage sources after reading its database
+PNR_SETTINGS ?= tools/pnr_settings.tcl
+export PNR_SETTINGS
+
 # The router's own repair on extracted wires, which the routing stage sources
 ROUTED_REPAIR ?= tools/routed_repair.tcl
 export ROUTED_REPAIR

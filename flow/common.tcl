@@ -15,12 +15,20 @@ proc read_libraries {} {
   }
 }
 
+# Apply the router's own settings, where the router has some
+proc apply_router_settings {} {
+  if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+  }
+}
+
 # Read the previous stage and its constraints
 proc read_stage {stage} {
   read_libraries
   read_db $::build_dir/$stage.odb
   read_sdc $::env(SDC_FILE)
   set_timing_settings
+  apply_router_settings
 }
 
 # Write a stage's database whole or not at all
@@ -117,6 +125,7 @@ proc read_built_stage {stage} {
   read_corners
   read_db $::build_dir/$stage.odb
   read_built_constraints
+  apply_router_settings
 }
 
 # Print setup and hold slack and the clock latency at each corner

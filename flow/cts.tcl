@@ -6,6 +6,7 @@ read_db $build_dir/place.odb
 read_sdc $::env(SDC_FILE)
 set_timing_settings
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+apply_router_settings
 
 # Move each clock mux on the clock port's net to the middle of its loads, so
 # that a pair's mux sits on the spine between its two tiles' clock pins
@@ -52,7 +53,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew -apply_ndr $clock_ndr
 
-# Read the constraints again behind the tree
+# Read the constraints again behind the tree, once the wires are estimated,
+# because the port budgets take their reference register from clock arrivals
+estimate_parasitics -placement
 read_built_constraints
 estimate_parasitics -placement
 report_size cts_tree

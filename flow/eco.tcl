@@ -3,17 +3,67 @@
 source [file join [file dirname [info script]] common.tcl]
 read_corners
 read_db $build_dir/route.odb
+apply_router_settings
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# Extract the wires and read them into every scene
-proc annotate_extraction {} {
+# Extract the wires and read them into every scene, with the coupling
+# capacitance counted the given number of times at the slow corner
+proc annotate_extraction {{slow_coupling 1}} {
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef $::build_dir/final.spef
   foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $::build_dir/final.spef
+    read_scene_parasitics [$scene name] $slow_coupling
   }
+}
+
+proc read_scene_parasitics {scene slow_coupling} {
+  if {[string match *slow $scene]} {
+    read_spef -corner $scene -coupling_reduction_factor $slow_coupling $::build_dir/final.spef
+  } else {
+    read_spef -corner $scene $::build_dir/final.spef
+  }
+}
+
+# Signal nets whose routed wire is long and stays in the band between the two
+# rows of blocks, with the band taken from the placed blocks and widened by the
+# halo so that it takes in their pins
+proc spine_long_nets {min_length} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set middle [[$block getDieArea] yCenter]
+  set south_edges {}
+  set north_edges {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yCenter] < $middle} {
+      lappend south_edges [$box yMax]
+    } else {
+      lappend north_edges [$box yMin]
+    }
+  }
+  if {[llength $south_edges] == 0 || [llength $north_edges] == 0} {
+    error "eco: no rows of blocks to find the spine between"
+  }
+  set bottom [expr {[tcl::mathfunc::max {*}$south_edges] - round($::tile_halo * $dbu)}]
+  set top [expr {[tcl::mathfunc::min {*}$north_edges] + round($::tile_halo * $dbu)}]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    set box [$wire getBBox]
+    if {[$wire getLength] < $min_length * $dbu || [$box yMin] < $bottom || [$box yMax] > $top} {
+      continue
+    }
+    lappend names [$net getName]
+  }
+  return $names
 }
 
 # Count the violations of one limit at one scene
@@ -159,7 +209,7 @@ foreach mode $eco_modes {
     define_scene $mode_scene($mode,SS) -mode $mode -liberty [concat $::env(LIBS_SS) $macro_libs]
     define_scene $mode_scene($mode,FF) -mode $mode -liberty [concat $::env(LIBS_FF) $macro_libs_fast]
     foreach corner {SS FF} {
-      read_spef -corner $mode_scene($mode,$corner) $build_dir/final.spef
+      read_scene_parasitics $mode_scene($mode,$corner) 1
     }
   }
   read_sdc constraints/$design.$mode.sdc
@@ -170,9 +220,8 @@ puts "eco: timing the routed layout"
 set failures [report_modes]
 puts "eco: timed in [expr {[clock seconds] - $start}] s"
 
-if {[dict size $failures] == 0} {
-  puts "eco: nothing to fix in any mode or corner"
-} else {
+# Repair the failing checks of each mode, then legalize, route and fill
+proc repair_and_route {failures} {
   # Take the fillers out and record the layout ahead of the edit
   set start [clock seconds]
   remove_fillers
@@ -185,21 +234,26 @@ if {[dict size $failures] == 0} {
   # locked for it, but setup repair must stay free to resize them.
   foreach mode [dict keys $failures] {
     set_mode $mode
-    set checks [failed_checks $mode]
+    set checks {}
+    foreach check [failed_checks $mode] {
+      if {$check in [dict get $failures $mode]} {
+        lappend checks $check
+      }
+    }
     if {"limits" in $checks} {
-      if {$eco_repair_design} {
+      if {$::eco_repair_design} {
         repair_design
       } else {
         puts "eco: $mode slew and capacitance violations are left, since limit repair is off at this level"
       }
     }
     if {"setup" in $checks} {
-      repair_timing -setup -setup_margin $eco_repair_setup_margin -skip_cell_moves
+      repair_timing -setup -setup_margin $::eco_repair_setup_margin -skip_cell_moves
     }
     if {"hold" in $checks} {
       set locked [lock_unchanged_cells $cells_before]
-      repair_timing -hold -hold_margin $eco_repair_hold_margin -setup_margin 0 -skip_cell_moves \
-        -hold_missed_only -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+      repair_timing -hold -hold_margin $::eco_repair_hold_margin -setup_margin 0 -skip_cell_moves \
+        -hold_missed_only -max_buffer_percent $::hold_buffer_percent -warn_on_max_buffer_count
       unlock_cells $locked
     }
   }
@@ -243,11 +297,59 @@ if {[dict size $failures] == 0} {
 
   # Route the changed nets, then fill the rows again
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter $droute_end_iterations -verbose 1
-  filler_placement $filler_cells
+  detailed_route -output_drc $::build_dir/eco.drc.rpt -droute_end_iter $::droute_end_iterations -verbose 1
+  filler_placement $::filler_cells
   global_connect
   check_placement
   puts "eco: edited and routed in [expr {[clock seconds] - $start}] s"
+}
+
+if {[dict size $failures] == 0} {
+  puts "eco: nothing to fix in any mode or corner"
+} else {
+  repair_and_route $failures
+}
+
+# Bound crosstalk where the level asks for it. Sign-off times no crosstalk, so
+# setup is repaired once more with the spine's long nets' coupling counted twice
+# at the slow corner, as if every neighbour switched the other way at once. The
+# SPEF lists each coupling in both nets' sections and the reader grounds it on
+# the net whose section it reads, so the other net keeps its side once.
+set crosstalk_rounds 0
+for {set round 1} {$round <= $eco_crosstalk_rounds} {incr round} {
+  annotate_extraction
+  set nets [spine_long_nets $eco_crosstalk_length]
+  write_spef -nets [get_nets $nets] $build_dir/spine_nets.spef
+  foreach mode $eco_modes {
+    read_spef -corner $mode_scene($mode,SS) -coupling_reduction_factor $eco_crosstalk_coupling \
+      $build_dir/spine_nets.spef
+  }
+  puts "eco: crosstalk round $round on [llength $nets] spine nets of $eco_crosstalk_length um or more"
+  set crosstalk_failures {}
+  foreach mode $eco_modes {
+    set worst [sta::worst_slack -max -scene $mode_scene($mode,SS)]
+    puts [format "eco: crosstalk round %d, %s SS setup worst slack %.1f ps with coupling counted %s times" \
+      $round $mode $worst $eco_crosstalk_coupling]
+    if {$worst < $eco_setup_margin} {
+      dict set crosstalk_failures $mode setup
+    }
+  }
+  if {[dict size $crosstalk_failures] == 0} {
+    break
+  }
+  repair_and_route $crosstalk_failures
+  incr crosstalk_rounds
+}
+# Mend what the crosstalk rounds left at the normal reading, such as the slew
+# of a net whose driver was sized for the doubled load elsewhere
+if {$crosstalk_rounds > 0} {
+  lappend failures crosstalk setup
+  annotate_extraction
+  puts "eco: timing the layout after the crosstalk rounds"
+  set after_crosstalk [report_modes]
+  if {[dict size $after_crosstalk] > 0} {
+    repair_and_route $after_crosstalk
+  }
 }
 
 # Count the router's and the antenna violations

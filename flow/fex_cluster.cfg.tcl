@@ -54,6 +54,14 @@ set bump_pitch 50.0
 set bump_size 16.0
 
 # Placement
+# The router's repair also buffers nets into and over hardened blocks against
+# crosstalk, which no limit asks for. Sign-off times no crosstalk, so the spine's
+# nets are bounded once by the project's own check instead.
+set crosstalk_repair 0
+# Leave the netlist alone while cells spread. Buffered there, the spine's long
+# nets got chains of small inverter pairs placed before their loads settled, and
+# setup swung by 100 ps between two global routes of the same placement.
+set global_place_resize 0
 set place_density 0.55
 set routing_layers M2-M7
 
@@ -83,19 +91,16 @@ set trunk_ndr_spacing {M5:M7 *2}
 
 # Repair behind the tree
 set setup_margin 10
-# Sign-off's extraction read 6 ps less hold than the flow's on an APB input in shift at FF
-set hold_margin 12
+set hold_margin 6
 set hold_buffer_percent 8
 
 # Routing
 set routing_adjustment 0.25
-# The repair of limits also buffers nets over and into the tiles against
-# crosstalk, which no limit asks for: 31,000 buffers at the first try
-set repair_design_after_global_route 0
-set routed_limit_repair 0
+set repair_design_after_global_route 1
+set routed_limit_repair 1
 set droute_end_iterations 64
 set routed_setup_margin 5
-set routed_hold_margin 12
+set routed_hold_margin 6
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
@@ -107,6 +112,9 @@ set eco_setup_margin 0
 set eco_hold_margin 2
 set eco_repair_setup_margin 5
 set eco_repair_hold_margin 4
-# Limit repair would buffer nets over the tiles against crosstalk here too
-# (see Routing), so limit violations are only reported
-set eco_repair_design 0
+set eco_repair_design 1
+# Repair setup again with the coupling of the spine's nets of 75 um or more
+# counted twice at SS, up to this many rounds, to bound crosstalk there
+set eco_crosstalk_rounds 3
+set eco_crosstalk_coupling 2
+set eco_crosstalk_length 75

@@ -38,6 +38,8 @@ set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213}
 
 # Placement
+set crosstalk_repair 0
+set global_place_resize 1
 set place_density 0.62
 set routing_layers M2-M6
 
@@ -78,3 +80,6 @@ set eco_hold_margin 6
 set eco_repair_setup_margin 5
 set eco_repair_hold_margin 8
 set eco_repair_design 1
+set eco_crosstalk_rounds 0
+set eco_crosstalk_coupling 1
+set eco_crosstalk_length 0

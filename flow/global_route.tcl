@@ -8,6 +8,8 @@ set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 # Route, and judge the overflow before any detailed routing
 global_route -congestion_report_file $build_dir/global_route.congestion.rpt
 estimate_parasitics -global_routing
+read_built_constraints
+estimate_parasitics -global_routing
 report_corners global_route_first
 
 # Repair what the routes cost, then route again from the legal placement
@@ -20,6 +22,8 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
 detailed_placement
 check_placement
 global_route -congestion_report_file $build_dir/global_route.congestion.rpt
+estimate_parasitics -global_routing
+read_built_constraints
 estimate_parasitics -global_routing
 
 report_size global_route

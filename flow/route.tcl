@@ -9,9 +9,14 @@ set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 global_route -congestion_report_file $build_dir/route.congestion.rpt
 detailed_route -output_drc $build_dir/route.drc.rpt -droute_end_iter $droute_end_iterations -verbose 1
 
+# Read the constraints again on extracted wires. Read before them, the APB inputs'
+# budgets took a register 7.6 ps late in shift at FF for their reference.
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
+read_built_constraints
+
 # Repair setup and hold on extracted wires where the router has a step for it.
 # The ECO stage repairs what is left in every mode either way.
-set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
   source $::env(ROUTED_REPAIR)
 } else {

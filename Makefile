@@ -31,7 +31,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-FLOW_COMMON := flow/common.tcl tools/tools.mk
+FLOW_COMMON := flow/common.tcl tools/tools.mk $(PNR_SETTINGS)
 
 # Settings for each level's stages
 LANE_ENV := DESIGN=$(LANE) BUILD_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC)
@@ -210,11 +210,32 @@ cell-mix:
 	  --lane-lef $(LANE_DIR)/$(LANE).lef
 cell-breakdown:
 	python3 scripts/cell_breakdown.py --build $(BUILD)
+
+# Crosstalk bound on the top's spine nets, which sign-off does not time
+.PHONY: crosstalk-bound crosstalk-bound-fault repeater-survey
+crosstalk-bound:
+	$(OWN_CHECK_ENV) bash scripts/crosstalk_bound.sh $(BUILD)
+crosstalk-bound-fault:
+	$(OWN_CHECK_ENV) bash tests/crosstalk_bound_fault.sh $(BUILD)
+
+# Repair repeaters by spacing, edge, slack and net group, on the placed and
+# routed top and tile (a record, not a check)
+SURVEY_STAGES ?= place final
+repeater-survey:
+	@for stage in $(SURVEY_STAGES); do \
+	  $(TOP_ENV) SURVEY_STAGE=$$stage $(PNR_EXE) -threads 4 -exit scripts/repeater_survey.tcl \
+	    > $(TOP_DIR)/$$stage.survey.log 2>&1 || { tail -20 $(TOP_DIR)/$$stage.survey.log; exit 1; }; \
+	  grep "^repeaters:" $(TOP_DIR)/$$stage.survey.log; \
+	  $(LANE_ENV) SURVEY_STAGE=$$stage $(PNR_EXE) -threads 4 -exit scripts/repeater_survey.tcl \
+	    > $(LANE_DIR)/$$stage.survey.log 2>&1 || { tail -20 $(LANE_DIR)/$$stage.survey.log; exit 1; }; \
+	  grep "^repeaters:" $(LANE_DIR)/$$stage.survey.log; \
+	done
 own-check-faults:
 	$(OWN_CHECK_ENV) bash tests/flat_timing_fault.sh
 	$(OWN_CHECK_ENV) bash tests/clock_tree_fault.sh
 	bash tests/cell_mix_fault.sh
 	bash tests/cell_breakdown_fault.sh $(BUILD)
+	$(OWN_CHECK_ENV) bash tests/crosstalk_bound_fault.sh $(BUILD)
 
 # Pictures of the top for the README and of one tile for the plan, with the
 # supply metal hidden and the clock trunk drawn over the cells
@@ -235,7 +256,7 @@ shift-ir-fault:
 
 # Sign-off of every level, then the project's own checks. Every step runs, and
 # the target fails if any of them failed.
-OWN_CHECKS := flat-timing clock-tree cell-mix cell-breakdown shift-sim xcheck shift-ir equiv-top
+OWN_CHECKS := flat-timing clock-tree cell-mix cell-breakdown crosstalk-bound shift-sim xcheck shift-ir equiv-top
 .PHONY: signoff signoff-lane signoff-top
 signoff: gds
 	@failed=0; \

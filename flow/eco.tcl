@@ -220,8 +220,9 @@ puts "eco: timing the routed layout"
 set failures [report_modes]
 puts "eco: timed in [expr {[clock seconds] - $start}] s"
 
-# Repair the failing checks of each mode, then legalize, route and fill
-proc repair_and_route {failures} {
+# Repair the failing checks of each mode, then legalize, route and fill. With
+# sizing only, setup repair changes no netlist but the cells' sizes.
+proc repair_and_route {failures {sizing_only 0}} {
   # Take the fillers out and record the layout ahead of the edit
   set start [clock seconds]
   remove_fillers
@@ -247,7 +248,10 @@ proc repair_and_route {failures} {
         puts "eco: $mode slew and capacitance violations are left, since limit repair is off at this level"
       }
     }
-    if {"setup" in $checks} {
+    if {"setup" in $checks && $sizing_only} {
+      repair_timing -setup -setup_margin $::eco_crosstalk_repair_margin -skip_cell_moves -skip_buffering \
+        -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+    } elseif {"setup" in $checks} {
       repair_timing -setup -setup_margin $::eco_repair_setup_margin -skip_cell_moves
     }
     if {"hold" in $checks} {
@@ -314,7 +318,9 @@ if {[dict size $failures] == 0} {
 # setup is repaired once more with the spine's long nets' coupling counted twice
 # at the slow corner, as if every neighbour switched the other way at once. The
 # SPEF lists each coupling in both nets' sections and the reader grounds it on
-# the net whose section it reads, so the other net keeps its side once.
+# the net whose section it reads, so the other net keeps its side once. The
+# repair only sizes cells: buffering for the doubled load took 2,659 cells at
+# the top, where stronger drivers met the same bound with none.
 set crosstalk_rounds 0
 for {set round 1} {$round <= $eco_crosstalk_rounds} {incr round} {
   annotate_extraction
@@ -337,7 +343,7 @@ for {set round 1} {$round <= $eco_crosstalk_rounds} {incr round} {
   if {[dict size $crosstalk_failures] == 0} {
     break
   }
-  repair_and_route $crosstalk_failures
+  repair_and_route $crosstalk_failures 1
   incr crosstalk_rounds
 }
 # Mend what the crosstalk rounds left at the normal reading, such as the slew

@@ -118,3 +118,4 @@ set eco_repair_design 1
 set eco_crosstalk_rounds 3
 set eco_crosstalk_coupling 2
 set eco_crosstalk_length 75
+set eco_crosstalk_repair_margin 15

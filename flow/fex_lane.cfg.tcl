@@ -83,3 +83,4 @@ set eco_repair_design 1
 set eco_crosstalk_rounds 0
 set eco_crosstalk_coupling 1
 set eco_crosstalk_length 0
+set eco_crosstalk_repair_margin 0

@@ -42,11 +42,14 @@ set sync_first_stage_pattern *first_stage*
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
-# M9 has 0.4 ohm a square, so the mesh runs a strap pair every 8 um and each bump
-# lands on every strap of its net under its pad
-set m8_strap {-width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0}
-set m9_strap {-width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0}
+# The M7 straps carried most of the drop at the spine's edge rows, where the branch
+# repeaters stand at the tiles' pins, so they come every 5.4 um
+set m7_strap {-width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0}
+# M9 has 0.4 ohm a square, so the mesh runs straps of the layers' widest 2 um, a
+# pair every 6 um at the spacing that width needs, and each bump lands on every
+# strap of its net under its pad
+set m8_strap {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0}
+set m9_strap {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0}
 set m6_m7_cut_pitch {0.34 0.08}
 set m7_m8_cut_pitch 0.114
 set m8_m9_cut_pitch 0.114

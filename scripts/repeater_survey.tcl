@@ -5,6 +5,8 @@ set stage $::env(SURVEY_STAGE)
 read_stage $stage
 if {$stage in {route final}} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build_dir/$stage.survey.spef
+  read_spef $build_dir/$stage.survey.spef
 } elseif {$stage eq "global_route"} {
   estimate_parasitics -global_routing
 } else {

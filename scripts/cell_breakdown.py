@@ -173,9 +173,10 @@ def repair_steps(stage, lines, path, start_count):
         match = REBUILT.search(line)
         if match:
             rebuilt += int(match.group(1))
+        # Each filling follows a removal of the fillers, so the last one stands
         match = FILLERS.search(line)
         if match:
-            fillers += int(match.group(1))
+            fillers = int(match.group(1))
         # A setup repair that the tool takes back undoes what it logged
         if TAKEN_BACK.search(line):
             if before_repair is None:

@@ -57,18 +57,27 @@ fresh_copy missing_log
 rm $work/missing_log/fex_cluster/final.log
 expect_fail missing_log "missing file .*fex_cluster/final.log"
 
-# Break one component line of the top's placed DEF
+# Break the first component line of the top's placed DEF
 fresh_copy broken_line
 rm $work/broken_line/fex_cluster/place.def
-sed -E '0,/^    - rebuffer[0-9]+ /s/^(    - rebuffer[0-9]+ \S+ .*) ;$/\1/' $source_build/fex_cluster/place.def \
-  > $work/broken_line/fex_cluster/place.def
+awk '/^COMPONENTS/ { inside = 1 } inside && !done && /^    - / { sub(/ ;$/, ""); done = 1 } { print }' \
+  $source_build/fex_cluster/place.def > $work/broken_line/fex_cluster/place.def
 expect_fail broken_line "cannot parse the component line"
 
-# Hide the routed hold repair from the top's routing log. A step that rebuilt
-# logic would take the difference as rebuilt cells, so this one has none.
+# Hide a hold repair from one of the top's routing logs. A step that rebuilt
+# logic would take the difference as rebuilt cells, so take a stage without.
+stage=""
+for candidate in route global_route cts; do
+  log=$source_build/fex_cluster/$candidate.log
+  if grep -q 'RSZ-0032' $log && ! grep -q 'RSZ-9903' $log; then
+    stage=$candidate
+    break
+  fi
+done
+[ -n "$stage" ] || { echo "fault setup: no routing stage of the top with hold repair and no rebuilt logic"; exit 1; }
 fresh_copy hidden_repair
-rm $work/hidden_repair/fex_cluster/route.log
-grep -v 'RSZ-0032' $source_build/fex_cluster/route.log > $work/hidden_repair/fex_cluster/route.log
-expect_fail hidden_repair "step route reports"
+rm $work/hidden_repair/fex_cluster/$stage.log
+grep -v 'RSZ-0032' $source_build/fex_cluster/$stage.log > $work/hidden_repair/fex_cluster/$stage.log
+expect_fail hidden_repair "reports .* cells, the logged changes give"
 
 exit $status

@@ -701,25 +701,31 @@ whatever the tree builder balances them to.
 .. list-table::
    :header-rows: 1
 
-   * - flat core clock, func and capture alike (run 012)
+   * - flat core clock, func and capture alike (run 016)
      - insertion
      - skew
    * - SS
-     - 523.3 ps, 31.7 ps under the aim
-     - 58.2 ps
+     - 550.2 ps, 4.8 ps under the aim
+     - 68.8 ps
    * - TT
-     - 390.4 ps
-     - 40.7 ps
+     - 415.5 ps
+     - 51.3 ps
    * - FF
-     - 314.6 ps
-     - 31.1 ps
+     - 339.0 ps
+     - 42.7 ps
 
-The latest registers are the top's, behind the core mux. A build whose netlist differs only in the reset
+The latest registers are the top's, behind the core mux. Release 1.0 read 523.3 ps at SS (run 012). Run 016 reads
+26.9 ps more on a new placement of the top with the same tree and trunk scripts, and the cause was not traced
+further. A build whose netlist differs only in the reset
 synchronizer came within 5.6 ps at SS and 3.8 ps at FF (run 008).
 
 The tiles have M1 rails, M2 follow-pins, M5 and M6 straps, and their supply pins on M6. The top adds M7 straps
 and an M8 and M9 mesh, fed from bumps on a 50 um grid that alternate VDD and VSS over the whole block. A tile
-of 81 x 89 um lies under two or three bumps.
+of 81 x 89 um lies under two or three bumps. The top's M7 straps are 0.544 um wide, a VDD and VSS pair every
+5.4 um, and join the tiles' M6 pins and the spine's M2 follow-pins. M8 and M9 take straps of 2 um, their widest,
+a pair every 6 um, and each 16 um bump lands on every strap of its net under it. The spine's edge rows, where the
+repeaters crowd at the tiles' pins, see the largest drop. With M7 straps every 10.8 um and 1.6 um M8 and M9 straps
+every 8 um the top's VDD read 1.85% there, over its 1.8% share (run 015).
 
 The drops of the two levels add, so the 3% limit is divided between them.
 
@@ -742,7 +748,7 @@ The drops of the two levels add, so the 3% limit is divided between them.
      - 3.0%
      - 21.0 mV
 
-Drop scales with current, so 2.4% at the workload's power is 3% at 1.25 times that power. The drop is solved at the typical corner (0.7 V, 25 C) with that corner's power, so each share is of 0.7 V. Note that the same millivolts are a larger share of the slow corner's 0.63 V (the top's 11.3 mV of run 012 is 1.79% of it). The functional
+Drop scales with current, so 2.4% at the workload's power is 3% at 1.25 times that power. The drop is solved at the typical corner (0.7 V, 25 C) with that corner's power, so each share is of 0.7 V. Note that the same millivolts are a larger share of the slow corner's 0.63 V (release 1.0's 11.3 mV at the top, run 012, is 1.79% of it, and run 016's 5.8 mV is 0.92%). The functional
 workload is the testbench's sustained run with every lane and write-back port busy, and sign-off judges its drop.
 Random-fill shift may draw more than functional operation. Its drop is measured by the project's own script at
 the same split and scale, and both results are reported.
@@ -801,6 +807,16 @@ operation in one cycle, and a write-back must reach an operation within five cyc
 write-back release runs through the scoreboard state path and has no spare cycle. The register-copy read has a
 fallback, described in the section "Bypass depth".
 
+Crosstalk
+~~~~~~~~~
+
+The sign-off command times no crosstalk, so the spine's long nets carry a rule of their own. Every signal net of the
+top with 75 um of routed wire or more that stays between the two rows of tiles must meet setup at SS with its
+extracted coupling capacitance counted twice, as if every neighbour switched the other way at the same time. The ECO
+stage of the top sizes cells until it does, aiming 15 ps past zero, and ``make crosstalk-bound`` checks it on the
+routed top. The rule adds no cells, because stronger drivers meet it (run 014). Hold with crosstalk, the FF corner
+and glitches are not checked.
+
 Size
 ----
 
@@ -809,40 +825,86 @@ Size
 
    * - figure
      - plan
-     - first synthesis, and after routing (run 012)
+     - first synthesis, and after routing (run 016)
    * - cells a tile
      - about 24,000
-     - 21,969, and 29,044 after routing
+     - 21,969, and 29,139 after routing
    * - flops a tile
      - 3,100
      - 3,580
    * - cells in the top's own logic
      - about 14,000
-     - 17,839, and 42,013 after routing
+     - 17,797, and 37,898 after routing
    * - flops in the top
      - 5,700
      - 5,593
    * - placed instances, fillers left out
      - about 206,000 (8 x 24,000 + 14,000)
-     - 193,591 at synthesis, 274,365 after routing (260,228 without taps and end caps)
+     - 193,549 at synthesis, 271,010 after routing (256,873 without taps and end caps)
    * - ``BYPASS_DEPTH``
      - 2
      - 3 (17,607 cells at depth 1, 20,292 at depth 2, 21,952 at depth 3)
 
 ``BYPASS_DEPTH`` moves a tile by about 1,500 cells a step, more than anything else. You set it at the first
 synthesis to the depth that brings the tile nearest 24,000 cells, within 1 to 3. At synthesis the block is within
-the plan. After routing it is about a third over, and the top alone about three times its estimate.
+the plan. After routing it is about a third over, and the top alone is 2.7 times its estimate. The estimates count
+the logic and not the cells that layout adds, which the table below gives by cause (``make cell-breakdown``, run
+016).
 
-The spine's wires account for most of the top's growth. The broadcast (8 lanes of 70 bits) and the write-back to
-the tiles (4 ports of 70 bits) are 839 nets, each spanning up to about 420 um with eight tile pins on it. A
-repeated wire of M4 and M5 (19.8 ohm/um, 0.18 fF/um) driven by ``BUFx4`` cells (1.43 kohm, 41 ps, 0.51 fF) is
-fastest with a repeater every sqrt(2 (t0 + R Cin) / (r c)) = 153 um, so each net needs two or three repeaters and
-short branches into the tiles, about 2,000 to 2,500 in all. The router's limit repair, which also runs inside the
-timing-driven placement, cuts every wire longer than about 75 um and places repeaters about 39 um apart, about ten
-on each of these nets. It leaves about 10,000 repeaters at the top after the tree's setup repair removes the ones
-that do not pay. Its rule is not a setting of the flow, and none of the options tried moved it (run 009). Taps and
-end caps add 5,153 at the top, because its rows cover the spine and both end strips, and hold buffers about 4,600
-(run 012).
+.. list-table:: Routed cells by cause
+   :header-rows: 1
+
+   * - cause
+     - a tile
+     - the top
+   * - synthesis cells kept
+     - 20,244
+     - 17,443
+   * - repeaters of the limit and timing repairs
+     - 3,575
+     - 8,699
+   * - taps and end caps
+     - 1,123
+     - 5,153
+   * - hold buffers
+     - 1,139
+     - 3,844
+   * - port buffers
+     - 980
+     - 2,010
+   * - rebuilt logic
+     - 1,286
+     - 332
+   * - clock tree and trunk
+     - 790
+     - 415
+   * - scan output buffers
+     - 2
+     - 2
+   * - total
+     - 29,139
+     - 37,898
+
+The top's repeaters stand on the spine's nets. The broadcast (8 lanes of 70 bits) and the write-back to the tiles
+(4 ports of 70 bits) are 839 nets, each spanning up to about 420 um with eight tile pins on it. A repeated wire of
+M4 and M5 (19.8 ohm/um, 0.18 fF/um) driven by ``BUFx4`` cells (1.43 kohm, 41 ps, 0.51 fF) is fastest with a repeater
+every sqrt(2 (t0 + R Cin) / (r c)) = 153 um, so a straight net of 420 um needs two or three. Each of these nets is
+a tree, though, whose trunk runs along the spine and turns north and south into two tiles at each of the four
+columns. The limit repair after placement buffers them about as derived: 2,128 repeaters on 713 broadcast nets (3.0
+a net, 82 um apart) and 1,209 on 383 write-back nets (3.2 a net, 73 um apart). Setup repair behind the clock tree
+then buffers them again against a miss of up to 805 ps before the tree's repair (``u_apb.apb_prdata[23]``) and 359
+failing ends. It adds 7,755 repeaters and takes out 4,487, and after routing the broadcast nets carry 4,262 (5.8 a
+net, 52 um apart), the write-back nets 2,319 (6.2 a net), the decode slots 1,320 and the rest 798. 97% of them have
+over 200 ps of setup slack at the end, so many serve no timing. Many are built from two inverters, which count as
+two.
+
+The top's hold buffers stand mostly at its input registers: 1,751 at the decode registers, 760 at the write-back
+registers, 534 at the scheduler output registers and 498 at the issue registers. The port budgets give each input
+a minimum delay of 0 from the mean clock arrival, so a short path from a pin to a register clocked later than the
+mean is padded until it meets hold at FF.
+
+The taps and end caps at the top follow its rows, which cover the spine and both end strips. So the top's routed
+count is 37,898 and the block's 271,010, about 65,000 over the estimate, whose figure is kept as given.
 
 Verification
 ------------

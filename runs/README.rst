@@ -169,6 +169,56 @@ tracks, DRC is the router's marker count, and area is the standard-cell area wit
      - 0
      - 0
      - 4,781
+   * - 014
+     - ``6f0c4cf`` with the flow changes of run 014
+     - top
+     - global route, no crosstalk cures, no repair inside global placement
+     - +15.6
+     - 0
+     - -3.6
+     -
+     -
+     - 4,279
+   * - 015
+     - ``00b2c62``
+     - tile
+     - sign-off PASS
+     - +57.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,204
+   * - 015
+     - ``00b2c62``
+     - top
+     - sign-off FAIL (drop, crossings)
+     - +24.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 4,329
+   * - 016
+     - ``97d7f36``
+     - tile
+     - candidate for release 1.1, sign-off PASS
+     - +57.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,204
+   * - 016
+     - ``97d7f36``
+     - top
+     - candidate for release 1.1, sign-off PASS
+     - +37.0
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 4,269
 
 Records:
 
@@ -187,3 +237,11 @@ Records:
 - ``012_release_1_0.rst``: release 1.0, with the sign-off command's release run at both levels, every own check and
   the hand-off views.
 - ``013_ir_results.rst``: the static drop of each rail at both levels, functional and shift, with drop maps.
+- ``014_spine_repeaters.rst``: the cause of the spine's repeaters and of the top's hold padding, buffering without
+  the router's crosstalk cures, and the crosstalk bound.
+- ``015_clean_run_drop.rst``: the first clean run of that flow, which failed the top's drop, and the grid that
+  followed.
+- ``016_candidate_1_1.rst``: the clean run of the candidate for release 1.1, with release 1.0's figures beside its
+  own, and the hand-off and drop record on its build.
+
+``signoff.csv`` holds the main figures of run 016, written by the sign-off command with ``--record``.

@@ -1,30 +1,30 @@
 name,figure,value
 fex_cluster,bench_cycles,1776
 fex_cluster,bench_sustained_gops,6.803
-fex_cluster,cell_area_um2,4781.23
+fex_cluster,cell_area_um2,4269.48
 fex_cluster,core_area_um2,100232
 fex_cluster,die_area_um2,101638
 fex_cluster,excepted_endpoints,5860
 fex_cluster,exceptions,24
-fex_cluster,hold_slack_ns,0.009178
+fex_cluster,hold_slack_ns,0.004498
 fex_cluster,max_delays_ns,1.176
 fex_cluster,period_ns,1.176
-fex_cluster,power_mw,117.637
-fex_cluster,setup_slack_ns,0.072333
-fex_cluster,synth_cells,17839
+fex_cluster,power_mw,116.353
+fex_cluster,setup_slack_ns,0.036951
+fex_cluster,synth_cells,17797
 fex_cluster,timed_endpoints,57284
-fex_cluster,wire_length_um,973952
+fex_cluster,wire_length_um,1.04569e+06
 fex_lane,bench_cycles,1776
 fex_lane,bench_sustained_gops,6.803
-fex_lane,cell_area_um2,4211.33
+fex_lane,cell_area_um2,4204.46
 fex_lane,core_area_um2,6774.45
 fex_lane,die_area_um2,7135.1
 fex_lane,excepted_endpoints,0
 fex_lane,exceptions,3
-fex_lane,hold_slack_ns,0.007222
+fex_lane,hold_slack_ns,0.008487
 fex_lane,period_ns,1.176
-fex_lane,power_mw,10.8497
-fex_lane,setup_slack_ns,0.058312
+fex_lane,power_mw,10.8342
+fex_lane,setup_slack_ns,0.056974
 fex_lane,synth_cells,21969
 fex_lane,timed_endpoints,21897
-fex_lane,wire_length_um,325903
+fex_lane,wire_length_um,325542

@@ -8,7 +8,7 @@ staggered shift clocks.
 
 ![Routed top: eight tiles in two rows about the spine, the clock trunk in red](doc/layout.png)
 
-The picture is the routed top from `make picture`: tiles in grey-green with their names, the top's own cells in blue
+The picture is the routed top of run 016 from `make picture`: tiles in grey-green with their names, the top's own cells in blue
 in the spine and the two end strips, the channels white, and the clock trunk in red from the `clk` port up the west
 strip and along the spine to the four pair muxes and the core mux. Metal and via layers are hidden.
 

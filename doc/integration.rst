@@ -309,8 +309,10 @@ than 5 ps at any ``dec_*``, ``sch_*`` or ``wb_*`` port.
 Open items
 ----------
 
-- The block has 274,365 placed instances without fillers against the plan's about 206,000 (run 012). The top's spine takes
-  about 10,000 repeaters from the router's limit repair, and no setting of the flow moved that rule (run 009).
+- The block has 274,365 placed instances without fillers against the plan's about 206,000 (run 012). The top's spine
+  takes about 11,000 repeaters, which come from the router's cures against crosstalk (run 014). The candidate for
+  release 1.1 turns them off, bounds crosstalk by a rule of its own, and has 271,010 (run 016). These notes give
+  release 1.0's figures until release 1.1 is made.
 - Hold buffers are 2.32% of the block's cell area, under the 8% limit, but 6.2% of the top's own cells (run 012).
 - Two mutants survive, each with its reason: the top's ``executed_count[23]`` stuck at 0 and the tile's reset term
   of ``out_done`` (run 004).

@@ -34,8 +34,9 @@ Clocks and modes
 The clocks and the case analysis of each mode follow the Migmatite-FEX plan, section "Levels, clocks and modes".
 Every clock has 35 ps of setup and 8 ps of hold uncertainty. Cell and net delays are derated by 5% early and late.
 Every input is driven by a ``BUFx4_ASAP7_75t_R``. A top output carries 5 fF. A tile output carries 15 fF, which is
-the top's wire up to its first repeater, placed by the router within about 75 um of the pin (14 fF on M4 to M6),
-and that repeater's input.
+the top's wire up to a first repeater about 75 um from the pin (14 fF on M4 to M6) and that repeater's input. The
+top's layout does not hold to it: on the worst paths of run 016 a tile output drives 5 to 44 fF, which the top's
+sign-off times through the tile's Liberty view.
 
 .. list-table::
    :header-rows: 1

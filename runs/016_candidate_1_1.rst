@@ -131,7 +131,8 @@ On the same build the fault tests of the own checks (``make own-check-faults``, 
 ``model-compare-fault`` and ``handoff-read-fault``) each saw their check fail on every damaged input. Two faults
 of the cell breakdown's test had stopped being caught, because they picked lines that this flow no longer writes,
 and were rewritten before this run (commit ``97d7f36``). The test command (``.ci/run``, with an empty ``HOME``)
-passed on a new clone of commit ``44d15a9`` in about 14 minutes, 10 steps passed.
+passed on a new clone of commit ``1d90e96`` in about 14 minutes, 10 steps passed. Later commits change documents
+and pictures only.
 
 Not run here: the release run with ``--release`` from a clean checkout, which compares against the
 ``runs/signoff.csv`` that this run wrote, and the hand-off and drop record from that checkout. Release 1.1 still

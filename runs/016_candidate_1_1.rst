@@ -120,8 +120,13 @@ section "Size". Three attempts that each removed a different cause are in run 01
 the repair inside the top's global placement off, and the crosstalk bound met by sizing alone. What is left is the
 setup repair behind the clock tree, which doubles the spine's repeaters from 3 to about 6 a net though 97% of them
 end with over 200 ps of slack, the hold padding at the top's input registers (3,844), and 5,153 taps and end caps.
-Not tried: barring the small inverters and buffers from every repair, which met setup at both global routes with
-1.1% SLVT in run 014, and power recovery behind the tree on this flow.
+After this run, one trial build (not a clean run, and not signed off) took the other variant of run 014 to
+routing: the repair inside the top's global placement on again, and ``INVxp33``, ``INVxp67``, ``INVx1`` and
+``BUFx2`` barred from every repair at the top. Its top had 37,475 cells (5,325 repeaters from the placement's
+repair, 2,154 from setup repair, 1,025 from limit repair, 3,721 hold buffers), the ECO stage read setup at SS
++51.5 ps and hold at FF +10.0 ps, flat insertion at SS was 533.0 ps with 51.2 ps of skew, the crosstalk bound
++22.8 ps, and the top's drop 0.83% on both rails (``signoff run --only ir``). It is 423 cells below this run and
+still over the aim. Power recovery behind the tree was not tried on this flow.
 
 On the same build, ``make handoff NUM_THREADS=8`` then built and read back all 25 views (HANDOFF READ PASS), and
 the cluster's SS model agreed with flat timing within 1.00 ps at every ``dec_*``, ``sch_*`` and ``wb_*`` port

@@ -140,8 +140,9 @@ when the content of its inputs changes. Continuous integration runs `.ci/run`, w
   crosstalk cures, which had put about 14,000 repeaters into the spine, are off (run 014). Of what is left at the
   top, the setup repair behind the clock tree doubles the spine's repeaters from about 3 to about 6 a net though 97%
   of them end with over 200 ps of slack, 3,844 hold buffers pad the short paths from the input pins, and 5,153
-  taps and end caps follow the rows. The Migmatite-FEX plan, section "Size", gives the count by cause. Barring the
-  small inverters and buffers from the repairs, and power recovery behind the tree, were not tried on this flow.
+  taps and end caps follow the rows. The Migmatite-FEX plan, section "Size", gives the count by cause. A trial build
+  with the small inverters and buffers barred from the repairs gave 37,475 cells, better setup and 533.0 ps of
+  insertion, and is not yet the flow (run 016). Power recovery behind the tree was not tried on this flow.
 - The crosstalk bound checks setup at SS alone, with every neighbour switching against the net at once. Hold with
   crosstalk, the FF corner, timing windows and glitches are not checked.
 - Hold buffers are 2.30% of the block's cell area, under the 8% limit, but 6.3% of the top's own cells.

@@ -12,8 +12,8 @@ Cause of the spine's repeaters
 Run 009 found that the top's repair cut every wire longer than about 75 um and that no option of the limit repair
 moved it. The router's repairs also cure nets that switching neighbours could slow, even where no timing aim asks for
 it: resets, inputs of hardened blocks and wires over them. At the top every broadcast, write-back and slot net ends
-on tile pins, so every one was cured. The placement log names the kind (RSZ-9972, 325 nets "into or over blocks that
-need sharper edges"), and the routed logs warned of 5,556 such pins. The router's own setting for these cures is now
+on tile pins, so every one was cured. The placement log of release 1.0 counts 325 nets into or over the tiles that
+the repair sharpened for this reason, and its routed logs name 5,556 such pins. The router's own setting for these cures is now
 off at both levels (``tools/pnr_settings.tcl``, ``crosstalk_repair 0`` in the level settings).
 
 The table shows the top's global placement from the same grid database (release 1.0's), once with the cures and once

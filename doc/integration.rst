@@ -6,7 +6,7 @@ processor's 96 cores. It takes up to eight decoded RV64I operations a cycle from
 immediate-move and branch-compare operations in eight identical lane tiles (``fex_lane``), and hands every operation
 on to the scheduler, at 850 MHz at the slow corner in ASAP7.
 
-Each figure names its source. Run 012 is release 1.0, the sign-off of commit ``8d36b84`` from a clean checkout, and
+Each figure names its source. Run 017 is release 1.1, the sign-off of commit ``b4bcf9a`` from a clean checkout, and
 the layout figures were read from that build's routed DEF, its LEF abstracts and its sign-off reports. What you see at
 the ports, cycle by cycle, is specified in the Migmatite-FEX interface.
 
@@ -14,13 +14,13 @@ Outline and pins
 ----------------
 
 The die is 397.926 x 255.420 um (101,638 um2), and the core area inside a 1.08 um margin is 395.766 x 253.260 um
-(100,232 um2), as the sign-off of run 012 reads them. The tiles stand in two rows of four on either side of a 70.2 um
+(100,232 um2), as the sign-off of run 017 reads them. The tiles stand in two rows of four on either side of a 70.2 um
 spine, lane 2c north and lane 2c+1 south in column c, with the north tiles mirrored so that the pins of all eight
 face the spine. Each tile is 80.568 x 88.560 um, the channels between columns are 10.73 to 10.87 um wide, and the
-west and east end strips are 21.6 um (routed DEF of run 012). The floorplan is derived in the Migmatite-FEX plan,
+west and east end strips are 21.6 um (routed DEF of run 017). The floorplan is derived in the Migmatite-FEX plan,
 section "Floorplan".
 
-.. list-table:: Signal pins of ``fex_cluster`` (routed DEF of run 012)
+.. list-table:: Signal pins of ``fex_cluster`` (routed DEF of run 017)
    :header-rows: 1
    :widths: 10 42 16 32
 
@@ -30,13 +30,13 @@ section "Floorplan".
      - position
    * - west
      - ``dec_valid[7:0]``, ``dec_op[767:0]``, ``dec_ready`` (777 pins)
-     - M4 (448), M6 (329)
-     - y = 90.4 to 167.0 um, level with the spine
+     - M4 (440), M6 (337)
+     - y = 91.6 to 166.8 um, level with the spine
    * - east
      - ``sch_valid``, ``sch_op``, ``sch_done``, ``sch_taken``, ``sch_ready``, ``sch_flush``, ``wb_valid``, ``wb_rd``,
        ``wb_tag``, ``wb_data`` (1,110 pins)
-     - M4 (646), M6 (464)
-     - y = 89.8 to 167.6 um
+     - M4 (643), M6 (467)
+     - y = 89.9 to 167.8 um
    * - south, corner
      - ``clk``, ``rst_n``
      - M7, 0.032 x 0.4 um
@@ -44,15 +44,15 @@ section "Floorplan".
    * - south
      - APB3 (83 pins)
      - M7
-     - x = 1.0 to 59.0 um, with ``apb_pwdata[31:8]``, which no register reads, at the two ends of the edge
+     - x = 1.0 to 66.2 um, with ``apb_pwdata[31:8]``, which no register reads, at the two ends of the edge
    * - south
      - ``test_mode``, ``scan_en``
      - M7
-     - x = 17.4 and 178.3 um
+     - x = 71.2 and 181.3 um
    * - south
      - ``scan_clk0`` to ``scan_clk3``
      - M7
-     - x = 60.6 um for ``scan_clk0``, 146.6 to 146.8 um for the others
+     - x = 63.8 um for ``scan_clk0``, 153.1 to 154.9 um for the others
    * - south
      - ``scan_in[31:0]``
      - M7
@@ -60,7 +60,7 @@ section "Floorplan".
    * - south
      - ``scan_out[31:0]``
      - M7
-     - x = 194.8 to 198.8 um
+     - x = 194.6 to 198.5 um
    * - north
      - none
      -
@@ -99,17 +99,17 @@ Power
 The cluster has one supply pair, VDD and VSS, with no switch or second domain. It is fed from 40 bumps on a 50 um
 grid over the whole die, centred at x = 25 to 375 um and y = 25 to 225 um. The nets alternate in both directions,
 and the bump at (25, 25) um is VDD. Each bump is a pin on M9 made of the straps of its net under a 16 um pad
-(routed DEF of run 012).
+(routed DEF of run 017).
 
-Under the bumps the top has an M9 mesh and an M8 mesh, each of straps 1.6 um wide, a VDD and VSS pair every 8 um.
-M7 straps 0.544 um wide at a 10.8 um pitch run over the tiles and join each tile's M6 supply pins, 16 of each net
-on a tile (tile LEF of run 012). Inside a tile the grid continues on M6 and M5 straps down to the M2 follow-pins and
+Under the bumps the top has an M9 mesh and an M8 mesh, each of straps 2 um wide, a VDD and VSS pair every 6 um.
+M7 straps 0.544 um wide, a VDD and VSS pair every 5.4 um, run over the tiles and join each tile's M6 supply pins,
+16 of each net on a tile (tile LEF of run 017). Inside a tile the grid continues on M6 and M5 straps down to the M2 follow-pins and
 M1 rails.
 
 Your supply must reach each of the 40 bump sites, with the net given above, through the pad layer onto the M9 bump
 pins. The cluster has no other supply pins. The sign-off's drop analysis takes the bumps as ideal sources, and the
-figures under "IR drop" begin there. The functional workload draws 117.6 mW, of which 10.85 mW are a tile's, and
-random-fill shift draws 53.1 mW (run 012).
+figures under "IR drop" begin there. The functional workload draws 116.4 mW, of which 10.83 mW are a tile's, and
+random-fill shift draws 53.0 mW (run 017).
 
 Clock
 -----
@@ -123,14 +123,14 @@ Balance the core's clock spine against the insertion below, which is measured fl
 registers of the cluster, the tiles' included. Func and capture give the same figures. The limits are 595 ps of
 insertion and 100 ps of skew, which match the core's other clusters.
 
-.. table:: Flat core-clock tree from the ``clk`` pin, without derates (run 012)
+.. table:: Flat core-clock tree from the ``clk`` pin, without derates (run 017)
 
    ======  =================  ===========================  =======
    corner  earliest register  latest register (insertion)  skew
    ======  =================  ===========================  =======
-   SS      465.1 ps           523.3 ps                     58.2 ps
-   TT      349.6 ps           390.4 ps                     40.7 ps
-   FF      283.5 ps           314.6 ps                     31.1 ps
+   SS      481.4 ps           550.2 ps                     68.8 ps
+   TT      364.2 ps           415.5 ps                     51.3 ps
+   FF      296.3 ps           339.0 ps                     42.7 ps
    ======  =================  ===========================  =======
 
 The earliest registers are in the tiles' register copies and the latest are the top's, behind the core mux.
@@ -139,8 +139,8 @@ Port budgets
 ------------
 
 Each port delay counts from the mean clock arrival at the top's registers (Migmatite-FEX constraints, section
-"Clocks and modes"). Sign-off reads that mean as 504.0 ps at SS, 377.1 ps at TT and 305.0 ps at FF for ``clk``,
-and as 121.8 ps, 88.6 ps and 70.6 ps for ``apb_pclk`` (run 012). The budgets therefore assume that the registers on
+"Clocks and modes"). Sign-off reads that mean as 518.1 ps at SS, 389.8 ps at TT and 316.8 ps at FF for ``clk``,
+and as 254.2 ps, 191.9 ps and 156.9 ps for ``apb_pclk`` (run 017). The budgets therefore assume that the registers on
 your side of each interface see the same clock edge as the cluster's registers, that is, that your spine delivers
 ``clk`` to the pin earlier by that mean. Any skew between your registers and the cluster's comes out of your share
 of the cycle, because the cluster's budgets hold none.
@@ -163,8 +163,8 @@ The delays are those of the Migmatite-FEX constraints, section "Top port budgets
 the Migmatite-FEX plan, section "Timing budgets". The minimum delays are all 0. The cluster therefore closes hold
 against inputs that change at its clock edge, and its outputs keep their value until that edge. Sign-off assumes a
 ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. With these budgets the top closed in all three modes,
-with a worst setup slack of +72.3 ps at SS and a worst hold slack of +9.2 ps at FF, and flat timing gave +47.4 ps
-and +7.4 ps (run 012).
+with a worst setup slack of +37.0 ps at SS and a worst hold slack of +4.5 ps at FF, and flat timing gave +21.2 ps
+and +7.2 ps (run 017).
 
 The cluster's Liberty model, ``fex_cluster.ss.lib``, ``.tt.lib`` and ``.ff.lib``, lets you time the core with the
 cluster as one cell. Use the SS model for setup and the FF model for hold. Each model is written from the routed
@@ -172,7 +172,7 @@ cluster linked flat over its eight tiles, each tile with its own extracted wires
 so it covers ``core_clk`` and ``apb_clk`` and not the test modes. Its arcs are measured from the ``clk`` and
 ``apb_pclk`` pins and include the cluster's clock tree. The models were written without driving cells on the
 inputs, because a view would otherwise count the clock port's driver into each arc. The input arcs start at the
-pins, and your timer adds your own drivers. Timed at SS under the same port delays, the SS model agrees with flat timing of the same layout within 0.99 ps of setup and 0.36 ps of hold at every ``dec_*``, ``sch_*`` and ``wb_*`` port (run 012). Its ``area`` is the sum of the cells' areas (38,472 um2), not the outline. The test-mode ports (``scan_*``, ``scan_en``, ``test_mode``) have no arcs, because the model is written in functional mode.
+pins, and your timer adds your own drivers. Timed at SS under the same port delays, the SS model agrees with flat timing of the same layout within 1.00 ps of setup and 0.48 ps of hold at every ``dec_*``, ``sch_*`` and ``wb_*`` port (run 017). Its ``area`` is the sum of the cells' areas (37,905 um2), not the outline. The test-mode ports (``scan_*``, ``scan_en``, ``test_mode``) have no arcs, because the model is written in functional mode.
 
 Scan and test
 -------------
@@ -180,7 +180,7 @@ Scan and test
 All registers are scanned, in 32 chains. Chain k starts at ``scan_in[k]``, runs through chain k mod 4 of tile k/4 and
 then through its share of the top's registers, and ends at ``scan_out[k]`` (Migmatite-FEX plan, section "Test"). Each
 tile chain holds 895 flops and each top share 174 or 175, which makes the chains 1,069 or 1,070 long (shift
-simulation of run 012).
+simulation of run 017).
 
 .. table:: Tile pairs in shift
 
@@ -194,14 +194,14 @@ simulation of run 012).
    ====  ================================================  =============  ============  ========
 
 Chains 0, 4, 9, 13, 18, 22 and 27 are 1,069 flops long and give their data inverted at ``scan_out``. The other 25 are
-1,070 long and not inverted (shift simulation of run 012). Each chain runs through its tile first, so the data only
+1,070 long and not inverted (shift simulation of run 017). Each chain runs through its tile first, so the data only
 passes from a later edge to an earlier one, and no lockup latch is needed.
 
 The shift clocks run at 4 ns (250 MHz) with a 50% duty cycle. The tester drives ``scan_in[k]`` within 0 to 1 ns
 after the rising edge of pair k/8, and ``scan_out`` is valid from 1 ns before the next rising edge of pair 0 until
 that edge. The other ports are timed against ``scan_clk0`` with 1 ns either way. These delays count from the mean
-arrival of each shift clock at the registers, which is 515.9 ps at SS at the top's registers for ``scan_clk0``
-(sign-off of run 012).
+arrival of each shift clock at the registers, which is 537.5 ps at SS at the top's registers for ``scan_clk0``
+(sign-off of run 017).
 
 Apply the modes in this order:
 
@@ -254,15 +254,15 @@ IR drop
 Add these drops to your grid's own drop from the supply to the bumps. They are static drops from the bumps, in
 percent of the 0.7 V supply at which the analysis runs. The functional figures are the sign-off's, at the
 testbench's sustained workload, and the shift figures are from the project's random-fill shift analysis at the same
-split and scale (run 012, drop record run 013).
+split and scale (run 017).
 
-.. table:: Worst static drop at the workload's power, and both levels' sum at 1.25 times it (run 012)
+.. table:: Worst static drop at the workload's power, and both levels' sum at 1.25 times it (run 017)
 
    ====  ================  ================  ================  ================  =========  ==========
    rail  tile, func        top, func         tile, shift       top, shift        sum, func  sum, shift
    ====  ================  ================  ================  ================  =========  ==========
-   VDD   0.232% (1.62 mV)  1.602% (11.2 mV)  0.094% (0.66 mV)  0.573% (4.01 mV)  2.29%      0.833%
-   VSS   0.229% (1.60 mV)  1.615% (11.3 mV)  0.089% (0.63 mV)  0.590% (4.13 mV)  2.31%      0.849%
+   VDD   0.221% (1.54 mV)  0.828% (5.79 mV)  0.082% (0.58 mV)  0.347% (2.43 mV)  1.310%     0.537%
+   VSS   0.221% (1.54 mV)  0.746% (5.22 mV)  0.090% (0.63 mV)  0.323% (2.26 mV)  1.208%     0.516%
    ====  ================  ================  ================  ================  =========  ==========
 
 The limits are 0.6% in the tile and 1.8% at the top at the workload's power, and 3% per rail for the sum at 1.25
@@ -309,11 +309,13 @@ than 5 ps at any ``dec_*``, ``sch_*`` or ``wb_*`` port.
 Open items
 ----------
 
-- The block has 274,365 placed instances without fillers against the plan's about 206,000 (run 012). The top's spine
-  takes about 11,000 repeaters, which come from the router's cures against crosstalk (run 014). The candidate for
-  release 1.1 turns them off, bounds crosstalk by a rule of its own, and has 271,010 (run 016). These notes give
-  release 1.0's figures until release 1.1 is made.
-- Hold buffers are 2.32% of the block's cell area, under the 8% limit, but 6.2% of the top's own cells (run 012).
+- The block has 271,010 placed instances without fillers against the plan's about 206,000 (run 017). The top
+  takes 37,898 of them, 17,443 from synthesis and the rest added in layout, most of them 8,699 repeaters, 5,153
+  taps and end caps and 3,844 hold buffers (Migmatite-FEX plan, section "Size").
+- Sign-off times no crosstalk. The top's spine nets of 75 um or more were timed at SS with their coupling counted
+  twice and kept +23.9 ps of setup slack (run 017). Hold with crosstalk, the FF corner and glitches were not timed.
+- Hold buffers are 2.30% of the block's cell area, under the 8% limit, but 6.3% of the top's own cells (run 017).
+  The top's hold slack at sign-off is +4.5 ps at FF.
 - Two mutants survive, each with its reason: the top's ``executed_count[23]`` stuck at 0 and the tile's reset term
   of ``out_done`` (run 004).
 - The ECO stage's timer reads setup 10 to 26 ps below sign-off's and hold up to 2.1 ps above it. Its repair path has

@@ -701,7 +701,7 @@ whatever the tree builder balances them to.
 .. list-table::
    :header-rows: 1
 
-   * - flat core clock, func and capture alike (run 016)
+   * - flat core clock, func and capture alike (release 1.1, run 017)
      - insertion
      - skew
    * - SS
@@ -714,8 +714,8 @@ whatever the tree builder balances them to.
      - 339.0 ps
      - 42.7 ps
 
-The latest registers are the top's, behind the core mux. Release 1.0 read 523.3 ps at SS (run 012). Run 016 reads
-26.9 ps more on a new placement of the top with the same tree and trunk scripts, and the cause was not traced
+The latest registers are the top's, behind the core mux. Release 1.0 read 523.3 ps at SS (run 012). Release 1.1
+reads 26.9 ps more on a new placement of the top with the same tree and trunk scripts, and the cause was not traced
 further. A build whose netlist differs only in the reset
 synchronizer came within 5.6 ps at SS and 3.8 ps at FF (run 008).
 
@@ -825,7 +825,7 @@ Size
 
    * - figure
      - plan
-     - first synthesis, and after routing (run 016)
+     - first synthesis, and after routing (release 1.1, run 017)
    * - cells a tile
      - about 24,000
      - 21,969, and 29,139 after routing
@@ -848,8 +848,8 @@ Size
 ``BYPASS_DEPTH`` moves a tile by about 1,500 cells a step, more than anything else. You set it at the first
 synthesis to the depth that brings the tile nearest 24,000 cells, within 1 to 3. At synthesis the block is within
 the plan. After routing it is about a third over, and the top alone is 2.7 times its estimate. The estimates count
-the logic and not the cells that layout adds, which the table below gives by cause (``make cell-breakdown``, run
-016).
+the logic and not the cells that layout adds, which the table below gives by cause (``make cell-breakdown``, runs
+016 and 017, whose layouts are the same).
 
 .. list-table:: Routed cells by cause
    :header-rows: 1

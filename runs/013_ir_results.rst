@@ -106,15 +106,9 @@ its supply terminal, in the colour of the top's drop there. The tile's drop is h
 of its map), where the port buffers stand. The top's worst cells at both rails are buffers on the spine's south
 edge (``rebuffer9083`` and ``rebuffer8601``, near x = 160 um).
 
-.. figure:: ../doc/ir_lane.png
-
-   Tile (``fex_lane``), functional workload at 10.85 mW, VDD and VSS, in its own orientation. Drawn by
-   ``scripts/draw_drop_map.py`` (``make ir-record``) from the sign-off command's node voltages.
-
-.. figure:: ../doc/ir_cluster.png
-
-   Top (``fex_cluster``), functional workload at 117.64 mW, VDD above and VSS below. Drawn by
-   ``scripts/draw_drop_map.py`` (``make ir-record``) from the sign-off command's node voltages.
+The maps of release 1.0 were drawn into ``doc/`` by this run's ``make ir-record``. Release 1.1's record (run 017)
+drew them again in the same files, so ``doc/ir_lane.png`` and ``doc/ir_cluster.png`` now show release 1.1, and
+release 1.0's can be drawn again from its commit.
 
 Not checked
 -----------

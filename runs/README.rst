@@ -219,6 +219,26 @@ tracks, DRC is the router's marker count, and area is the standard-cell area wit
      - 0
      - 0
      - 4,269
+   * - 017
+     - ``b4bcf9a``
+     - tile
+     - release 1.1, sign-off PASS
+     - +57.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,204
+   * - 017
+     - ``b4bcf9a``
+     - top
+     - release 1.1, sign-off PASS
+     - +37.0
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 4,269
 
 Records:
 
@@ -243,5 +263,8 @@ Records:
   followed.
 - ``016_candidate_1_1.rst``: the clean run of the candidate for release 1.1, with release 1.0's figures beside its
   own, and the hand-off and drop record on its build.
+- ``017_release_1_1.rst``: release 1.1, with the sign-off command's release run at both levels, every own check,
+  the hand-off views and the drop record.
 
-``signoff.csv`` holds the main figures of run 016, written by the sign-off command with ``--record``.
+``signoff.csv`` holds the main figures of run 016, written by the sign-off command with ``--record``. Release 1.1
+(run 017) has the same layouts and the same figures.

@@ -8,57 +8,54 @@ staggered shift clocks.
 
 ![Routed top: eight tiles in two rows about the spine, the clock trunk in red](doc/layout.png)
 
-The picture is the routed top of run 016 from `make picture`: tiles in grey-green with their names, the top's own cells in blue
+The picture is the routed top of release 1.1 (run 017) from `make picture`: tiles in grey-green with their names, the top's own cells in blue
 in the spine and the two end strips, the channels white, and the clock trunk in red from the `clk` port up the west
 strip and along the spine to the four pair muxes and the core mux. Metal and via layers are hidden.
 
-**Status: release 1.0 is the signed-off release; the candidate for release 1.1 has passed one clean sign-off run.**
-Release 1.0 is commit `8d36b84` (run 012, see Release 1.0 below). Since then the flow no longer lets the router
-buffer against crosstalk, bounds crosstalk on the spine's long nets by its own rule, reads the port budgets on
-wires, and the top has a stronger power grid (runs 014 and 015). One `make signoff` of a clean checkout of the
-candidate (run 016, commit `97d7f36`) gave SIGNOFF PASS for the tile (27 checks) and the top (29 checks) and passed
-every own check, and `make handoff` and `make ir-record` passed on its build. It ran with `--record`, which wrote
-`runs/signoff.csv`, so release 1.1 still needs its release run (`--release`) from a clean checkout. The
-placed-instance estimate is still exceeded (see Open items). The RTL is frozen at commit `7910df1`. The one change
-since, in commit `c289664`, renumbers the scoreboard's vectors without changing the netlist.
+**Status: release 1.1 is the signed-off release.** Release 1.1 is commit `b4bcf9a` (run 017, see Release 1.1
+below). Against release 1.0 (commit `8d36b84`, run 012) the flow no longer lets the router buffer against crosstalk,
+bounds crosstalk on the spine's long nets by its own rule, reads the port budgets on wires, and the top has a
+stronger power grid (runs 014 to 016). The placed-instance estimate is still exceeded (see Open items). The RTL is
+frozen at commit `7910df1`. The one change since, in commit `c289664`, renumbers the scoreboard's vectors without
+changing the netlist.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`). "Sign-off" figures are the sign-off
 command's, and the others are the project's own checks in `scripts/`, run on the routed netlists of both levels.
-Every figure below is from run 016, the candidate for release 1.1, unless the row says otherwise. Release 1.0's
-figures are in run 012 and beside these in run 016.
+Every figure below is from run 017, release 1.1, unless the row says otherwise. Release 1.0's figures are in run
+012 and beside these in run 016, whose layouts are byte for byte those of run 017.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile, every mode, SS and FF | SIGNOFF PASS | PASS: setup +57.0 ps, hold +8.5 ps (sign-off) | 016 |
-| top, every mode, SS and FF | SIGNOFF PASS | PASS: setup +37.0 ps, hold +4.5 ps (sign-off) | 016 |
-| tile outline | 7,130 to 7,140 um2 | 7,135.1 um2 (sign-off goal) | 016 |
-| top outline | at most 101,700 um2 | 101,638 um2 (sign-off goal) | 016 |
-| flat timing, every mode, SS and FF | slack >= 0 | func and capture SS setup +21.2 ps, FF hold +7.2 ps; shift SS setup +135.6 ps, FF hold +7.2 ps | 016 |
-| flat core-clock insertion at SS | at most 595 ps (plan's aim 555 ps) | 550.2 ps in func and capture, 339.0 ps at FF | 016 |
-| flat core-clock skew | at most 100 ps | 68.8 ps at SS, 42.7 ps at FF | 016 |
+| tile, every mode, SS and FF | SIGNOFF PASS | PASS: setup +57.0 ps, hold +8.5 ps (sign-off) | 017 |
+| top, every mode, SS and FF | SIGNOFF PASS | PASS: setup +37.0 ps, hold +4.5 ps (sign-off) | 017 |
+| tile outline | 7,130 to 7,140 um2 | 7,135.1 um2 (sign-off goal) | 017 |
+| top outline | at most 101,700 um2 | 101,638 um2 (sign-off goal) | 017 |
+| flat timing, every mode, SS and FF | slack >= 0 | func and capture SS setup +21.2 ps, FF hold +7.2 ps; shift SS setup +135.6 ps, FF hold +7.2 ps | 017 |
+| flat core-clock insertion at SS | at most 595 ps (plan's aim 555 ps) | 550.2 ps in func and capture, 339.0 ps at FF | 017 |
+| flat core-clock skew | at most 100 ps | 68.8 ps at SS, 42.7 ps at FF | 017 |
 | insertion between builds of different non-clock logic | within 15 ps | 5.6 ps at SS, 3.8 ps at FF | 008 |
-| SLVT share of instances | at most 28% | 6.89% | 016 |
-| hold buffers, all modes together | under 8% of cell area | 2.30% over the block (870.4 of 37,905 um2), 6.3% of the top's own cells | 016 |
-| static drop, tile share | 0.6% at workload power | 0.221% functional (sign-off), 0.090% random-fill shift | 016 |
-| static drop, top share | 1.8% at workload power | 0.828% functional at 116.35 mW (sign-off), 0.347% random-fill shift at 53.0 mW | 016 |
-| static drop, sum at 1.25 x power | 3% per rail | functional 1.310% VDD and 1.208% VSS, shift 0.537% VDD and 0.516% VSS | 016 |
-| crosstalk on the spine's nets of 75 um or more, coupling counted twice, SS | setup slack >= 0 | +23.9 ps in func and capture, +33.0 ps in shift | 016 |
-| sustained throughput | 6.8 Gop/s | 6.803 Gop/s | bench `test=workload`, 016 |
-| scan chains | 32, lengths within 5% | 1,069 to 1,070 flops (0.09%) | 016 |
-| shift simulation through every chain | passes on the final netlists | passes with the staggered clocks, without delays and with the routed delays at SS and FF | 016 |
-| no unknown control output after reset | four-state simulation | 0 unknown on RTL and synthesized netlists | 016 |
-| routed top equal to RTL | proof | equivalent | 016 |
-| cluster's Liberty model against flat timing | within 5 ps at every `dec_*`, `sch_*`, `wb_*` port | largest difference 1.00 ps (setup at `sch_op[754]`) | 016 |
-| hand-off views | every view reads back | 25 of 25 files read back | 016 |
-| tile size | about 24,000 cells | 21,969 at synthesis (BYPASS_DEPTH 3), 29,139 routed | 016 |
-| top's own size | about 14,000 cells | 17,797 at synthesis, 37,898 routed | 016 |
-| placed instances | about 206,000 | open: 271,010 without fillers (256,873 without taps and end caps); see Open items | 016 |
+| SLVT share of instances | at most 28% | 6.89% | 017 |
+| hold buffers, all modes together | under 8% of cell area | 2.30% over the block (870.4 of 37,905 um2), 6.3% of the top's own cells | 017 |
+| static drop, tile share | 0.6% at workload power | 0.221% functional (sign-off), 0.090% random-fill shift | 017 |
+| static drop, top share | 1.8% at workload power | 0.828% functional at 116.35 mW (sign-off), 0.347% random-fill shift at 53.0 mW | 017 |
+| static drop, sum at 1.25 x power | 3% per rail | functional 1.310% VDD and 1.208% VSS, shift 0.537% VDD and 0.516% VSS | 017 |
+| crosstalk on the spine's nets of 75 um or more, coupling counted twice, SS | setup slack >= 0 | +23.9 ps in func and capture, +33.0 ps in shift | 017 |
+| sustained throughput | 6.8 Gop/s | 6.803 Gop/s | bench `test=workload`, 017 |
+| scan chains | 32, lengths within 5% | 1,069 to 1,070 flops (0.09%) | 017 |
+| shift simulation through every chain | passes on the final netlists | passes with the staggered clocks, without delays and with the routed delays at SS and FF | 017 |
+| no unknown control output after reset | four-state simulation | 0 unknown on RTL and synthesized netlists | 017 |
+| routed top equal to RTL | proof | equivalent | 017 |
+| cluster's Liberty model against flat timing | within 5 ps at every `dec_*`, `sch_*`, `wb_*` port | largest difference 1.00 ps (setup at `sch_op[754]`) | 017 |
+| hand-off views | every view reads back | 25 of 25 files read back | 017 |
+| tile size | about 24,000 cells | 21,969 at synthesis (BYPASS_DEPTH 3), 29,139 routed | 017 |
+| top's own size | about 14,000 cells | 17,797 at synthesis, 37,898 routed | 017 |
+| placed instances | about 206,000 | open: 271,010 without fillers (256,873 without taps and end caps); see Open items | 017 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `8d36b84`. A new clone of it, with `build/` linked to an empty folder, ran
+Release 1.1 is commit `b4bcf9a`. A new clone of it, with `build/` linked to an empty folder, ran
 
 ```
 make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release
@@ -67,25 +64,27 @@ make ir-record IR_MAP_DIR=doc
 ```
 
 The first command built both levels to GDS and ran `signoff run signoff/NAME.toml --release` on the tile and on the
-top, then every own check. The release is recorded as run 012 and its drop as run 013, both in `runs/`.
+top, then every own check. The release is recorded as run 017 in `runs/`. Its layouts are byte for byte those of
+run 016, whose `--record` run wrote `runs/signoff.csv`, and the release's figures equal that file's.
 
 Signed off: both levels in every mode at SS and FF (SIGNOFF PASS with `--release`, nothing pending), and every own
-check (flat timing, clock tree, cell mix, cell breakdown, shift simulation with and without delays, reset check,
-shift drop and the top's equivalence proof). `make handoff` built and read back every view of both levels, and the
-cluster's model agrees with flat timing within 0.99 ps.
+check (flat timing, clock tree, cell mix, cell breakdown, crosstalk bound, shift simulation with and without
+delays, reset check, shift drop and the top's equivalence proof). `make handoff` built and read back every view of
+both levels, and the cluster's model agrees with flat timing within 1.00 ps.
 
-Open at the release: the placed-instance estimate (274,365 against about 206,000), and the weaknesses listed under
-Open items below. The integration notes (Migmatite-FEX integration notes) describe release 1.0's views, the power
-and clock connections, the port budgets, and scan and test for the core's integrator.
+Against release 1.0 the top has 4,115 fewer cells (37,898), 10.7% less cell area, half the drop (0.828% against
+1.615% at the worst rail) and the block 1.1% less power, and the spine's crosstalk bound, which release 1.0's
+layout misses by 65.8 ps, is met by 23.9 ps. The top's setup slack at sign-off is +37.0 ps against +72.3 ps, its
+hold slack +4.5 ps against +9.2 ps, and the flat insertion at SS 550.2 ps against 523.3 ps (run 016 gives every
+figure side by side). Open at the release: the placed-instance estimate (271,010 against about 206,000) and the
+top's aim of under 34,000 routed cells, and the weaknesses listed under Open items below. The integration notes
+(Migmatite-FEX integration notes) describe release 1.1's views, the power and clock connections, the port budgets,
+and scan and test for the core's integrator.
 
-## Candidate for release 1.1
+## Release 1.0
 
-Run 016 is one clean run of commit `97d7f36` with `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`, followed on
-the same build by `make handoff` and `make ir-record`. Against release 1.0 the top has 4,115 fewer cells (37,898),
-10.7% less cell area, half the drop (0.828% against 1.615% at the worst rail) and 1.1% less block power, and the
-spine's crosstalk bound, which release 1.0's layout misses by 65.8 ps, is met by 23.9 ps. The top's setup slack at
-sign-off is +37.0 ps against +72.3 ps, and the flat insertion at SS 550.2 ps against 523.3 ps. The integration
-notes are not yet brought to these figures.
+Release 1.0 is commit `8d36b84`, made with the same three commands from a new clone (run 012, drop record run 013).
+It stays buildable from its commit. Its integration figures are those of run 012.
 
 ## Building
 
@@ -133,16 +132,16 @@ when the content of its inputs changes. Continuous integration runs `.ci/run`, w
 
 ## Open items
 
-- Release 1.1 has not had its release run: `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`, `make handoff`
-  and `make ir-record` from a clean checkout. The integration notes still give release 1.0's figures.
-- Placed instances: 271,010 without fillers against the plan's about 206,000 (run 016), and the top's 37,898 routed
+- Placed instances: 271,010 without fillers against the plan's about 206,000 (run 017), and the top's 37,898 routed
   cells against the aim of under 34,000. At synthesis the block is within the estimate (193,549). The router's
   crosstalk cures, which had put about 14,000 repeaters into the spine, are off (run 014). Of what is left at the
   top, the setup repair behind the clock tree doubles the spine's repeaters from about 3 to about 6 a net though 97%
   of them end with over 200 ps of slack, 3,844 hold buffers pad the short paths from the input pins, and 5,153
   taps and end caps follow the rows. The Migmatite-FEX plan, section "Size", gives the count by cause. A trial build
   with the small inverters and buffers barred from the repairs gave 37,475 cells, better setup and 533.0 ps of
-  insertion, and is not yet the flow (run 016). Power recovery behind the tree was not tried on this flow.
+  insertion, and is not yet the flow (run 016). One with the setup repair giving slack beyond its target back for
+  area gave 38,169 cells and more SLVT, and was dropped (run 017). Power recovery behind the tree, which resizes
+  cells but adds or removes none, was not tried on this flow.
 - The crosstalk bound checks setup at SS alone, with every neighbour switching against the net at once. Hold with
   crosstalk, the FF corner, timing windows and glitches are not checked.
 - Hold buffers are 2.30% of the block's cell area, under the 8% limit, but 6.3% of the top's own cells.
@@ -151,12 +150,13 @@ when the content of its inputs changes. Continuous integration runs `.ci/run`, w
   million cycles, and the counter is read-only) and the tile's reset term of `out_done` (run 004).
 - Flat timing takes the top's port budgets from the top's own session, as its sign-off does. Read with budgets
   counted from the mean over every register, the tiles' included, release 1.0's APB inputs missed shift hold at FF
-  by up to 1.6 ps (`apb_pwdata[0]`, run 011). That reading was not repeated on the candidate.
+  by up to 1.6 ps (`apb_pwdata[0]`, run 011). Repeated on release 1.1 in func and shift, that reading passes with
+  hold at FF of +3.2 ps and +2.6 ps, against +7.2 ps with the top's own budgets (run 017).
 - The ECO stage's timer reads setup 10 to 26 ps below sign-off's and hold up to 2.1 ps above it, and the stage's
   margins allow for that. Its repair path has run on the crosstalk rounds, and on copies with faults made for the
   purpose, not on a late functional change.
 - A tile output is budgeted with 15 fF, the top's wire to its first repeater and that repeater, while on the worst
-  paths of run 016's crosstalk check the top loads tile outputs with 5 to 44 fF. The top's sign-off times the real
+  paths of run 017's crosstalk check the top loads tile outputs with 5 to 44 fF. The top's sign-off times the real
   load through the tile's Liberty view, and the tile was not sized again for it.
 - The cell breakdown takes any unexplained difference in a step that rebuilt logic as rebuilt cells.
 - The annotated shift simulation leaves out the scan flops' and clock gates' unconditioned checks, the full adders'

@@ -160,6 +160,13 @@ of the limit repair after placement, strung along the nets one after another. Th
 that repair's 4,763 buffers and puts in 7,755 of its own (``make cell-breakdown``). Buffering the high-fanout nets
 as trees in the first place is where the next attempt should start.
 
+Release 1.0 still builds
+------------------------
+
+A new clone of release 1.0's commit ``8d36b84``, with ``build/`` linked to an empty folder, ran
+``make gds NUM_THREADS=8`` after this run. It built both levels in 289 s, and the routed DEF and GDS of each level
+have the checksums of release 1.0's own build (run 012). The sign-off of that commit was not run again.
+
 Not checked in this run
 -----------------------
 

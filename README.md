@@ -84,7 +84,8 @@ and scan and test for the core's integrator.
 ## Release 1.0
 
 Release 1.0 is commit `8d36b84`, made with the same three commands from a new clone (run 012, drop record run 013).
-It stays buildable from its commit. Its integration figures are those of run 012.
+A new clone of it still builds both levels with the DEF and GDS checksums of its release (run 017). Its
+integration figures are those of run 012.
 
 ## Building
 

@@ -172,3 +172,6 @@ Not checked in this run
 
 The fault tests of the own checks were not run again on this build. They ran on run 016's build, whose layouts this
 run repeats.
+
+The test command (``.ci/run``, with an empty ``HOME``) passed on a new clone of commit ``146d571`` in 845 s, 10
+steps passed. Later commits change this record only.

@@ -146,6 +146,9 @@ when the content of its inputs changes. Continuous integration runs `.ci/run`, w
 - The crosstalk bound checks setup at SS alone, with every neighbour switching against the net at once. Hold with
   crosstalk, the FF corner, timing windows and glitches are not checked.
 - Hold buffers are 2.30% of the block's cell area, under the 8% limit, but 6.3% of the top's own cells.
+- The 60 APB registers stand from x = 18 to 165 um, no longer beside their pins as in release 1.0, and the APB
+  clock's mean arrival at SS rose from 121.8 to 254.2 ps. Every APB path passes at sign-off, and why the placer
+  moved them was not traced (run 017).
 - The top's sign-off hold slack is +4.5 ps, since its repair margin is now 6 ps, and its setup slack +37.0 ps.
 - Two mutants survive, each listed with its reason: the top's `executed_count[23]` stuck at 0 (reached after about a
   million cycles, and the counter is read-only) and the tile's reset term of `out_done` (run 004).

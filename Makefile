@@ -464,3 +464,30 @@ ir-record:
 	python3 scripts/ir_record.py --build $(BUILD) --out $(IR_RECORD_DIR) --map-dir $(IR_MAP_DIR)
 ir-record-fault:
 	bash tests/ir_record_fault.sh
+
+# Counter-clear ECO on the routed top. The patches in eco/ are applied to a copy
+# of the sources, and rtl/, tb/ and model/ stay those of release 1.1.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+
+.PHONY: eco-sources eco-synth
+$(ECO_DIR)/sources.inputs: $(RTL) $(wildcard tb/*) model/fex_model.sv design.json $(ECO_PATCHES) \
+    scripts/eco_sources.sh FORCE
+	$(content_stamp)
+$(ECO_DIR)/design.json: $(ECO_DIR)/sources.inputs
+	bash scripts/eco_sources.sh $(ECO_DIR) $(ECO_PATCHES)
+eco-sources: $(ECO_DIR)/design.json
+
+# The patched top, with release 1.1's synthesis script and settings
+$(ECO_DIR)/synth.inputs: $(ECO_DIR)/design.json $(TOP_SDC_ALL) tools/synth.tcl tools/tools.mk \
+    $(LANE_DIR)/$(LANE).ss.lib FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(ECO_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs
+	@echo "== $(TOP) synthesis with the ECO"
+	$(call run_synth,$(TOP),$@,$(TOP_SDC),$(ECO_RTL),$(LANE),$(LANE_DIR)/$(LANE).ss.lib)
+	@grep -h "FLOW-040" $(ECO_DIR)/synth.log
+eco-synth: $(ECO_DIR)/synth.v

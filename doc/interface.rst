@@ -373,8 +373,10 @@ APB registers
 -------------
 
 Every access completes with ``apb_pready`` high in its first access cycle, except a counter read, which waits for a
-snapshot from the core domain. ``apb_pslverr`` is raised for an unmapped address, for a write to a read-only
-register, and for a counter read while the core domain is in reset. A failed access changes nothing and reads 0.
+snapshot from the core domain, and a counter clear, which waits until the core domain has cleared the counters.
+``apb_pslverr`` is raised for an unmapped address, for a write to a read-only register, and for a counter read or
+counter clear while the core domain is in reset. A failed access changes nothing and reads 0. The read data of a
+write has no meaning.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +401,11 @@ register, and for a counter read while the core domain is in reset. A failed acc
      - read only
      -
      - bit 0 core domain in reset, as seen in the APB domain
+   * - 0x00C
+     - ``COUNTER_CLEAR``
+     - write only, reads 0
+     -
+     - bit 0 high clears the five counters
    * - 0x010
      - ``EXECUTED``
      - read only
@@ -429,6 +436,47 @@ The counters are 32 bits, wrap, live in the core domain and are cleared by a cor
 operations are counted in the advancing cycle that evaluates their group, so a group that a flush discards later is
 counted, and one that it discards before evaluation is not. A counter read returns the counter's value at one cycle
 between the start of the access and its completion. It completes within 12 APB cycles while the core clock runs.
+
+Counter clear
+-------------
+
+A write to ``COUNTER_CLEAR`` with bit 0 high clears ``EXECUTED``, ``PASSED``, ``WB_ACCEPTED``, ``WB_DROPPED`` and
+``STALL_CYCLES`` together, at one core cycle between the start of the write and its completion, the clear cycle.
+An event of the clear cycle is not counted. After the clear each counter holds the number of its events in the
+cycles after the clear cycle, so a counter read that starts after the write completes returns only events counted
+after the clear. The write completes without ``apb_pslverr`` within 12 APB cycles while the core clock runs, as a
+counter read does.
+
+A write with bit 0 low completes in its first access cycle without ``apb_pslverr`` and changes nothing. A read of
+``COUNTER_CLEAR`` returns 0 without ``apb_pslverr`` in its first access cycle. While the core domain is in reset, as
+the APB domain sees it, a write with bit 0 high ends in its first access cycle with ``apb_pslverr`` and changes
+nothing, because the reset holds the counters at 0.
+
+A clear takes the same request and acknowledge across the clock crossing as a counter read, and the APB domain
+samples the acknowledge and the core domain's reset state through one synchronizer. A core reset that starts while
+a clear waits can therefore end it either way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` falls
+     - the write ends
+   * - before the setup phase of the write
+     - with ``apb_pslverr``, in its first access cycle or after waiting
+   * - in the setup phase
+     - with ``apb_pslverr`` after waiting
+   * - in an access cycle, up to the completion
+     - with or without ``apb_pslverr``
+
+The write ends without ``apb_pslverr`` if the APB domain saw the acknowledge before it saw the reset. The counters
+are 0 after the reset whichever way the write ends. The window is whole APB cycles because the reset reaches the
+core domain within four core cycles (4.7 ns) of the pin, which is less than half the 10 ns APB cycle, and the core
+domain takes the request within four core cycles of the first access cycle's start.
+
+An APB reset whose pin falls while a clear waits cannot stop the clear. The core domain takes the request within
+the first access cycle, before the APB reset acts, so the counters are cleared. A transfer still selected after the
+reset and its three learning cycles is taken again, as any transfer that starts in the reset, and completes as a
+second clear. The first counter read or clear after that works as usual.
 
 Settings
 --------
@@ -510,3 +558,11 @@ Where requests meet
      - ends with ``apb_pslverr`` and reads 0
    * - two counter reads back to back
      - each takes its own snapshot
+   * - a counter clear and an event in the clear cycle
+     - the event is not counted, and every event after it is
+   * - a counter clear and a counter read back to back
+     - the read returns only events after the clear cycle
+   * - a counter clear during a core reset, or when one starts
+     - ends with ``apb_pslverr`` as the table in Counter clear gives, and the counters are 0 after the reset
+   * - a counter clear and an APB reset
+     - the counters are cleared, and a transfer still selected after the reset clears them again

@@ -906,6 +906,88 @@ mean is padded until it meets hold at FF.
 The taps and end caps at the top follow its rows, which cover the spine and both end strips. So the top's routed
 count is 37,898 and the block's 271,010, about 65,000 over the estimate, whose figure is kept as given.
 
+Counter clear (release 1.2)
+---------------------------
+
+Release 1.2 adds ``COUNTER_CLEAR`` (0x00C), which clears the five event counters without a core reset (Migmatite-FEX
+interface, section "Counter clear"). It is made as a functional ECO on release 1.1's routed top, so the tile, the
+top's floorplan, pins, grid and clock tree stay as they are, and release 1.1's RTL and flow scripts still rebuild
+its database.
+
+The clear uses the counter crossing as it stands. The APB block starts a write of bit 0 high to 0x00C as it starts a
+counter read, with the select code 7, which no counter uses. The core side takes the request in the cycle in which
+it takes a snapshot, clears all five counters at the end of that cycle and acknowledges as for a snapshot. The
+APB block completes the write on the synchronized acknowledge, or with ``apb_pslverr`` once it sees the core's
+reset, exactly as for a counter read. So no crossing, synchronizer, reset or register is added. The counters'
+increment registers keep the events of the cycle before, which the clear drops, so that cycle is the clear cycle
+in which an event is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - estimate
+   * - ``u_apb``
+     - address decode of 0x00C, the start of the request and the select code, the error while the core is in reset
+     - about 20 cells
+   * - ``u_core_control``
+     - the clear decode, and a clear term on each of the 160 counter register inputs
+     - 130 to 230 cells
+   * - total
+     - no register added
+     - 150 to 250 cells
+
+The change is kept in ``eco/`` as patches to the RTL, the model, the testbench and the bench's run list. ``make
+eco-sources`` applies them to a copy in ``build/eco/src``, and ``make eco-synth`` synthesizes the patched top with
+release 1.1's synthesis script and settings. ``rtl/``, ``tb/`` and ``model/`` stay those of release 1.1. The ECO
+script then works on release 1.1's routed top, the database of the flow's last stage:
+
+1. It finds the changed registers by name in both netlists and walks each one's fan-in cone in the new netlist
+   back to registers and ports. A gate of the new cone that has the function and the matched inputs of a gate of
+   release 1.1's synthesized netlist is taken as that gate, which still stands in the routed database under its
+   name. Only the unmatched gates are copied in, and pins whose driver changed are reconnected.
+2. It removes the gates that no longer drive anything, and the repair buffers in front of them.
+3. It takes out the fillers only where a new cell goes, places each new cell in free sites next to its loads and
+   drivers, and keeps every cell of the start database where it was.
+4. It routes the changed nets incrementally, fills the gaps again, extracts, repairs setup, hold, slew and
+   capacitance on the changed nets, and writes its own database, DEF, netlists, SPEF and GDS in ``build/eco``.
+
+``signoff/fex_cluster_eco.toml`` signs the result off with the same limits as the top, the patched sources and the
+new netlist as ``files.synth``. Its ``[frozen]`` table starts from release 1.1's routed DEF and keeps the ports,
+pins, pin order, outline, placement and clock tree, and the supply layers M8 and M9. Fillers are excepted, since
+every new cell takes some out. The netlist and logic keeps are left out, because a functional change alters both,
+and so are the signal layers M1 to M7, which the new nets use.
+
+The ECO's own goals come from the estimate. A new cell is at most seven sites wide (``BUFx4``, ``OA21x2``), and the
+gaps hold ``FILLER`` cells of two sites and ``FILLERxp5`` cells of one, so each new cell takes out at most four
+fillers, and the refill puts back at most two, one at each end. Repair on the changed nets is allowed 50 cells.
+Each new cell drives or loads at most three changed nets, and the router is allowed to rip up as many neighbouring
+nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - goal
+   * - ``cells_added``
+     - 250 logic cells, 50 repair cells and 2 fillers for each of the 300
+     - at most 900
+   * - ``cells_removed``
+     - 250 gates that no longer drive anything and 4 fillers for each of the 300 new cells
+     - at most 1,450
+   * - ``cells_moved``
+     - no cell of the start database moves
+     - 0
+   * - ``nets_rerouted``
+     - 3 changed nets for each of the 300 new cells, and as many neighbours
+     - at most 1,800
+
+The clear's paths are core-clock paths of 1.176 ns from the synchronized request and the acknowledge to the counter
+registers, with one gate and a buffer tree of about 160 loads between them, so they are short against the
+counters' own increment paths.
+
 Verification
 ------------
 

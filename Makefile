@@ -491,3 +491,6 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs
 	$(call run_synth,$(TOP),$@,$(TOP_SDC),$(ECO_RTL),$(LANE),$(LANE_DIR)/$(LANE).ss.lib)
 	@grep -h "FLOW-040" $(ECO_DIR)/synth.log
 eco-synth: $(ECO_DIR)/synth.v
+
+# The project's own checks on the ECO top
+include eco_checks.mk

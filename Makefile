@@ -492,5 +492,38 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs
 	@grep -h "FLOW-040" $(ECO_DIR)/synth.log
 eco-synth: $(ECO_DIR)/synth.v
 
+# Plan the patch: the changed registers, the cells copied from the new netlist,
+# the cells that no longer drive anything and the sites of the new cells
+ECO_NEW_NETLIST ?= $(ECO_DIR)/synth.v
+ECO_LEFS := $(CELL_LEFS) $(LANE_DIR)/$(LANE).lef
+$(ECO_DIR)/patch.inputs: scripts/eco_patch.py $(TOP_DIR)/synth.v $(ECO_NEW_NETLIST) $(TOP_DIR)/final.v \
+    $(TOP_DIR)/final.def $(ECO_LEFS) FORCE
+	$(content_stamp)
+$(ECO_DIR)/patch.json: $(ECO_DIR)/patch.inputs
+	@echo "== $(TOP) ECO patch"
+	python3 scripts/eco_patch.py --old-synth $(TOP_DIR)/synth.v --new-synth $(ECO_NEW_NETLIST) \
+	  --routed $(TOP_DIR)/final.v --def $(TOP_DIR)/final.def --lef $(ECO_LEFS) --out $@.tmp > $(ECO_DIR)/patch.log 2>&1 \
+	  || { cat $(ECO_DIR)/patch.log; exit 1; }
+	@cat $(ECO_DIR)/patch.log
+	mv $@.tmp $@
+
+# Apply it to release 1.1's routed top, route, repair and write the ECO's layout
+ECO_ENV := DESIGN=$(TOP) BUILD_DIR=$(ECO_DIR) SDC_FILE=$(TOP_SDC) ECO_DIR=$(ECO_DIR) \
+  START_DB=$(TOP_DIR)/final.odb PATCH_FILE=$(ECO_DIR)/patch.tcl \
+  MACRO_LIBS=$(LANE_DIR)/$(LANE).ss.lib MACRO_LIBS_FAST=$(LANE_DIR)/$(LANE).ff.lib MACRO_LEFS=$(LANE_DIR)/$(LANE).lef
+$(ECO_DIR)/final.inputs: flow/functional_eco.tcl $(FLOW_COMMON) flow/$(TOP).cfg.tcl $(ECO_DIR)/patch.json \
+    $(TOP_DIR)/final.odb $(TOP_SDC_ALL) $(LANE_VIEWS) FORCE
+	$(content_stamp)
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.inputs
+	@echo "== $(TOP) functional ECO"
+	$(ECO_ENV) $(call run_pnr,flow/functional_eco.tcl,$(ECO_DIR)/final.log)
+	@grep -h "^functional_eco:" $(ECO_DIR)/final.log
+$(eval $(call merge,$(ECO_DIR),$(TOP),$(TECH_LEF) $(CELL_LEFS) $(LANE_DIR)/$(LANE).lef,$(CELL_GDS) $(LANE_DIR)/final.gds))
+
+.PHONY: eco-patch eco eco-gds
+eco-patch: $(ECO_DIR)/patch.json
+eco: $(ECO_DIR)/final.odb
+eco-gds: $(ECO_DIR)/final.gds
+
 # The project's own checks on the ECO top
 include eco_checks.mk

@@ -156,7 +156,7 @@ include tools/equiv.mk
 # Continuous integration, step by step, stopping at the first failure
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function-top function-lane place-lane equiv-lane early-lane views-lane synth-top early-top \
+CI_STEPS := function-top function-eco function-lane place-lane equiv-lane early-lane views-lane synth-top early-top \
   floorplan floorplan-faults
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -178,6 +178,8 @@ ci:
 
 ci-function-top:
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/$(TOP)_function
+ci-function-eco: eco-sources
+	signoff run signoff/$(TOP)_eco.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/$(TOP)_eco_function
 ci-function-lane:
 	signoff run signoff/$(LANE).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/$(LANE)_function
 ci-place-lane: place-lane

@@ -499,12 +499,12 @@ eco-synth: $(ECO_DIR)/synth.v
 ECO_NEW_NETLIST ?= $(ECO_DIR)/synth.v
 ECO_LEFS := $(CELL_LEFS) $(LANE_DIR)/$(LANE).lef
 $(ECO_DIR)/patch.inputs: scripts/eco_patch.py $(TOP_DIR)/synth.v $(ECO_NEW_NETLIST) $(TOP_DIR)/final.v \
-    $(TOP_DIR)/final.def $(ECO_LEFS) FORCE
+    $(TOP_DIR)/final.def $(ECO_LEFS) $(LIBS_SS) FORCE
 	$(content_stamp)
 $(ECO_DIR)/patch.json: $(ECO_DIR)/patch.inputs
 	@echo "== $(TOP) ECO patch"
 	python3 scripts/eco_patch.py --old-synth $(TOP_DIR)/synth.v --new-synth $(ECO_NEW_NETLIST) \
-	  --routed $(TOP_DIR)/final.v --def $(TOP_DIR)/final.def --lef $(ECO_LEFS) --out $@.tmp > $(ECO_DIR)/patch.log 2>&1 \
+	  --routed $(TOP_DIR)/final.v --def $(TOP_DIR)/final.def --lef $(ECO_LEFS) --liberty $(LIBS_SS) --out $@.tmp > $(ECO_DIR)/patch.log 2>&1 \
 	  || { cat $(ECO_DIR)/patch.log; exit 1; }
 	@cat $(ECO_DIR)/patch.log
 	mv $@.tmp $@

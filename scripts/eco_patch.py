@@ -17,10 +17,9 @@ import sys
 
 REGISTER_PREFIXES = ("DFF", "SDF", "DHL", "DLL")
 TRANSPARENT = {"BUF", "HB1", "HB2", "HB3", "HB4"}
-SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d$|^(MAJ|MAJI|HA|FA)$")
-SUM_OF_PRODUCTS = re.compile(r"^(AO|AOI|OA|OAI)\d+$")
 FAMILY = re.compile(r"^(.*?)(x\d+p\d+|x\d+|xp\d+)f?_ASAP7_75t_(R|L|SL)$")
 NEW_PREFIX = "eco_clear_"
+INVERTER = "INVx2_ASAP7_75t_R"
 
 
 def log(message):
@@ -227,37 +226,186 @@ def base_name(instance):
     return instance.split("$")[0]
 
 
-def ordered_inputs(kind, inputs):
-    # inputs: list of (pin, signature); returns a canonical tuple
-    if SYMMETRIC.match(kind):
-        return tuple(sorted(signature for _, signature in inputs))
-    groups = collections.defaultdict(list)
-    for pin, signature in inputs:
-        match = re.match(r"^([A-Z]+)(\d*)$", pin)
-        if match and match.group(2):
-            groups[match.group(1)].append(signature)
+def liberty_functions(paths):
+    """Output functions of every combinational cell: {cell: {pin: expression}}"""
+    import gzip
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", text):
+            cell = match.group(1)
+            body_start = match.end()
+            depth = 1
+            position = body_start
+            while depth:
+                character = text[position]
+                if character == "{":
+                    depth += 1
+                elif character == "}":
+                    depth -= 1
+                position += 1
+            body = text[body_start:position]
+            if re.search(r"\b(ff|latch|statetable)\s*\(", body):
+                continue
+            pins = {}
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
+                depth = 1
+                position = pin.end()
+                while depth:
+                    character = body[position]
+                    if character == "{":
+                        depth += 1
+                    elif character == "}":
+                        depth -= 1
+                    position += 1
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", body[pin.end():position])
+                direction = re.search(r"\bdirection\s*:\s*(\w+)", body[pin.end():position])
+                if function and direction and direction.group(1) == "output":
+                    pins[pin.group(1)] = function.group(1)
+            if pins:
+                functions[cell] = pins
+    return functions
+
+
+def parse_function(text):
+    """Liberty function to a tree of ('or'|'and'|'xor', [..]), ('not', x), ('pin', name), ('const', 0|1)"""
+    words = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'()*&+|^]", text)
+    position = 0
+
+    def peek():
+        return words[position] if position < len(words) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return words[position - 1]
+
+    def primary():
+        word = take()
+        if word == "!":
+            node = ("not", primary())
+        elif word == "(":
+            node = disjunction()
+            if take() != ")":
+                raise ValueError(text)
+        elif word in ("0", "1"):
+            node = ("const", int(word))
         else:
-            groups[pin].append(signature)
-    ordered = [(key, tuple(sorted(values))) for key, values in groups.items()]
-    if SUM_OF_PRODUCTS.match(kind):
-        return tuple(sorted(values for _, values in ordered))
-    return tuple(values for _, values in sorted(ordered))
+            node = ("pin", word)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def exclusive():
+        terms = [primary()]
+        while peek() == "^":
+            take()
+            terms.append(primary())
+        return terms[0] if len(terms) == 1 else ("xor", terms)
+
+    def conjunction():
+        terms = [exclusive()]
+        while peek() is not None and peek() not in ("+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else ("and", terms)
+
+    def disjunction():
+        terms = [conjunction()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(conjunction())
+        return terms[0] if len(terms) == 1 else ("or", terms)
+
+    tree = disjunction()
+    if position != len(words):
+        raise ValueError(text)
+    return tree
 
 
 class Signatures:
-    """Signature of every net, shared between netlists so that they compare"""
+    """Every net as a literal of one and-inverter graph, shared between netlists
+    so that they compare: ANDs are flattened and sorted, OR is an inverted AND,
+    and XOR is kept whole with its inversions pulled out"""
 
     def __init__(self):
         self.table = {}
         self.keys = []
+        self.false = 2 * self.node(("const",))
+        self.true = self.false ^ 1
 
-    def intern(self, key):
+    def node(self, key):
         value = self.table.get(key)
         if value is None:
             value = len(self.keys)
             self.table[key] = value
             self.keys.append(key)
         return value
+
+    def leaf(self, key):
+        return 2 * self.node(key)
+
+    def conjunction(self, literals):
+        flat = set()
+        pending = list(literals)
+        while pending:
+            literal = pending.pop()
+            key = self.keys[literal >> 1]
+            if not literal & 1 and key[0] == "and":
+                pending.extend(key[1])
+            else:
+                flat.add(literal)
+        if self.false in flat or any(literal ^ 1 in flat for literal in flat):
+            return self.false
+        flat.discard(self.true)
+        if not flat:
+            return self.true
+        if len(flat) == 1:
+            return flat.pop()
+        return 2 * self.node(("and", tuple(sorted(flat))))
+
+    def disjunction(self, literals):
+        return self.conjunction([literal ^ 1 for literal in literals]) ^ 1
+
+    def exclusive(self, literals):
+        parity = 0
+        flat = []
+        pending = list(literals)
+        while pending:
+            literal = pending.pop()
+            parity ^= literal & 1
+            literal &= ~1
+            key = self.keys[literal >> 1]
+            if key[0] == "xor":
+                pending.extend(key[1])
+            elif literal != self.false:
+                flat.append(literal)
+        counts = collections.Counter(flat)
+        flat = sorted(literal for literal, count in counts.items() if count % 2)
+        if not flat:
+            return self.false ^ parity
+        if len(flat) == 1:
+            return flat[0] ^ parity
+        return (2 * self.node(("xor", tuple(flat)))) ^ parity
+
+    def evaluate(self, tree, inputs):
+        kind = tree[0]
+        if kind == "pin":
+            return inputs[tree[1]]
+        if kind == "const":
+            return self.true if tree[1] else self.false
+        if kind == "not":
+            return self.evaluate(tree[1], inputs) ^ 1
+        values = [self.evaluate(child, inputs) for child in tree[1]]
+        if kind == "and":
+            return self.conjunction(values)
+        if kind == "or":
+            return self.disjunction(values)
+        return self.exclusive(values)
 
     def of_netlist(self, netlist, directions):
         signature = {}
@@ -267,12 +415,12 @@ class Signatures:
         def leaf(net):
             instance, pin = netlist.driver[net]
             if instance is None:
-                return self.intern(("port", pin))
+                return self.leaf(("port", pin))
             master = netlist.masters[instance]
             if is_register(master):
-                return self.intern(("register", base_name(instance), pin))
+                return self.leaf(("register", base_name(instance), pin))
             if instance in macro_names:
-                return self.intern(("macro", instance, pin))
+                return self.leaf(("macro", instance, pin))
             return None
 
         def children(net):
@@ -289,17 +437,19 @@ class Signatures:
                 return value
             instance, out_pin = netlist.driver[net]
             master = netlist.masters[instance]
-            kind = family(master)
-            values = [(pin, signature[other] if other in signature else self.intern(("constant", other)))
-                      for pin, other in netlist.pins[instance].items() if directions[master].get(pin) == "INPUT"]
-            if kind in TRANSPARENT and len(values) == 1:
-                return values[0][1]
-            if kind == "INV" and len(values) == 1:
-                inner = self.key_of(values[0][1])
-                if inner[0] == "INV":
-                    return inner[1]
-                return self.intern(("INV", values[0][1]))
-            return self.intern((kind, out_pin, ordered_inputs(kind, values)))
+            inputs = {}
+            for pin, other in netlist.pins[instance].items():
+                if directions[master].get(pin) != "INPUT":
+                    continue
+                if other.startswith(("1'b", "1'h")):
+                    inputs[pin] = self.true if other.endswith("1") else self.false
+                else:
+                    inputs[pin] = signature[other]
+            function = FUNCTIONS.get(master, {}).get(out_pin)
+            if function is None:
+                return 2 * self.node(("cell", family(master), out_pin,
+                                      tuple(inputs[pin] for pin in sorted(inputs))))
+            return self.evaluate(function, inputs)
 
         # Depth-first, with each net's inputs done before the net
         visiting = set()
@@ -316,7 +466,7 @@ class Signatures:
                     if other in visiting:
                         fail(f"{netlist.path}: combinational loop through {other}")
                     if other not in netlist.driver:
-                        signature[other] = self.intern(("undriven", other))
+                        signature[other] = self.leaf(("undriven", other))
                         continue
                     visiting.add(other)
                     stack.append((other, iter(children(other))))
@@ -327,10 +477,8 @@ class Signatures:
                     stack.pop()
         return signature
 
-    def key_of(self, value):
-        return self.keys[value]
 
-
+FUNCTIONS = {}
 FAMILY_CELLS = set()
 
 
@@ -480,10 +628,13 @@ def main():
     parser.add_argument("--routed", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     directions, sizes = lef_pins(args.lef)
+    for cell, pins in liberty_functions(args.liberty).items():
+        FUNCTIONS[cell] = {pin: parse_function(text) for pin, text in pins.items()}
     for master in directions:
         if FAMILY.match(master):
             FAMILY_CELLS.add(master)
@@ -567,6 +718,14 @@ def main():
         found = nearest_routed_net(value, target)
         if found is not None:
             return found
+        inverted = nearest_routed_net(value ^ 1, target)
+        if inverted is not None:
+            if ("inverter", inverted) not in cell_net:
+                name = f"{NEW_PREFIX}inverter_{len(new_cells)}"
+                new_cells[("inverter", inverted)] = {"name": name, "master": INVERTER,
+                                                     "pins": {"A": inverted, "Y": f"{name}_Y"}}
+                cell_net[("inverter", inverted)] = f"{name}_Y"
+            return cell_net[("inverter", inverted)]
         instance, pin = new.driver[net]
         if instance is None or is_register(new.masters[instance]) or new.masters[instance] not in FAMILY_CELLS:
             fail(f"{net} of the new netlist has no routed counterpart and is not driven by a gate")

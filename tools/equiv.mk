@@ -13,6 +13,7 @@ LANE_EQUIV = $(REAL_BUILD)/$(LANE)/equiv
 LANE_EQUIV_DATABASE = $(LANE_DIR)/place.odb
 LANE_EQUIV_NETLIST = $(LANE_DIR)/place.v
 LANE_EQUIV_STAGES = $(LANE_DIR)/synth.stages
+LANE_EQUIV_RTL = $(RTL)
 LANE_EQUIV_BOXES :=
 LANE_EQUIV_CLOCKS := 'clk'
 LANE_EQUIV_CONSTANTS := scan_en: 0
@@ -22,6 +23,8 @@ LANE_EQUIV_WALL_S = $(EQUIV_WALL_S)
 # The top runs outside its build folder, from copies, so a rebuild can't change what it proves
 TOP_EQUIV = $(REAL_BUILD)/equiv/$(TOP)
 TOP_EQUIV_SOURCE = $(TOP_DIR)/final.odb
+TOP_EQUIV_SOURCE_STAGES = $(TOP_DIR)/synth.stages
+TOP_EQUIV_RTL = $(RTL)
 TOP_EQUIV_DATABASE = $(TOP_EQUIV)/source/final.odb
 TOP_EQUIV_NETLIST = $(TOP_EQUIV)/source/final.v
 TOP_EQUIV_STAGES = $(TOP_EQUIV)/source/synth.stages
@@ -43,7 +46,7 @@ define equiv_check
 	@echo "reference: RTL of $(2) without scan_out$(if $($(1)_EQUIV_BOXES), and with $($(1)_EQUIV_BOXES) as a black box)"
 	@$(SYNTH_EXE) ref --top $(2) $(foreach lib,$(LIBS_SS),--lib $(lib)) --remove-port scan_out \
 	  $(foreach box,$($(1)_EQUIV_BOXES),--blackbox $(box)) \
-	  --findings $($(1)_EQUIV)/in/reference.findings -o $($(1)_EQUIV)/in/reference.v $(RTL) \
+	  --findings $($(1)_EQUIV)/in/reference.findings -o $($(1)_EQUIV)/in/reference.v $($(1)_EQUIV_RTL) \
 	  > $($(1)_EQUIV)/reference.log 2>&1 || { tail -20 $($(1)_EQUIV)/reference.log; exit 1; }
 	@echo "netlist: $($(1)_EQUIV_DATABASE) without scan_out"
 	@DESIGN=$(2) EQUIV_DATABASE=$($(1)_EQUIV_DATABASE) EQUIV_NETLIST=$($(1)_EQUIV_NETLIST) \
@@ -68,21 +71,27 @@ equiv-lane: $(LANE_DIR)/place.odb $(LANE_DIR)/synth.v
 	mkdir -p $(LANE_EQUIV)/in
 	$(call equiv_check,LANE,$(LANE))
 
+# equiv_routed LEVEL DESIGN
+# Copies the routed database and the synthesis stages into LEVEL_EQUIV, then proves the copy
+define equiv_routed
+	@test -f $($(1)_EQUIV_SOURCE) && test -d $($(1)_EQUIV_SOURCE_STAGES) \
+	  || { echo "$@ needs $($(1)_EQUIV_SOURCE) and $($(1)_EQUIV_SOURCE_STAGES)"; exit 1; }
+	rm -rf $($(1)_EQUIV)
+	mkdir -p $($(1)_EQUIV)/in $($(1)_EQUIV)/source
+	cp $($(1)_EQUIV_SOURCE) $($(1)_EQUIV_DATABASE)
+	cp -r $($(1)_EQUIV_SOURCE_STAGES) $($(1)_EQUIV_STAGES)
+	@cd $($(1)_EQUIV)/source && sha256sum final.odb > final.odb.sha256 \
+	  && sed "s|final.odb|$(abspath $($(1)_EQUIV_SOURCE))|" final.odb.sha256 | sha256sum --check --quiet \
+	  || { echo "$@: $($(1)_EQUIV_SOURCE) changed while it was copied"; exit 1; }
+	@echo "source: $$(cut -c1-64 $($(1)_EQUIV)/source/final.odb.sha256) copied from $($(1)_EQUIV_SOURCE)"
+	$(call equiv_check,$(1),$(2))
+endef
+
 # Prove the routed top in functional mode, with the tile compared at its pins.
 # It takes the routed top as it lies and does not rebuild it.
 equiv-top:
 	@echo "== $(TOP) equivalence of the routed netlist and the RTL"
-	@test -f $(TOP_EQUIV_SOURCE) && test -d $(TOP_DIR)/synth.stages \
-	  || { echo "equiv-top needs $(TOP_EQUIV_SOURCE) and $(TOP_DIR)/synth.stages"; exit 1; }
-	rm -rf $(TOP_EQUIV)
-	mkdir -p $(TOP_EQUIV)/in $(TOP_EQUIV)/source
-	cp $(TOP_EQUIV_SOURCE) $(TOP_EQUIV_DATABASE)
-	cp -r $(TOP_DIR)/synth.stages $(TOP_EQUIV_STAGES)
-	@cd $(TOP_EQUIV)/source && sha256sum final.odb > final.odb.sha256 \
-	  && sed "s|final.odb|$(abspath $(TOP_EQUIV_SOURCE))|" final.odb.sha256 | sha256sum --check --quiet \
-	  || { echo "equiv-top: $(TOP_EQUIV_SOURCE) changed while it was copied"; exit 1; }
-	@echo "source: $$(cut -c1-64 $(TOP_EQUIV)/source/final.odb.sha256) copied from $(TOP_EQUIV_SOURCE)"
-	$(call equiv_check,TOP,$(TOP))
+	$(call equiv_routed,TOP,$(TOP))
 
 # Run a prepared folder again, such as a copy with a planted fault
 equiv-run:

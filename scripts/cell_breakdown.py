@@ -347,6 +347,49 @@ def analyse_level(build, design, block_master):
     }
 
 
+# Cells that an ECO added to the routed top, removed or gave another master
+def analyse_eco(build, eco_def):
+    start = read_components(os.path.join(build, TOP, "final.def"))
+    eco = read_components(eco_def)
+    blocks = sum(1 for master in eco.values() if master == TILE)
+    if blocks != TILE_COUNT:
+        raise BreakdownError(f"{eco_def}: {blocks} tiles, {TILE_COUNT} expected")
+
+    def cells(components):
+        return {name: master for name, master in components.items()
+                if master != TILE and not master.startswith("FILLER")}
+
+    before = cells(start)
+    after = cells(eco)
+    added = collections.Counter(cause_of(name) or "new logic" for name in after if name not in before)
+    removed = collections.Counter(cause_of(name) or "synthesis and repair cells"
+                                  for name in before if name not in after)
+    resized = sum(1 for name, master in after.items() if name in before and before[name] != master)
+    return {
+        "design": f"{TOP} with the ECO",
+        "eco_def": eco_def,
+        "added": added,
+        "removed": removed,
+        "resized": resized,
+        "cells_before": len(before),
+        "cells": len(after),
+        "taps": sum(1 for name in after if cause_of(name) == "taps and end caps"),
+        "fillers_before": sum(1 for master in start.values() if master.startswith("FILLER")),
+        "fillers": sum(1 for master in eco.values() if master.startswith("FILLER")),
+    }
+
+
+def print_eco(eco):
+    print(f"\n{eco['design']}: cells of {eco['eco_def']} against the routed top, fillers and blocks left out")
+    print(f"  {'change':<10} {'cause':<36} {'cells':>8}")
+    for change, counts in (("added", eco["added"]), ("removed", eco["removed"])):
+        for cause, number in sorted(counts.items(), key=lambda item: -item[1]):
+            print(f"  {change:<10} {cause:<36} {number:>8}")
+    print(f"  {'resized':<10} {'another master, same name':<36} {eco['resized']:>8}")
+    print(f"  cells {eco['cells_before']} before and {eco['cells']} after, fillers {eco['fillers_before']} before "
+          f"and {eco['fillers']} after")
+
+
 def print_steps(level):
     print(f"\n{level['design']}: cells by stage and cause")
     print(f"  {'stage':<13} {'step':<22} {'cause':<36} {'added':>8} {'removed':>8} {'cells':>8}")
@@ -389,7 +432,9 @@ def print_totals(tile, top):
 def main():
     parser = argparse.ArgumentParser(description="Cells of each level by stage and cause")
     parser.add_argument("--build", default="build", help="folder holding fex_lane and fex_cluster")
+    parser.add_argument("--eco-def", help="routed DEF of an ECO on the top, counted against the top's final.def")
     args = parser.parse_args()
+    eco = None
     try:
         tile = analyse_level(args.build, TILE, None)
         progress(f"{TILE}: {tile['cells']} cells after routing")
@@ -397,13 +442,18 @@ def main():
         if top["blocks"] != TILE_COUNT:
             raise BreakdownError(f"{TOP}: {top['blocks']} tiles in the netlist, {TILE_COUNT} expected")
         progress(f"{TOP}: {top['cells']} cells after routing")
+        if args.eco_def:
+            eco = analyse_eco(args.build, args.eco_def)
+            progress(f"{TOP}: {eco['cells']} cells after the ECO")
     except (BreakdownError, OSError, UnicodeDecodeError) as error:
         print(f"CELL BREAKDOWN FAIL: {error}", file=sys.stderr)
         return 1
     for level in (tile, top):
         print_steps(level)
         print_composition(level)
-    print_totals(tile, top)
+    if eco:
+        print_eco(eco)
+    print_totals(tile, eco or top)
     return 0
 
 

@@ -117,6 +117,16 @@ def recorded_hash(report, tail, where):
     return matches[0]
 
 
+# Find the input that is the given file in a sign-off report. The report names
+# its inputs from the project's folder, and a layout folder may hold links.
+def recorded_file_hash(report, target, where):
+    matches = [digest for path, digest in report.get("inputs", {}).items()
+               if os.path.realpath(path) == os.path.realpath(target)]
+    if len(matches) != 1:
+        raise RecordError(f"{where} lists {len(matches)} inputs that are {target}, not one")
+    return matches[0]
+
+
 # Functional figures of one level from its sign-off run
 def signoff_figures(folder, level, def_file, limit):
     path = f"{folder}/report.json"
@@ -169,7 +179,7 @@ def signoff_figures(folder, level, def_file, limit):
                        f"{found.group(6)} um)", "voltages": f"{folder}/ir/{rail}.voltage.csv"}
 
     # Check that the run signed off the layout in the build
-    if recorded_hash(report, f"{level}/final.def", path) != file_hash(def_file):
+    if recorded_file_hash(report, def_file, path) != file_hash(def_file):
         raise RecordError(f"{path} signed off another layout than {def_file}")
     return {"power_mw": power_mw, "tiles_mw": tiles_mw, "supply_v": supply_v, "rails": rails, "report": report,
             "path": path}

@@ -6,8 +6,10 @@ cd "$(dirname "$0")/.."
 level=both
 tile_netlist=build/fex_lane/final.v
 top_netlist=""
+top_layout=build/fex_cluster
 work=build/scan_shift
-sdf_dir=build/scan_shift_sdf
+sdf_out=build/scan_shift_sdf
+sdf_dir=""
 delays="zero ss ff"
 seed=1
 while [ $# -gt 0 ]; do
@@ -15,9 +17,11 @@ while [ $# -gt 0 ]; do
     --level) level=$2; shift 2 ;;
     --tile-netlist) tile_netlist=$2; shift 2 ;;
     --top-netlist) top_netlist=$2; shift 2 ;;
+    --top-layout) top_layout=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     --delays) delays=$2; shift 2 ;;
     --sdf-dir) sdf_dir=$2; shift 2 ;;
+    --sdf-out) sdf_out=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     *) echo "shift simulation: unknown option $1"; echo "shift simulation: FAIL"; exit 2 ;;
   esac
@@ -34,10 +38,17 @@ fail() {
 
 # Pick the routed top, or the placed one while routing is not done
 if [ -z "$top_netlist" ]; then
-  top_netlist=build/fex_cluster/final.v
-  if [ ! -f "$top_netlist" ] && [ -f build/fex_cluster/place.v ]; then
-    top_netlist=build/fex_cluster/place.v
+  top_netlist=$top_layout/final.v
+  if [ ! -f "$top_netlist" ] && [ -f "$top_layout/place.v" ]; then
+    top_netlist=$top_layout/place.v
   fi
+fi
+
+# Write the delays from the layouts, unless prepared ones are given
+write_sdf=0
+if [ -z "$sdf_dir" ] || [ "$sdf_dir" = "$sdf_out" ]; then
+  sdf_dir=$sdf_out
+  write_sdf=1
 fi
 case $level in
   tile) netlists=("$tile_netlist") ;;
@@ -111,7 +122,9 @@ make_sdf() {
   local design=$1
   local corner=$2
   local sdf=$sdf_dir/$design.$corner.sdf
-  local inputs=(build/$design/final.odb build/$design/final.spef constraints/$design.shift.sdc flow/sdf.tcl)
+  local layout=build/$design
+  [ "$design" = fex_cluster ] && layout=$top_layout
+  local inputs=($layout/final.odb $layout/final.spef constraints/$design.shift.sdc flow/sdf.tcl)
   local stale=0
   [ -f "$sdf" ] || stale=1
   for input in "${inputs[@]}"; do
@@ -129,7 +142,7 @@ make_sdf() {
   echo "shift simulation: writing $sdf"
   mkdir -p "$sdf_dir"
   local start=$(date +%s)
-  LEVEL=$design CORNER=$upper SDF_FILE=$sdf "$TIMER" -threads "$TIMER_THREADS" -exit flow/sdf.tcl \
+  LEVEL=$design BUILD_DIR=$layout CORNER=$upper SDF_FILE=$sdf "$TIMER" -threads "$TIMER_THREADS" -exit flow/sdf.tcl \
     > "$sdf_dir/$design.$corner.log" 2>&1
   local status=$?
   grep "^sdf:" "$sdf_dir/$design.$corner.log" | sed 's/^/  /'
@@ -278,7 +291,7 @@ for corner in $delays; do
   designs=(fex_lane)
   [ "$level" != tile ] && designs+=(fex_cluster)
   for design in "${designs[@]}"; do
-    if [ "$sdf_dir" = build/scan_shift_sdf ]; then
+    if [ $write_sdf -eq 1 ]; then
       make_sdf "$design" "$corner"
     fi
     [ -f "$sdf_dir/$design.$corner.sdf" ] || fail "no delays $sdf_dir/$design.$corner.sdf"

@@ -29,6 +29,18 @@ command -v "$tool" > /dev/null || fail "no tool '$tool'"
 [ -n "${TECH_LEF:-}" ] && [ -n "${CELL_LEFS:-}" ] || fail "no LEF files in \$TECH_LEF and \$CELL_LEFS"
 [ -n "${PLATFORM_DIR:-}" ] || fail "no kit folder in \$PLATFORM_DIR"
 
+# Check every level's layout before the first session
+for level in $levels; do
+  case $level in
+    fex_lane) inputs=("$lane_def" "$lane_spef") ;;
+    fex_cluster) inputs=("$top_def" "$top_spef" "$tile_lef" "$tile_lib") ;;
+    *) fail "unknown level $level" ;;
+  esac
+  for path in "${inputs[@]}"; do
+    [ -r "$path" ] || fail "cannot read $path"
+  done
+done
+
 # Solve each level in a session of its own, the tile first for its power
 failed=0
 summary=()

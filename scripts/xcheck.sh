@@ -5,11 +5,17 @@ cd "$(dirname "$0")/.."
 
 levels=rtl,synth
 rtl_dir=rtl
+design=design.json
+top_synth=build/fex_cluster/synth.v
+top_final=build/fex_cluster/final.v
 work=build/xcheck
 while [ $# -gt 0 ]; do
   case $1 in
     --levels) levels=$2; shift 2 ;;
     --rtl-dir) rtl_dir=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
+    --top-synth) top_synth=$2; shift 2 ;;
+    --top-final) top_final=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     *) echo "xcheck: unknown option $1"; echo "xcheck: FAIL"; exit 2 ;;
   esac
@@ -59,15 +65,16 @@ failed=""
 for level in ${levels//,/ }; do
   case $level in
     rtl)
-      mapfile -t sources < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
-      [ ${#sources[@]} -gt 0 ] || fail "no RTL files in design.json"
+      mapfile -t sources < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
+        "$design")
+      [ ${#sources[@]} -gt 0 ] || fail "no RTL files in $design"
       run_level rtl "${sources[@]/#rtl\//$rtl_dir/}" || failed="$failed rtl"
       ;;
     synth)
-      netlist_level synth build/fex_lane/synth.v build/fex_cluster/synth.v || failed="$failed synth"
+      netlist_level synth build/fex_lane/synth.v "$top_synth" || failed="$failed synth"
       ;;
     final)
-      netlist_level final build/fex_lane/final.v build/fex_cluster/final.v || failed="$failed final"
+      netlist_level final build/fex_lane/final.v "$top_final" || failed="$failed final"
       ;;
     *)
       fail "unknown level $level"

@@ -16,6 +16,11 @@ TOP_SDC_ALL := $(TOP_SDC) $(wildcard constraints/$(TOP).*.sdc)
 
 LANE_DIR := $(BUILD)/$(LANE)
 TOP_DIR := $(BUILD)/$(TOP)
+ECO_DIR := $(BUILD)/eco
+
+# The top that the hand-off, the cluster model and the drop record are made from:
+# release 1.2's counter-clear ECO on release 1.1's routed top
+SIGNED_TOP_DIR ?= $(ECO_DIR)
 LANE_VIEWS := $(LANE_DIR)/$(LANE).lef $(LANE_DIR)/$(LANE).ss.lib $(LANE_DIR)/$(LANE).tt.lib $(LANE_DIR)/$(LANE).ff.lib
 
 .PHONY: all place synth-lane floorplan-lane scan-lane grid-lane global-place-lane stitch-lane place-lane views-lane
@@ -256,11 +261,21 @@ shift-ir:
 shift-ir-fault:
 	THREADS=4 bash tests/shift_ir_fault.sh
 
-# Sign-off of every level, then the project's own checks. Every step runs, and
-# the target fails if any of them failed.
+# Sign-off of the tile and of release 1.2's top, the counter-clear ECO on release
+# 1.1's routed top, then the project's own checks on them. Every step runs, and
+# the target fails if any of them failed. signoff-release-1.1 does the same for
+# release 1.1's top as it stands.
 OWN_CHECKS := flat-timing clock-tree cell-mix cell-breakdown crosstalk-bound shift-sim xcheck shift-ir equiv-top
-.PHONY: signoff signoff-lane signoff-top
-signoff: gds
+.PHONY: signoff signoff-lane signoff-top signoff-eco signoff-release-1.1
+signoff: gds eco-gds
+	@failed=0; \
+	for step in signoff-lane signoff-eco $(ECO_OWN_CHECKS); do \
+	  echo "== signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed step(s) failed"; \
+	test $$failed -eq 0
+signoff-release-1.1: gds
 	@failed=0; \
 	for step in signoff-lane signoff-top $(OWN_CHECKS); do \
 	  echo "== signoff: $$step"; \
@@ -275,6 +290,8 @@ signoff-lane:
 	signoff run signoff/$(LANE).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LANE)
 signoff-top:
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+signoff-eco:
+	signoff run signoff/$(TOP)_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 
 # Cluster abstract and timing model for the core's integration
 
@@ -284,9 +301,9 @@ MODEL_VIEWS := $(MODEL_DIR)/$(TOP).lef $(foreach corner,$(MODEL_CORNERS),$(MODEL
 
 # The routed levels are read as they stand and never rebuilt from here, so they
 # are stamped by content rather than named as prerequisites
-MODEL_LAYOUT := $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(LANE_DIR)/final.v $(LANE_DIR)/final.spef
-MODEL_ENV := MODEL_DIR=$(MODEL_DIR) TOP_DB=$(TOP_DIR)/final.odb \
-  TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
+MODEL_LAYOUT := $(SIGNED_TOP_DIR)/final.odb $(SIGNED_TOP_DIR)/final.v $(SIGNED_TOP_DIR)/final.spef $(LANE_DIR)/final.v $(LANE_DIR)/final.spef
+MODEL_ENV := MODEL_DIR=$(MODEL_DIR) TOP_DB=$(SIGNED_TOP_DIR)/final.odb \
+  TOP_NETLIST=$(SIGNED_TOP_DIR)/final.v TOP_SPEF=$(SIGNED_TOP_DIR)/final.spef \
   LANE_NETLIST=$(LANE_DIR)/final.v LANE_SPEF=$(LANE_DIR)/final.spef
 
 .PHONY: cluster-model model-compare model-compare-fault
@@ -309,7 +326,7 @@ $(MODEL_VIEWS) &: $(MODEL_DIR)/model.inputs
 	@grep -h "^cluster_model: .*\(wrote\|linked\)" $(MODEL_DIR)/abstract.log $(MODEL_DIR)/ss.log $(MODEL_DIR)/tt.log $(MODEL_DIR)/ff.log
 	@for corner in $(MODEL_CORNERS); do \
 	  python3 scripts/model_compare.py ports --liberty $(MODEL_DIR)/$(TOP).$$corner.lib \
-	    --lef $(MODEL_DIR)/$(TOP).lef --netlist $(TOP_DIR)/final.v || exit 1; \
+	    --lef $(MODEL_DIR)/$(TOP).lef --netlist $(SIGNED_TOP_DIR)/final.v || exit 1; \
 	done
 
 cluster-model: $(MODEL_VIEWS)
@@ -318,7 +335,8 @@ cluster-model: $(MODEL_VIEWS)
 # decode, scheduler and write-back groups. The 5 ps tolerance stays under the
 # 8 ps hold uncertainty, so a model error within it is smaller than the margin
 # that the core already keeps at these ports.
-MODEL_COMPARE_ENV := TIMER=$(PNR_EXE) THREADS=4 TOLERANCE_PS=5
+MODEL_COMPARE_ENV := TIMER=$(PNR_EXE) THREADS=4 TOLERANCE_PS=5 \
+  TOP_NETLIST=$(SIGNED_TOP_DIR)/final.v TOP_SPEF=$(SIGNED_TOP_DIR)/final.spef
 model-compare: $(MODEL_VIEWS)
 	$(MODEL_COMPARE_ENV) bash scripts/model_compare.sh
 model-compare-fault: $(MODEL_VIEWS)
@@ -373,8 +391,8 @@ $(eval $(call handoff_copy,$(call signed_off,$(LANE_DIR)/$(LANE).lef),$(HANDOFF_
 $(eval $(call handoff_copy,$(call signed_off,$(LANE_DIR)/final.gds),$(HANDOFF_LANE)/$(LANE).gds))
 $(eval $(call handoff_copy,$(call signed_off,$(LANE_DIR)/final.v),$(HANDOFF_LANE)/$(LANE).v))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(call signed_off,$(LANE_DIR)/$(LANE).$(corner).lib),$(HANDOFF_LANE)/$(LANE).$(corner).lib)))
-$(eval $(call handoff_copy,$(call signed_off,$(TOP_DIR)/final.gds),$(HANDOFF_TOP)/$(TOP).gds))
-$(eval $(call handoff_copy,$(call signed_off,$(TOP_DIR)/final.v),$(HANDOFF_TOP)/$(TOP).v))
+$(eval $(call handoff_copy,$(call signed_off,$(SIGNED_TOP_DIR)/final.gds),$(HANDOFF_TOP)/$(TOP).gds))
+$(eval $(call handoff_copy,$(call signed_off,$(SIGNED_TOP_DIR)/final.v),$(HANDOFF_TOP)/$(TOP).v))
 
 # Copy the cluster's abstract and timing views from their own target
 $(eval $(call handoff_copy,$(CLUSTER_MODEL_DIR)/$(TOP).lef,$(HANDOFF_TOP)/$(TOP).lef))
@@ -388,10 +406,10 @@ $(HANDOFF_LANE)/$(LANE).%.spef: $(call signed_off,$(LANE_DIR)/final.odb) flow/ha
 	  $(call run_pnr,flow/handoff_spef.tcl,$(HANDOFF_WORK)/$(LANE).$*.spef.log)
 
 # Extract each corner of the top, with the tile as a cell
-$(HANDOFF_TOP)/$(TOP).%.spef: $(call signed_off,$(TOP_DIR)/final.odb) flow/handoff_spef.tcl $(FLOW_COMMON)
+$(HANDOFF_TOP)/$(TOP).%.spef: $(call signed_off,$(SIGNED_TOP_DIR)/final.odb) flow/handoff_spef.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@echo "== handoff $(TOP) $* parasitics"
-	DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) CORNER=$$(echo $* | tr a-z A-Z) SPEF_FILE=$@ \
+	DESIGN=$(TOP) BUILD_DIR=$(SIGNED_TOP_DIR) CORNER=$$(echo $* | tr a-z A-Z) SPEF_FILE=$@ \
 	  MACRO_LIBS=$(LANE_DIR)/$(LANE).$*.lib $(call run_pnr,flow/handoff_spef.tcl,$(HANDOFF_WORK)/$(TOP).$*.spef.log)
 
 # Flatten the top over eight copies of the tile. Fill and tap cells have no
@@ -428,19 +446,19 @@ $(HANDOFF_DIR)/sdc/$(LANE).%.sdc $(HANDOFF_WORK)/$(LANE).%.slack: constraints/$(
 	  $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/$(LANE).$*.sdc.log)
 	@grep -h "^handoff:" $(HANDOFF_WORK)/$(LANE).$*.sdc.log
 $(HANDOFF_DIR)/sdc/$(TOP).%.sdc $(HANDOFF_WORK)/$(TOP).%.slack: constraints/$(TOP).%.sdc $(TOP_SDC_ALL) \
-    $(call signed_off,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef) $(HANDOFF_SDC_INPUTS)
+    $(call signed_off,$(SIGNED_TOP_DIR)/final.odb $(SIGNED_TOP_DIR)/final.spef) $(HANDOFF_SDC_INPUTS)
 	@mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)
 	@echo "== handoff $(TOP) $* constraints"
-	$(TOP_ENV) MODE=$* SDC_OUT=$(HANDOFF_DIR)/sdc/$(TOP).$*.sdc SLACK_OUT=$(HANDOFF_WORK)/$(TOP).$*.slack \
+	$(TOP_ENV) BUILD_DIR=$(SIGNED_TOP_DIR) MODE=$* SDC_OUT=$(HANDOFF_DIR)/sdc/$(TOP).$*.sdc SLACK_OUT=$(HANDOFF_WORK)/$(TOP).$*.slack \
 	  $(call run_pnr,flow/handoff.tcl,$(HANDOFF_WORK)/$(TOP).$*.sdc.log)
 	@grep -h "^handoff:" $(HANDOFF_WORK)/$(TOP).$*.sdc.log
 
 # Read every view back, then list the files with their checksums
-HANDOFF_READ_ENV := HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DIR=$(BUILD) TIMER=$(PNR_EXE) THREADS=$(NUM_THREADS) \
+HANDOFF_READ_ENV := HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DIR=$(BUILD) TOP_LAYOUT_DIR=$(SIGNED_TOP_DIR) TIMER=$(PNR_EXE) THREADS=$(NUM_THREADS) \
   PYTHON=$(PYTHON_EXE) CLUSTER_MODEL=$(HANDOFF_CLUSTER_MODEL)
 HANDOFF_READ_SCRIPTS := scripts/handoff_read.sh scripts/handoff_read.tcl scripts/handoff_read_gds.py
 $(HANDOFF_WORK)/read.passed: $(HANDOFF_FILES) $(HANDOFF_READ_SCRIPTS) \
-    $(call signed_off,$(LANE_DIR)/final.def $(TOP_DIR)/final.def)
+    $(call signed_off,$(LANE_DIR)/final.def $(SIGNED_TOP_DIR)/final.def)
 	@rm -f $@ $(HANDOFF_DIR)/MANIFEST
 	@echo "== handoff read-back"
 	$(HANDOFF_READ_ENV) bash scripts/handoff_read.sh
@@ -450,7 +468,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/read.passed scripts/handoff_manifest.py
 
 .PHONY: handoff handoff-read handoff-read-fault
 # The layout comes first, which does nothing once it is built and signed off
-handoff: gds $(HANDOFF_DIR)/MANIFEST model-compare
+handoff: gds eco-gds $(HANDOFF_DIR)/MANIFEST model-compare
 handoff-read: $(HANDOFF_FILES)
 	$(HANDOFF_READ_ENV) bash scripts/handoff_read.sh
 handoff-read-fault: $(HANDOFF_FILES)
@@ -461,15 +479,18 @@ handoff-read-fault: $(HANDOFF_FILES)
 IR_RECORD_DIR := $(BUILD)/ir_record
 IR_MAP_DIR ?= $(IR_RECORD_DIR)
 
-.PHONY: ir-record ir-record-fault
+.PHONY: ir-record ir-record-release-1.1 ir-record-fault
 ir-record:
+	python3 scripts/ir_record.py --build $(BUILD) --top-signoff $(BUILD)/signoff/$(TOP)_eco \
+	  --lane-shift $(BUILD)/shift_ir_eco/$(LANE) --top-shift $(BUILD)/shift_ir_eco/$(TOP) \
+	  --top-def $(ECO_DIR)/final.def --out $(IR_RECORD_DIR) --map-dir $(IR_MAP_DIR)
+ir-record-release-1.1:
 	python3 scripts/ir_record.py --build $(BUILD) --out $(IR_RECORD_DIR) --map-dir $(IR_MAP_DIR)
 ir-record-fault:
 	bash tests/ir_record_fault.sh
 
 # Counter-clear ECO on the routed top. The patches in eco/ are applied to a copy
 # of the sources, and rtl/, tb/ and model/ stay those of release 1.1.
-ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))

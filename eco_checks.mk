@@ -9,7 +9,7 @@ ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)_eco
 ECO_LAYOUT_ENV = TOP_NETLIST=$(ECO_TOP_DIR)/final.v TOP_SPEF=$(ECO_TOP_DIR)/final.spef TOP_DB=$(ECO_TOP_DIR)/final.odb
 
 .PHONY: eco-own-checks flat-timing-eco clock-tree-eco cell-mix-eco cell-breakdown-eco crosstalk-bound-eco
-.PHONY: shift-sim-eco xcheck-eco shift-ir-eco equiv-top-eco ir-record-eco
+.PHONY: shift-sim-eco xcheck-eco shift-ir-eco equiv-top-eco
 
 flat-timing-eco:
 	$(OWN_CHECK_ENV) $(ECO_LAYOUT_ENV) OUT_DIR=$(BUILD)/flat_timing_eco bash scripts/flat_timing.sh
@@ -72,11 +72,3 @@ eco-own-checks:
 	done; \
 	echo "eco-own-checks: $$failed step(s) failed"; \
 	test $$failed -eq 0
-
-# Drop record with the ECO top's sign-off run and shift drop
-ECO_IR_RECORD_DIR := $(BUILD)/ir_record_eco
-ECO_IR_MAP_DIR ?= $(ECO_IR_RECORD_DIR)
-ir-record-eco:
-	python3 scripts/ir_record.py --build $(BUILD) --top-signoff $(ECO_SIGNOFF_DIR) \
-	  --lane-shift $(BUILD)/shift_ir_eco/$(LANE) --top-shift $(BUILD)/shift_ir_eco/$(TOP) \
-	  --top-def $(ECO_TOP_DIR)/final.def --out $(ECO_IR_RECORD_DIR) --map-dir $(ECO_IR_MAP_DIR)

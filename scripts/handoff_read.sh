@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 handoff=${HANDOFF_DIR:-build/handoff}
 layouts=${LAYOUT_DIR:-build}
+top_layout=${TOP_LAYOUT_DIR:-$layouts/fex_cluster}
 timer=${TIMER:-}
 threads=${THREADS:-4}
 python=${PYTHON:-python3}
@@ -14,6 +15,15 @@ cluster_model=${CLUSTER_MODEL:-1}
 logs=${LOG_DIR:-$handoff/work/read}
 lane=fex_lane
 top=fex_cluster
+
+# Routed DEF of a level, with the top taken from its own folder
+layout_def() {
+  if [ "$1" = "$top" ]; then
+    echo "$top_layout/final.def"
+  else
+    echo "$layouts/$1/final.def"
+  fi
+}
 mkdir -p "$logs"
 
 if [ -z "$timer" ] || ! command -v "$timer" > /dev/null; then
@@ -112,7 +122,7 @@ for check in $checks; do
       for level in $lane $top; do
         run_check $lane/$lane.lef:$level.def "$lane/$lane.lef" timer_session CHECK=layout DESIGN=$level \
           LABEL=$lane/$lane.lef:$level.def LEF_FILES="$cell_lefs $handoff/$lane/$lane.lef" \
-          DEF_FILE=$layouts/$level/final.def
+          DEF_FILE=$(layout_def $level)
       done
       ;;
     abstract)
@@ -122,7 +132,7 @@ for check in $checks; do
       for level in $levels; do
         run_check $level/$level.lef:abstract "$level/$level.lef" timer_session CHECK=abstract DESIGN=$level \
           LABEL=$level/$level.lef:abstract LEF_FILES="${TECH_LEF} $handoff/$level/$level.lef" \
-          NETLIST=$handoff/$level/$level.v DEF_FILE=$layouts/$level/final.def
+          NETLIST=$handoff/$level/$level.v DEF_FILE=$(layout_def $level)
       done
       ;;
     liberty)
@@ -160,7 +170,7 @@ for check in $checks; do
     gds)
       for level in $lane $top; do
         run_check $level/$level.gds "$level/$level.gds" "$python" scripts/handoff_read_gds.py \
-          --gds $handoff/$level/$level.gds --design $level --def $layouts/$level/final.def --label $level/$level.gds
+          --gds $handoff/$level/$level.gds --design $level --def $(layout_def $level) --label $level/$level.gds
       done
       ;;
     sdc)

@@ -918,9 +918,11 @@ The clear uses the counter crossing as it stands. The APB block starts a write o
 counter read, with the select code 7, which no counter uses. The core side takes the request in the cycle in which
 it takes a snapshot, clears all five counters at the end of that cycle and acknowledges as for a snapshot. The
 APB block completes the write on the synchronized acknowledge, or with ``apb_pslverr`` once it sees the core's
-reset, exactly as for a counter read. So no crossing, synchronizer, reset or register is added. The counters'
-increment registers keep the events of the cycle before, which the clear drops, so that cycle is the clear cycle
-in which an event is not counted.
+reset, exactly as for a counter read. So no crossing, synchronizer, reset or register is added. Each counter adds
+the events held in its increment register, which the clear drops, so the cycle before the one that takes the
+request is the clear cycle, whose events are not counted. Accepted and dropped write-backs reach their increment
+registers a cycle later than the other events, through the scoreboard's registered accept and drop, so the clear
+also empties those two registers, and all five counters drop the events of the same cycles.
 
 .. list-table::
    :header-rows: 1
@@ -932,7 +934,8 @@ in which an event is not counted.
      - address decode of 0x00C, the start of the request and the select code, the error while the core is in reset
      - about 20 cells
    * - ``u_core_control``
-     - the clear decode, and a clear term on each of the 160 counter register inputs
+     - the clear decode, and a clear term on each of the 160 counter register inputs and the 8 inputs of the
+       write-back increment registers
      - 130 to 230 cells
    * - total
      - no register added

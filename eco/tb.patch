@@ -100,7 +100,7 @@ diff -ru a/tb/fex_tb.sv b/tb/fex_tb.sv
        apb_read(ADDRESS_EXECUTED + 12'(4 * c));
 diff -ru a/tb/fex_tb_tests.svh b/tb/fex_tb_tests.svh
 --- a/tb/fex_tb_tests.svh	2026-12-26 02:58:42.722990391 +0000
-+++ b/tb/fex_tb_tests.svh	2026-12-26 04:04:56.056650539 +0000
++++ b/tb/fex_tb_tests.svh	2026-12-26 04:26:04.950680952 +0000
 @@ -495,6 +495,9 @@
        ticks(20);
        read_counters();
@@ -130,7 +130,7 @@ diff -ru a/tb/fex_tb_tests.svh b/tb/fex_tb_tests.svh
      finish_run();
    endtask
  
-@@ -856,6 +862,488 @@
+@@ -856,6 +862,492 @@
      finish_run();
    endtask
  
@@ -177,6 +177,9 @@ diff -ru a/tb/fex_tb_tests.svh b/tb/fex_tb_tests.svh
 +
 +    // Idle cluster, where every counter reads 0 after a clear
 +    drain();
++
++    // Keep traffic off here, because drain() puts the earlier setting back
++    traffic = TRAFFIC_IDLE;
 +    wb_auto = 0;
 +    wb_extra_percent = 0;
 +    ticks(8);
@@ -190,6 +193,7 @@ diff -ru a/tb/fex_tb_tests.svh b/tb/fex_tb_tests.svh
 +        fail($sformatf("counter 0x%03h reads %0d after a clear with the cluster idle", ADDRESS_EXECUTED + 12'(4 * c),
 +                       apb_read_data));
 +    end
++    traffic = TRAFFIC_RANDOM;
 +    wb_auto = 1;
 +    wb_extra_percent = 35;
 +

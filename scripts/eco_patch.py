@@ -20,6 +20,8 @@ TRANSPARENT = {"BUF", "HB1", "HB2", "HB3", "HB4"}
 FAMILY = re.compile(r"^(.*?)(x\d+p\d+|x\d+|xp\d+)f?_ASAP7_75t_(R|L|SL)$")
 NEW_PREFIX = "eco_clear_"
 INVERTER = "INVx2_ASAP7_75t_R"
+PATTERNS = 4096
+REWIRE_DEPTH = 4
 
 
 def log(message):
@@ -407,6 +409,91 @@ class Signatures:
             return self.disjunction(values)
         return self.exclusive(values)
 
+    def simulate(self, width, seed):
+        """Value of every node on the same random patterns; leaves draw theirs from their own key"""
+        import hashlib
+        import random
+        mask = (1 << width) - 1
+        values = []
+        for key in self.keys:
+            kind = key[0]
+            if kind == "const":
+                values.append(0)
+            elif kind == "and":
+                value = mask
+                for literal in key[1]:
+                    value &= values[literal >> 1] ^ (mask if literal & 1 else 0)
+                values.append(value)
+            elif kind == "xor":
+                value = 0
+                for literal in key[1]:
+                    value ^= values[literal >> 1]
+                values.append(value)
+            elif kind == "cell":
+                # A cell with no Liberty function: a fixed random mix of its inputs
+                value = int.from_bytes(hashlib.sha256(repr(key[:3]).encode()).digest(), "big") & mask
+                for literal in key[3]:
+                    operand = values[literal >> 1] ^ (mask if literal & 1 else 0)
+                    value = ((value << 7) | (value >> (width - 7))) & mask
+                    value ^= operand
+                values.append(value)
+            else:
+                digest = hashlib.sha256(f"{seed}:{key!r}".encode()).digest()
+                values.append(random.Random(digest).getrandbits(width))
+        self.values = values
+        self.mask = mask
+
+    def value(self, literal):
+        return self.values[literal >> 1] ^ (self.mask if literal & 1 else 0)
+
+    def prove_equal(self, pairs, solver):
+        """For each pair of literals, whether a solver proves them equal under every input"""
+        import subprocess
+        needed = set()
+        pending = [literal >> 1 for pair in pairs for literal in pair]
+        while pending:
+            node = pending.pop()
+            if node in needed:
+                continue
+            needed.add(node)
+            key = self.keys[node]
+            if key[0] in ("and", "xor"):
+                pending.extend(literal >> 1 for literal in key[1])
+            elif key[0] == "cell":
+                pending.extend(literal >> 1 for literal in key[3])
+
+        def term(literal):
+            name = f"n{literal >> 1}"
+            return f"(not {name})" if literal & 1 else name
+
+        lines = ["(set-logic QF_UF)"]
+        functions = {}
+        for node in sorted(needed):
+            key = self.keys[node]
+            if key[0] == "const":
+                lines.append(f"(define-fun n{node} () Bool false)")
+            elif key[0] in ("and", "xor"):
+                lines.append(f"(define-fun n{node} () Bool ({key[0]} {' '.join(term(l) for l in key[1])}))")
+            elif key[0] == "cell":
+                name = functions.setdefault(key[:3], f"f{len(functions)}")
+                if len(key[3]) == 0:
+                    lines.append(f"(declare-const n{node} Bool)")
+                    continue
+                if name not in {line.split()[1] for line in lines if line.startswith("(declare-fun f")}:
+                    lines.append(f"(declare-fun {name} ({' '.join('Bool' for _ in key[3])}) Bool)")
+                lines.append(f"(define-fun n{node} () Bool ({name} {' '.join(term(l) for l in key[3])}))")
+            else:
+                lines.append(f"(declare-const n{node} Bool)")
+        for first, second in pairs:
+            lines.append(f"(push 1) (assert (not (= {term(first)} {term(second)}))) (check-sat) (pop 1)")
+        result = subprocess.run([solver, "-in", "-T:600"], input="\n".join(lines) + "\n", capture_output=True,
+                                text=True)
+        answers = result.stdout.split()
+        if len(answers) != len(pairs) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
+            fail(f"the solver gave {len(answers)} answers for {len(pairs)} proofs: {result.stdout[:200]} "
+                 f"{result.stderr[:200]}")
+        return [answer == "unsat" for answer in answers]
+
     def of_netlist(self, netlist, directions):
         signature = {}
         macro_names = {name for name, master in netlist.masters.items()
@@ -629,6 +716,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--solver", default="z3")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -661,10 +749,27 @@ def main():
                  and old_signature[old_points[point][1]] != routed_signature[routed_points[point][1]]]
     log(f"{len(differing)} of {len(old_points)} inputs differ in structure between the old synthesized and the "
         "routed netlist")
+    # Synthesis also rebuilds logic that the change does not touch, so a register
+    # input whose structure differs is changed where random patterns on the
+    # registers and ports tell the two functions apart, and otherwise only where
+    # the solver cannot prove them equal
+    signatures.simulate(PATTERNS, seed=1)
     changed = []
+    candidates = []
     for point in sorted(new_points):
-        if old_signature[old_points[point][1]] != new_signature[new_points[point][1]]:
+        old_literal = old_signature[old_points[point][1]]
+        new_literal = new_signature[new_points[point][1]]
+        if old_literal == new_literal:
+            continue
+        if signatures.value(old_literal) != signatures.value(new_literal):
             changed.append(point)
+        else:
+            candidates.append(point)
+    proofs = signatures.prove_equal([(old_signature[old_points[point][1]], new_signature[new_points[point][1]])
+                                     for point in candidates], args.solver)
+    changed = sorted(changed + [point for point, equal in zip(candidates, proofs) if not equal])
+    log(f"{len(changed) - (len(candidates) - sum(proofs))} register inputs differ on {PATTERNS} random patterns, "
+        f"{len(candidates)} more differ in structure, of which the solver proved {sum(proofs)} equal")
     if not changed:
         fail("no register, port or macro pin changed")
     for point in changed:
@@ -747,13 +852,58 @@ def main():
         cell_net[(instance, pin)] = output
         return output
 
-    for point in changed:
-        instance, _ = routed_points[point]
-        target = location(instance)
-        source = resolve(new_points[point][1], target)
-        connections.append({"instance": instance, "pin": point[2], "net": source,
-                            "old_net": routed_points[point][1]})
-    log(f"{len(new_cells)} cells copied, {len(connections)} register inputs reconnected")
+    def sole_driver(net, instance, pin):
+        # The routed gate behind a net and its buffers, if that chain feeds this pin alone
+        chain = []
+        while True:
+            chain.append(net)
+            loads = routed.loads.get(net, [])
+            if len(loads) != 1 or loads[0] != (instance, pin):
+                return None
+            driver, out_pin = routed.driver.get(net, (None, None))
+            if driver is None or routed.masters[driver] not in FAMILY_CELLS or is_register(routed.masters[driver]):
+                return None
+            if family(routed.masters[driver]) not in TRANSPARENT:
+                return driver, out_pin, chain
+            inputs = [other for other_pin, other in routed.pins[driver].items()
+                      if directions[routed.masters[driver]][other_pin] == "INPUT"]
+            net, instance, pin = inputs[0], driver, [other_pin for other_pin in routed.pins[driver]
+                                                     if directions[routed.masters[driver]][other_pin] == "INPUT"][0]
+
+    def patch_pin(instance, pin, new_net, target, depth, dry):
+        # Make a routed cell's input carry a net of the new netlist: keep it where it
+        # already does, reconnect the inputs of a gate of the same function that feeds
+        # this pin alone, or else connect a found or copied net
+        routed_net = routed.pins[instance][pin]
+        if routed_signature[routed_net] == new_signature[new_net]:
+            return
+        new_driver, new_pin = new.driver[new_net]
+        sole = sole_driver(routed_net, instance, pin)
+        if (depth < REWIRE_DEPTH and sole is not None and new_driver is not None
+                and family(routed.masters[sole[0]]) == family(new.masters[new_driver]) and sole[1] == new_pin
+                and new.masters[new_driver] in FAMILY_CELLS and not is_register(new.masters[new_driver])):
+            master = new.masters[new_driver]
+            tainted.update(sole[2])
+            for input_pin, other in new.pins[new_driver].items():
+                if directions[master][input_pin] == "INPUT":
+                    patch_pin(sole[0], input_pin, other, target, depth + 1, dry)
+            return
+        if dry:
+            return
+        source = resolve(new_net, target)
+        connections.append({"instance": instance, "pin": pin, "net": source, "old_net": routed_net})
+
+    # Find the gates to reconnect first, so that no net whose function they change
+    # is taken for another cone
+    tainted = set()
+    for dry in (True, False):
+        for point in changed:
+            instance, _ = routed_points[point]
+            patch_pin(instance, point[2], new_points[point][1], location(instance), 0, dry)
+        if dry:
+            for value in list(by_signature):
+                by_signature[value] = [entry for entry in by_signature[value] if entry[1] not in tainted]
+    log(f"{len(new_cells)} cells copied, {len(connections)} inputs of routed cells reconnected")
 
     # Gates that no longer drive anything, with the repair buffers in front of them
     load_count = {net: len(loads) for net, loads in routed.loads.items()}

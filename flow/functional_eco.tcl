@@ -9,6 +9,7 @@ apply_router_settings
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set eco_filler_margin 2.0
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -94,34 +95,35 @@ proc unlock_cells {names} {
   }
 }
 
-# Take out the fillers under every new or changed cell
-proc clear_fillers_under {cells_before} {
+# Take out the fillers near every new or changed cell, within the given distance
+# along its row and one row above and below, so that legalizing has room
+proc clear_fillers_near {cells_before margin} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set reach [expr {round($margin * $dbu)}]
   set boxes {}
   set fillers {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[string match FILLER* [[$inst getMaster] getName]]} {
-      dict lappend fillers [[$inst getBBox] yMin] $inst
+      lappend fillers $inst
     } elseif {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_place $inst]} {
-      lappend boxes [$inst getBBox]
+      set box [$inst getBBox]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $height}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $height}]]
     }
   }
   set removed 0
-  foreach box $boxes {
-    if {![dict exists $fillers [$box yMin]]} {
-      continue
-    }
-    set kept {}
-    foreach inst [dict get $fillers [$box yMin]] {
-      set filler [$inst getBBox]
-      if {[$filler xMin] < [$box xMax] && [$filler xMax] > [$box xMin]} {
+  foreach inst $fillers {
+    set filler [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$filler xMin] < $x1 && [$filler xMax] > $x0 && [$filler yMin] < $y1 && [$filler yMax] > $y0} {
         odb::dbInst_destroy $inst
         incr removed
-      } else {
-        lappend kept $inst
+        break
       }
     }
-    dict set fillers [$box yMin] $kept
   }
   return $removed
 }
@@ -324,6 +326,18 @@ if {[dict size $failures] > 0} {
   puts "functional_eco: repairing $failures"
   lassign [layout_snapshot] cells_routed nets_routed
   global_route -start_incremental
+
+  # Keep every cell of the start database as it is: repair may buffer and size
+  # only what the ECO added
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && ![[$inst getMaster] isFiller] &&
+        ![string match FILLER* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "functional_eco: $kept start cells kept from repair"
   foreach mode [dict keys $failures] {
     set_mode $mode
     set checks [dict get $failures $mode]
@@ -338,8 +352,13 @@ if {[dict size $failures] > 0} {
         -hold_missed_only -max_buffer_percent $hold_buffer_percent
     }
   }
-  set cleared [clear_fillers_under $cells_routed]
-  puts "functional_eco: $cleared fillers taken out under repair cells"
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  set cleared [clear_fillers_near $cells_routed $eco_filler_margin]
+  puts "functional_eco: $cleared fillers taken out near repair cells"
   set locked [lock_unchanged_cells $cells_routed]
   detailed_placement
   unlock_cells $locked

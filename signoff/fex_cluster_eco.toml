@@ -111,17 +111,39 @@ reason = "held from the acknowledge until the request falls, and read only after
 workload = "test=workload"
 
 # The ECO starts from release 1.1's routed top. Every cell of it stays in place,
-# and the pins, outline, clock tree and supply layers stay as they were. Fillers
-# are taken out where the new cells go and put back in the gaps around them.
-# The netlist and logic keeps are left out, because the clear changes the
-# counters' and the APB block's logic, and the signal layers M1 to M7 carry the
-# changed nets.
+# and the pins, outline, clock tree and supply layers stay as they were. The
+# netlist and logic keeps are left out, because the clear changes the counters'
+# and the APB block's logic, and the signal layers M1 to M7 carry the changed
+# nets. The clear adds no register, so clock_tree has no exception. The cells
+# listed are the ones that drive nothing after the change, which the ECO removes
+# (make eco-patch writes them to build/eco/patch.json). Fillers are taken out where
+# new cells go and put back around them, but the check does not compare fillers,
+# so none is listed.
 [frozen]
 start = "build/fex_cluster/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-except = ["FILLER_*"]
-reason = "fillers are taken out where new cells go and put back in the gaps around them"
+except = [
+  "_26354_", "_26357_", "_26358_", "_26359_", "_26362_", "_26370_", "_26372_", "_26373_", "_26375_", "_26377_",
+  "_26378_", "_26380_", "_26381_", "_26383_", "_26388_", "_26390_", "_26391_", "_26393_", "_26395_", "_26398_",
+  "_26403_", "_26424_", "_26427_", "_26429_", "_26430_", "_26432_", "_26433_", "_26435_", "_26436_", "_26438_",
+  "_26439_", "_26440_", "_26442_", "_26443_", "_26445_", "_26446_", "_26448_", "_26449_", "_26450_", "_26470_",
+  "_26473_", "_26476_", "_26485_", "_26487_", "_26488_", "_26489_", "_26491_", "_26493_", "_26494_", "_26496_",
+  "_26498_", "_26499_", "_26501_", "_26502_", "_26504_", "_26505_", "_26512_", "_26521_", "_26523_", "_26524_",
+  "_26530_", "_26534_", "_26535_", "_26537_", "_26539_", "_26541_", "_26542_", "_26544_", "_26545_", "_26547_",
+  "_26548_", "_26549_", "_26558_", "_26559_", "_26562_", "_26566_", "_26568_", "_26576_", "_26577_", "_26579_",
+  "_26581_", "_26583_", "_26584_", "_26585_", "_26586_", "_26587_", "_26589_", "_26594_", "_26595_", "_26599_",
+  "_26602_", "_26603_", "_26606_", "_26608_", "_26610_", "_26614_", "_26616_", "_26620_", "_26622_", "_26624_",
+  "_26625_", "_26629_", "_26630_", "_26644_", "_26648_", "_26650_", "_26662_", "_26664_", "_26666_", "_26667_",
+  "_26668_", "_26670_", "_26671_", "_26673_", "_26675_", "_26676_", "_26678_", "_26679_", "_26681_", "_26690_",
+  "_26695_", "_26701_", "_26709_", "_26710_", "_26714_", "_26715_", "_26716_", "_26717_", "_26726_", "_26737_",
+  "_26751_", "_26752_", "_26753_", "_26755_", "_26757_", "_26761_", "_26763_", "_26765_", "_26766_", "_26767_",
+  "_26768_", "_26770_", "_26771_", "_26773_", "_26774_", "_26776_", "_26777_", "_26779_", "_26780_", "_26783_",
+  "_26784_", "_26786_", "_26787_", "_26797_", "_26800_", "_26805_", "_26806_", "_26807_", "_29764_", "_29765_",
+  "_29770_", "_29771_", "_29772_", "hold53907", "hold57003", "hold57005", "load_slew42235", "load_slew54324", "rebuffer45792", "rebuffer49484",
+  "rebuffer49485", "rebuffer49507", "rebuffer49508", "rebuffer49509", "rebuffer49613", "rebuffer49619", "remap49864", "remap49983",
+]
+reason = "gates that drive nothing once the counters' and the APB handshake's new logic is in, removed by the ECO"
 
 # The ECO's own goals, derived from the change's estimate in the plan
 [[goal]]

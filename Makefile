@@ -245,11 +245,12 @@ own-check-faults:
 	$(OWN_CHECK_ENV) bash tests/crosstalk_bound_fault.sh $(BUILD)
 
 # Pictures of the top for the README and of one tile for the plan, with the
-# supply metal hidden and the clock trunk drawn over the cells
+# supply metal hidden, the clock trunk drawn over the cells and the ECO's cells
+# dotted
 .PHONY: picture
-picture: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds
-	python3 scripts/draw_layout.py --design $(TOP) --def $(TOP_DIR)/final.def --gds $(TOP_DIR)/final.gds \
-	  --lef $(LANE_DIR)/$(LANE).lef --stop clock_mux --output doc/layout.png --width 1200
+picture: $(SIGNED_TOP_DIR)/final.gds $(LANE_DIR)/final.gds
+	python3 scripts/draw_layout.py --design $(TOP) --def $(SIGNED_TOP_DIR)/final.def --gds $(SIGNED_TOP_DIR)/final.gds \
+	  --lef $(LANE_DIR)/$(LANE).lef --stop clock_mux --mark-cells '^eco_' --output doc/layout.png --width 1200
 	python3 scripts/draw_layout.py --design $(LANE) --def $(LANE_DIR)/final.def --gds $(LANE_DIR)/final.gds \
 	  --output doc/lane_layout.png --width 600 --trunk-pixels 2
 

@@ -995,7 +995,8 @@ Verification
 ------------
 
 The self-checking testbench drives the cluster against a reference model written from the Migmatite-FEX
-interface. It has these runs, each named by ``test=<name>``.
+interface. It has these runs, each named by ``test=<name>``. ``tb/`` and ``model/`` are release 1.1's, and release
+1.2's patch in ``eco/`` adds the counter clear's cases to two of the runs, so that the run list stays the same.
 
 .. list-table::
    :header-rows: 1
@@ -1022,13 +1023,19 @@ interface. It has these runs, each named by ``test=<name>``.
        the first cycle after each reset ends
    * - ``reset_minimum``
      - both resets at their minimum length from a random start state, alone and together, and in each cycle of a
-       settings transfer and of a counter snapshot
+       settings transfer and of a counter snapshot. With release 1.2's patch it goes on with counter clears: during
+       a core reset, a core reset started in each core cycle of a clear's handshake, an APB reset in each APB cycle
+       of a clear's wait, a clear as the first access after each reset, and both resets at minimum length during a
+       clear
    * - ``flush``
      - flushes in mid-traffic, during stalls and with write-backs in flight
    * - ``review``
      - the directed cases of the design review's findings R1 to R4 and the write-back cases of the interface
    * - ``apb``
-     - every register, failed accesses and counter reads back to back
+     - every register, failed accesses and counter reads back to back. With release 1.2's patch it goes on with
+       counter clears in full traffic with every lane and write-back port busy and in a long stall, each followed by
+       reads of all five counters, clears and reads back to back, writes with bit 0 low, reads of 0x00C, and a clear
+       with the cluster idle
 
 The scan shift simulation loads and unloads a pattern through all 32 chains with the staggered clocks, on the
 final netlists that ``make handoff`` ships. It runs each level three times. The first run has no cell or wire

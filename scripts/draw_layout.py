@@ -17,6 +17,7 @@ LABEL_LAYER = db.LayerInfo(1001, 0)
 TRUNK_LAYER = db.LayerInfo(1002, 0)
 LEAF_LAYER = db.LayerInfo(1003, 0)
 MARKER_LAYER = db.LayerInfo(1004, 0)
+NEW_CELL_LAYER = db.LayerInfo(1005, 0)
 BOUNDARY_LAYER = "100/0"
 
 TOP_CELL_COLOUR = 0x7fa7d1
@@ -25,6 +26,7 @@ OUTLINE_COLOUR = 0x303030
 BACKGROUND_COLOUR = 0xffffff
 TRUNK_COLOUR = 0xe01010
 LEAF_COLOUR = 0xf4b0b0
+NEW_CELL_COLOUR = 0xf08c00
 
 # Sizes in picture pixels
 MARGIN_PIXELS = 6
@@ -53,6 +55,8 @@ def parse_arguments():
     parser.add_argument("--gate-cells", default=r"^ICG", help="clock gate cells (regular expression)")
     parser.add_argument("--hide-cells", default=r"^(FILLER|TAPCELL|DECAP)",
                         help="library cells (regular expression) left out of the picture")
+    parser.add_argument("--mark-cells", default="",
+                        help="instances (regular expression) drawn as dots, such as the cells of an ECO")
     parser.add_argument("--trunk-pixels", type=float, default=3.0, help="drawn width of the clock's branch wires")
     parser.add_argument("--leaf-pixels", type=float, default=1.0,
                         help="drawn width of the clock's leaf and gated wires")
@@ -340,6 +344,24 @@ def main():
         top.shapes(marker).insert(db.Box(centre.x - mark, centre.y - mark, centre.x + mark, centre.y + mark))
     print(f"draw: {segment_count} clock wire segments, {len(centres)} marks")
 
+    # Dot each marked cell, larger than the cell so that it shows at this scale
+    new_cells = layout.layer(NEW_CELL_LAYER)
+    if arguments.mark_cells:
+        wanted = re.compile(arguments.mark_cells)
+        placed = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+        dot = round(MARK_PIXELS * pixel / 2)
+        marked = 0
+        with open(arguments.def_file) as handle:
+            for line in handle:
+                match = placed.match(line)
+                if match and wanted.search(match.group(1)):
+                    centre = db.Point(round(int(match.group(2)) * scale), round(int(match.group(3)) * scale))
+                    top.shapes(new_cells).insert(db.Box(centre.x - dot, centre.y - dot, centre.x + dot, centre.y + dot))
+                    marked += 1
+        if marked == 0:
+            raise RuntimeError(f"draw: no instance matches {arguments.mark_cells}")
+        print(f"draw: {marked} cells marked")
+
     # Show cell outlines, block outlines, names and the clock, leaving every metal out
     view = lay.LayoutView()
     view.set_config("background-color", f"#{BACKGROUND_COLOUR:06x}")
@@ -358,6 +380,7 @@ def main():
     add_layer(view, layer_source(LEAF_LAYER), "clock leaves", LEAF_COLOUR)
     add_layer(view, layer_source(TRUNK_LAYER), "clock branches", TRUNK_COLOUR)
     add_layer(view, layer_source(MARKER_LAYER), "marks", TRUNK_COLOUR, fill=False, width=2)
+    add_layer(view, layer_source(NEW_CELL_LAYER), "marked cells", NEW_CELL_COLOUR)
     add_layer(view, layer_source(OUTLINE_LAYER), "outlines", OUTLINE_COLOUR, fill=False, width=2)
     # The view dots each text's origin in the layer's colour, so the names' layer takes the background colour
     # and the text colour comes from the view's setting

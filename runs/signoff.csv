@@ -14,6 +14,21 @@ fex_cluster,setup_slack_ns,0.036951
 fex_cluster,synth_cells,17797
 fex_cluster,timed_endpoints,57284
 fex_cluster,wire_length_um,1.04569e+06
+fex_cluster_eco,bench_cycles,1776
+fex_cluster_eco,bench_sustained_gops,6.803
+fex_cluster_eco,cell_area_um2,4278.75
+fex_cluster_eco,core_area_um2,100232
+fex_cluster_eco,die_area_um2,101638
+fex_cluster_eco,excepted_endpoints,6532
+fex_cluster_eco,exceptions,24
+fex_cluster_eco,hold_slack_ns,0.004447
+fex_cluster_eco,max_delays_ns,1.176
+fex_cluster_eco,period_ns,1.176
+fex_cluster_eco,power_mw,116.36
+fex_cluster_eco,setup_slack_ns,0.036496
+fex_cluster_eco,synth_cells,17676
+fex_cluster_eco,timed_endpoints,57284
+fex_cluster_eco,wire_length_um,1.0469e+06
 fex_lane,bench_cycles,1776
 fex_lane,bench_sustained_gops,6.803
 fex_lane,cell_area_um2,4204.46

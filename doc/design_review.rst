@@ -148,7 +148,8 @@ Counter clear (release 1.2)
 
 The counter clear of release 1.2 (Migmatite-FEX plan, section "Counter clear (release 1.2)") was checked the same
 way against the requirements, the interface and the APB and core-side RTL, with concrete cases across the APB
-side, the crossing, the core side, the testbench and the ECO's sign-off configuration.
+side, the crossing, the core side, the testbench and the ECO's sign-off configuration. Results marked "pass" are
+from run 018.
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +165,11 @@ side, the crossing, the core side, the testbench and the ECO's sign-off configur
        before the first run, the removed fillers fail the keep and the goals on cells removed and added, and the
        router's rip-up of neighbours inflates the rerouted nets.
      - serious
-     - Fillers are excepted in ``[frozen]`` with the reason, and the goals count the fillers taken out and put back
-       and the neighbouring nets from the estimate.
-     - the ECO configuration's ``frozen`` check and goals at sign-off (not yet run)
+     - The goals count the fillers taken out and put back and the neighbouring nets from the estimate. Fillers were
+       to be excepted in ``[frozen]``, but the frozen check does not compare fillers and fails an exception that
+       matches nothing, so only the removed cells are listed.
+     - the ECO configuration's ``frozen`` check and goals at sign-off (pass, run 018: 0 cells moved, 178 removed
+       and listed, 1,179 nets rerouted against at most 1,800)
    * - C2. The locked testbench tries 0x00C as unmapped
      - The bench writes and reads 0x00C and expects ``apb_pslverr``, so it fails on release 1.2, and a patched
        copy is not compared by the lock.
@@ -174,21 +177,22 @@ side, the crossing, the core side, the testbench and the ECO's sign-off configur
      - ``tb/`` stays release 1.0's locked testbench and passes on the frozen top. The testbench patch is written
        from the interface before the RTL patch, takes 0x00C out of the unmapped addresses, adds the clear's cases
        and removes or weakens no other check. Its diff is listed in the ECO's run record.
-     - the patched bench on the ECO top's RTL and netlist (not yet run)
+     - the patched bench on the patched RTL and the ECO top's netlist (pass, run 018: 16 of 16 bench items, 24 of
+       24 gate-level items). It found two faults on its first runs, fixed in the RTL and bench patches
    * - C3. A core reset during the wait can end the write without error
      - The APB side samples the core's reset and the acknowledge through one synchronizer. With the acknowledge
        seen one APB edge before the reset, the write completes with ``apb_pslverr`` low.
      - serious
      - The interface gives both outcomes and the window in APB cycles, and the bench accepts both only inside it.
-     - a core reset started in each core cycle of a clear's handshake, with the counters read afterwards (not yet
-       run)
+     - ``test=reset_minimum`` with release 1.2's patch, a core reset started in each core cycle of a clear's
+       handshake, with the counters read afterwards (passes, run 018)
    * - C4. Equivalence had no release 1.2 netlist
      - With netlist edits alone, ``files.synth`` stays release 1.1's netlist, so equivalence fails on the 160
        counter bits and the APB completion logic.
      - serious
      - make synthesizes the patched top. The ECO copies the changed registers' fan-in cones from it into the
        routed database, and that netlist is ``files.synth``.
-     - ``equiv`` and ``rtl`` at the ECO top's sign-off, and ``make equiv-eco`` (not yet run)
+     - ``equiv`` and ``rtl`` at the ECO top's sign-off and ``make equiv-top-eco`` (pass, run 018)
    * - C5. CI never ran the release 1.2 RTL or testbench
      - The patched copy exists only inside ``make signoff``.
      - serious

@@ -834,7 +834,7 @@ Size
      - 3,580
    * - cells in the top's own logic
      - about 14,000
-     - 17,797, and 37,898 after routing
+     - 17,797, and 37,898 after routing (37,991 with release 1.2's ECO)
    * - flops in the top
      - 5,700
      - 5,593
@@ -958,9 +958,10 @@ script then works on release 1.1's routed top, the database of the flow's last s
 
 ``signoff/fex_cluster_eco.toml`` signs the result off with the same limits as the top, the patched sources and the
 new netlist as ``files.synth``. Its ``[frozen]`` table starts from release 1.1's routed DEF and keeps the ports,
-pins, pin order, outline, placement and clock tree, and the supply layers M8 and M9. Fillers are excepted, since
-every new cell takes some out. The netlist and logic keeps are left out, because a functional change alters both,
-and so are the signal layers M1 to M7, which the new nets use.
+pins, pin order, outline, placement and clock tree, and the supply layers M8 and M9. The cells that the ECO removes
+are excepted. Fillers were to be excepted too, since every new cell takes some out, but the frozen check does not
+compare fillers, and an exception that matches nothing fails it (run 018). The netlist and logic keeps are left out,
+because a functional change alters both, and so are the signal layers M1 to M7, which the new nets use.
 
 The ECO's own goals come from the estimate. A new cell is at most seven sites wide (``BUFx4``, ``OA21x2``), and the
 gaps hold ``FILLER`` cells of two sites and ``FILLERxp5`` cells of one, so each new cell takes out at most four
@@ -990,6 +991,11 @@ nets again.
 The clear's paths are core-clock paths of 1.176 ns from the synchronized request and the acknowledge to the counter
 registers, with one gate and a buffer tree of about 160 loads between them, so they are short against the
 counters' own increment paths.
+
+The patched top synthesizes to 17,676 cells and 5,593 registers, against release 1.1's 17,797 and 5,593, so no
+register is added. The ECO copied 259 cells, added 12 in repair and removed 178, so it added 271 against the
+estimate of 150 to 250, of which 84 are inverters for nets whose routed form has the other polarity. It moved no
+cell and rerouted 1,179 nets, and every goal above holds (run 018).
 
 Verification
 ------------

@@ -83,6 +83,11 @@ of the other 689 the solver proved 682 equal and found the other seven different
 whose difference shows only at address 0x00C, which random patterns seldom reach. The changed inputs are the 160 counter bits, the 8 write-back increment bits and
 ``apb_pready``, ``apb_pslverr``, ``counter_request``, ``counter_select[2:0]`` and ``read_waiting`` (175).
 
+The change needs no constraint of its own. The clear travels on ``counter_request`` and ``counter_ack``, which the
+configuration lists as synchronized, and ``counter_select``, which it lists as held data, and the crossings check
+passed with them unchanged. No register is added, so no chain is stitched; the planner stops with an error if the
+new netlist has a register that the routed top lacks, and stitching a new register is not written.
+
 For these the planner reused every routed net with the same function and reconnected 136 inputs of routed gates
 that feed a changed register alone, and copied 259 cells from the new netlist (84 inverters, 48 NAND2, 46 AND3, 26
 OA211, 19 AOI211 and 36 others). 101 register inputs were reconnected to copied cells. 178 routed cells then drove

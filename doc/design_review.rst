@@ -198,4 +198,5 @@ from run 018.
      - serious
      - A cheap make target applies the patches, and CI runs the ECO configuration's ``lock``, ``design`` and
        ``bench`` with mutants and coverage.
-     - CI on a clean checkout (not yet run)
+     - CI on a new clone of ``dd69190`` with an empty HOME: 11 steps passed in 1,334 s, the ECO configuration's
+       function checks with mutants and coverage in 474 s (run 019)

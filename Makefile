@@ -544,8 +544,10 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.inputs
 	@grep -h "^functional_eco:" $(ECO_DIR)/final.log
 $(eval $(call merge,$(ECO_DIR),$(TOP),$(TECH_LEF) $(CELL_LEFS) $(LANE_DIR)/$(LANE).lef,$(CELL_GDS) $(LANE_DIR)/final.gds))
 
-.PHONY: eco-patch eco eco-gds
+.PHONY: eco-patch eco eco-gds eco-patch-fault
 eco-patch: $(ECO_DIR)/patch.json
+eco-patch-fault: $(ECO_DIR)/synth.v
+	ECO_LEFS="$(ECO_LEFS)" bash tests/eco_patch_fault.sh
 eco: $(ECO_DIR)/final.odb
 eco-gds: $(ECO_DIR)/final.gds
 

@@ -6,21 +6,23 @@ processor's 96 cores. It takes up to eight decoded RV64I operations a cycle from
 immediate-move and branch-compare operations in eight identical lane tiles (``fex_lane``), and hands every operation
 on to the scheduler, at 850 MHz at the slow corner in ASAP7.
 
-Each figure names its source. Run 017 is release 1.1, the sign-off of commit ``b4bcf9a`` from a clean checkout, and
-the layout figures were read from that build's routed DEF, its LEF abstracts and its sign-off reports. What you see at
+Each figure names its source. Run 019 is release 1.2, the sign-off of commit ``dd69190`` from a clean checkout, and
+the layout figures were read from that build's routed DEF, its LEF abstracts and its sign-off reports. Release 1.2's
+top is release 1.1's routed top with the counter-clear ECO, which keeps its outline, pins, grid and clock tree, so
+the pin, grid and chain figures are release 1.1's as well. What you see at
 the ports, cycle by cycle, is specified in the Migmatite-FEX interface.
 
 Outline and pins
 ----------------
 
 The die is 397.926 x 255.420 um (101,638 um2), and the core area inside a 1.08 um margin is 395.766 x 253.260 um
-(100,232 um2), as the sign-off of run 017 reads them. The tiles stand in two rows of four on either side of a 70.2 um
+(100,232 um2), as the sign-off of run 019 reads them. The tiles stand in two rows of four on either side of a 70.2 um
 spine, lane 2c north and lane 2c+1 south in column c, with the north tiles mirrored so that the pins of all eight
 face the spine. Each tile is 80.568 x 88.560 um, the channels between columns are 10.73 to 10.87 um wide, and the
-west and east end strips are 21.6 um (routed DEF of run 017). The floorplan is derived in the Migmatite-FEX plan,
+west and east end strips are 21.6 um (routed DEF of run 019). The floorplan is derived in the Migmatite-FEX plan,
 section "Floorplan".
 
-.. list-table:: Signal pins of ``fex_cluster`` (routed DEF of run 017)
+.. list-table:: Signal pins of ``fex_cluster`` (routed DEF of run 019)
    :header-rows: 1
    :widths: 10 42 16 32
 
@@ -99,17 +101,17 @@ Power
 The cluster has one supply pair, VDD and VSS, with no switch or second domain. It is fed from 40 bumps on a 50 um
 grid over the whole die, centred at x = 25 to 375 um and y = 25 to 225 um. The nets alternate in both directions,
 and the bump at (25, 25) um is VDD. Each bump is a pin on M9 made of the straps of its net under a 16 um pad
-(routed DEF of run 017).
+(routed DEF of run 019).
 
 Under the bumps the top has an M9 mesh and an M8 mesh, each of straps 2 um wide, a VDD and VSS pair every 6 um.
 M7 straps 0.544 um wide, a VDD and VSS pair every 5.4 um, run over the tiles and join each tile's M6 supply pins,
-16 of each net on a tile (tile LEF of run 017). Inside a tile the grid continues on M6 and M5 straps down to the M2 follow-pins and
+16 of each net on a tile (tile LEF of run 019). Inside a tile the grid continues on M6 and M5 straps down to the M2 follow-pins and
 M1 rails.
 
 Your supply must reach each of the 40 bump sites, with the net given above, through the pad layer onto the M9 bump
 pins. The cluster has no other supply pins. The sign-off's drop analysis takes the bumps as ideal sources, and the
 figures under "IR drop" begin there. The functional workload draws 116.4 mW, of which 10.83 mW are a tile's, and
-random-fill shift draws 53.0 mW (run 017).
+random-fill shift draws 53.0 mW (run 019).
 
 Clock
 -----
@@ -123,14 +125,14 @@ Balance the core's clock spine against the insertion below, which is measured fl
 registers of the cluster, the tiles' included. Func and capture give the same figures. The limits are 595 ps of
 insertion and 100 ps of skew, which match the core's other clusters.
 
-.. table:: Flat core-clock tree from the ``clk`` pin, without derates (run 017)
+.. table:: Flat core-clock tree from the ``clk`` pin, without derates (run 019)
 
    ======  =================  ===========================  =======
    corner  earliest register  latest register (insertion)  skew
    ======  =================  ===========================  =======
-   SS      481.4 ps           550.2 ps                     68.8 ps
-   TT      364.2 ps           415.5 ps                     51.3 ps
-   FF      296.3 ps           339.0 ps                     42.7 ps
+   SS      481.4 ps           550.8 ps                     69.4 ps
+   TT      364.2 ps           415.6 ps                     51.4 ps
+   FF      296.3 ps           339.1 ps                     42.8 ps
    ======  =================  ===========================  =======
 
 The earliest registers are in the tiles' register copies and the latest are the top's, behind the core mux.
@@ -139,8 +141,8 @@ Port budgets
 ------------
 
 Each port delay counts from the mean clock arrival at the top's registers (Migmatite-FEX constraints, section
-"Clocks and modes"). Sign-off reads that mean as 518.1 ps at SS, 389.8 ps at TT and 316.8 ps at FF for ``clk``,
-and as 254.2 ps, 191.9 ps and 156.9 ps for ``apb_pclk`` (run 017). The budgets therefore assume that the registers on
+"Clocks and modes"). Sign-off reads that mean as 518.5 ps at SS, 390.1 ps at TT and 317.0 ps at FF for ``clk``,
+and as 255.7 ps, 193.1 ps and 158.0 ps for ``apb_pclk`` (run 019). The budgets therefore assume that the registers on
 your side of each interface see the same clock edge as the cluster's registers, that is, that your spine delivers
 ``clk`` to the pin earlier by that mean. Any skew between your registers and the cluster's comes out of your share
 of the cycle, because the cluster's budgets hold none.
@@ -163,8 +165,8 @@ The delays are those of the Migmatite-FEX constraints, section "Top port budgets
 the Migmatite-FEX plan, section "Timing budgets". The minimum delays are all 0. The cluster therefore closes hold
 against inputs that change at its clock edge, and its outputs keep their value until that edge. Sign-off assumes a
 ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. With these budgets the top closed in all three modes,
-with a worst setup slack of +37.0 ps at SS and a worst hold slack of +4.5 ps at FF, and flat timing gave +21.2 ps
-and +7.2 ps (run 017).
+with a worst setup slack of +36.5 ps at SS and a worst hold slack of +4.4 ps at FF, and flat timing gave +22.4 ps
+and +7.2 ps (run 019).
 
 The cluster's Liberty model, ``fex_cluster.ss.lib``, ``.tt.lib`` and ``.ff.lib``, lets you time the core with the
 cluster as one cell. Use the SS model for setup and the FF model for hold. Each model is written from the routed
@@ -172,7 +174,7 @@ cluster linked flat over its eight tiles, each tile with its own extracted wires
 so it covers ``core_clk`` and ``apb_clk`` and not the test modes. Its arcs are measured from the ``clk`` and
 ``apb_pclk`` pins and include the cluster's clock tree. The models were written without driving cells on the
 inputs, because a view would otherwise count the clock port's driver into each arc. The input arcs start at the
-pins, and your timer adds your own drivers. Timed at SS under the same port delays, the SS model agrees with flat timing of the same layout within 1.00 ps of setup and 0.48 ps of hold at every ``dec_*``, ``sch_*`` and ``wb_*`` port (run 017). Its ``area`` is the sum of the cells' areas (37,905 um2), not the outline. The test-mode ports (``scan_*``, ``scan_en``, ``test_mode``) have no arcs, because the model is written in functional mode.
+pins, and your timer adds your own drivers. Timed at SS under the same port delays, the SS model agrees with flat timing of the same layout within 0.99 ps of setup and 0.48 ps of hold at every ``dec_*``, ``sch_*`` and ``wb_*`` port (run 019). Its ``area`` is the sum of the cells' areas (37,915 um2), not the outline. The test-mode ports (``scan_*``, ``scan_en``, ``test_mode``) have no arcs, because the model is written in functional mode.
 
 Scan and test
 -------------
@@ -180,7 +182,7 @@ Scan and test
 All registers are scanned, in 32 chains. Chain k starts at ``scan_in[k]``, runs through chain k mod 4 of tile k/4 and
 then through its share of the top's registers, and ends at ``scan_out[k]`` (Migmatite-FEX plan, section "Test"). Each
 tile chain holds 895 flops and each top share 174 or 175, which makes the chains 1,069 or 1,070 long (shift
-simulation of run 017).
+simulation of run 019).
 
 .. table:: Tile pairs in shift
 
@@ -194,14 +196,14 @@ simulation of run 017).
    ====  ================================================  =============  ============  ========
 
 Chains 0, 4, 9, 13, 18, 22 and 27 are 1,069 flops long and give their data inverted at ``scan_out``. The other 25 are
-1,070 long and not inverted (shift simulation of run 017). Each chain runs through its tile first, so the data only
+1,070 long and not inverted (shift simulation of run 019). Each chain runs through its tile first, so the data only
 passes from a later edge to an earlier one, and no lockup latch is needed.
 
 The shift clocks run at 4 ns (250 MHz) with a 50% duty cycle. The tester drives ``scan_in[k]`` within 0 to 1 ns
 after the rising edge of pair k/8, and ``scan_out`` is valid from 1 ns before the next rising edge of pair 0 until
 that edge. The other ports are timed against ``scan_clk0`` with 1 ns either way. These delays count from the mean
-arrival of each shift clock at the registers, which is 537.5 ps at SS at the top's registers for ``scan_clk0``
-(sign-off of run 017).
+arrival of each shift clock at the registers, which is 537.1 ps at SS at the top's registers for ``scan_clk0``
+(sign-off of run 019).
 
 Apply the modes in this order:
 
@@ -243,7 +245,9 @@ synchronizers and the core reset's handshake with the APB domain need their edge
        0x1 and 0x00, and the core receives them.
 
 The core reset's minimum is long enough for the APB domain to see it, so that a counter read that was waiting ends
-with ``apb_pslverr`` before the core leaves reset. Neither reset depends on the other. You can assert and release
+with ``apb_pslverr`` before the core leaves reset. A counter clear (``COUNTER_CLEAR``, new in release 1.2) that is
+waiting when ``rst_n`` falls can end either way, and the counters are 0 after the reset in both cases
+(Migmatite-FEX interface, section "Counter clear"). Neither reset depends on the other. You can assert and release
 them in any order, alone or together. While the core domain is in reset, ``dec_ready`` and ``sch_valid`` are low and
 write-backs are ignored. While the APB domain is in reset, ``apb_pready`` is low. The full behaviour is in the
 Migmatite-FEX interface, sections "Resets" and "Settings".
@@ -254,9 +258,9 @@ IR drop
 Add these drops to your grid's own drop from the supply to the bumps. They are static drops from the bumps, in
 percent of the 0.7 V supply at which the analysis runs. The functional figures are the sign-off's, at the
 testbench's sustained workload, and the shift figures are from the project's random-fill shift analysis at the same
-split and scale (run 017).
+split and scale (run 019).
 
-.. table:: Worst static drop at the workload's power, and both levels' sum at 1.25 times it (run 017)
+.. table:: Worst static drop at the workload's power, and both levels' sum at 1.25 times it (run 019)
 
    ====  ================  ================  ================  ================  =========  ==========
    rail  tile, func        top, func         tile, shift       top, shift        sum, func  sum, shift
@@ -309,14 +313,15 @@ than 5 ps at any ``dec_*``, ``sch_*`` or ``wb_*`` port.
 Open items
 ----------
 
-- The block has 271,010 placed instances without fillers against the plan's about 206,000 (run 017). The top
-  takes 37,898 of them, 17,443 from synthesis and the rest added in layout, most of them 8,699 repeaters, 5,153
-  taps and end caps and 3,844 hold buffers (Migmatite-FEX plan, section "Size").
+- The block has 271,103 placed instances without fillers against the plan's about 206,000 (run 019). The top
+  takes 37,991 of them: release 1.1's 37,898, of which 17,443 came from synthesis and the rest from layout, most of
+  them 8,699 repeaters, 5,153 taps and end caps and 3,844 hold buffers (Migmatite-FEX plan, section "Size"), and 93
+  more from the counter-clear ECO (run 018).
 - Sign-off times no crosstalk. The top's spine nets of 75 um or more were timed at SS with their coupling counted
-  twice and kept +23.9 ps of setup slack (run 017). Hold with crosstalk, the FF corner and glitches were not timed.
-- Hold buffers are 2.30% of the block's cell area, under the 8% limit, but 6.3% of the top's own cells (run 017).
-  The top's hold slack at sign-off is +4.5 ps at FF.
+  twice and kept +25.1 ps of setup slack (run 019). Hold with crosstalk, the FF corner and glitches were not timed.
+- Hold buffers are 2.30% of the block's cell area, under the 8% limit, but 6.3% of the top's own cells (run 019).
+  The top's hold slack at sign-off is +4.4 ps at FF.
 - Two mutants survive, each with its reason: the top's ``executed_count[23]`` stuck at 0 and the tile's reset term
   of ``out_done`` (run 004).
-- The ECO stage's timer reads setup 10 to 26 ps below sign-off's and hold up to 2.1 ps above it. Its repair path has
-  not yet been used on a real late change.
+- The ECO stage's timer reads setup 10 to 26 ps below sign-off's and hold up to 2.1 ps above it. The functional
+  ECO of release 1.2 repaired only the cells that it added, and met every mode at sign-off (run 018).

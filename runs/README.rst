@@ -239,6 +239,36 @@ tracks, DRC is the router's marker count, and area is the standard-cell area wit
      - 0
      - 0
      - 4,269
+   * - 018
+     - ``dd69190``
+     - top with the counter-clear ECO
+     - ECO on release 1.1's routed top, sign-off PASS with ``--record``
+     - +36.5
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 4,279
+   * - 019
+     - ``dd69190``
+     - tile
+     - release 1.2, sign-off PASS
+     - +57.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,204
+   * - 019
+     - ``dd69190``
+     - top with the counter-clear ECO
+     - release 1.2, sign-off PASS
+     - +36.5
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 4,279
 
 Records:
 
@@ -266,5 +296,12 @@ Records:
 - ``017_release_1_1.rst``: release 1.1, with the sign-off command's release run at both levels, every own check,
   the hand-off views and the drop record.
 
-``signoff.csv`` holds the main figures of run 016, written by the sign-off command with ``--record``. Release 1.1
-(run 017) has the same layouts and the same figures.
+- ``018_counter_clear_eco.rst``: the counter clear as a functional ECO on release 1.1's routed top: the patches,
+  the changed registers, the cells added, removed and reconnected, the ECO top's sign-off with ``--record``, every
+  own check on it, and its figures against release 1.1's.
+- ``019_release_1_2.rst``: release 1.2, with the sign-off command's release run on the tile and the ECO top, every
+  own check on the ECO top, the hand-off views and the drop record.
+
+``signoff.csv`` holds the main figures of run 016 for ``fex_lane`` and ``fex_cluster``, written by the sign-off
+command with ``--record``. Release 1.1 (run 017) has the same layouts and the same figures. The ``fex_cluster_eco``
+rows are run 018's, and release 1.2 (run 019) has the same layouts.

@@ -8,50 +8,79 @@ staggered shift clocks.
 
 ![Routed top: eight tiles in two rows about the spine, the clock trunk in red](doc/layout.png)
 
-The picture is the routed top of release 1.1 (run 017) from `make picture`: tiles in grey-green with their names, the top's own cells in blue
-in the spine and the two end strips, the channels white, and the clock trunk in red from the `clk` port up the west
-strip and along the spine to the four pair muxes and the core mux. Metal and via layers are hidden.
+The picture is the routed top of release 1.2 (run 018) from `make picture`: tiles in grey-green with their names,
+the top's own cells in blue in the spine and the two end strips, the channels white, the clock trunk in red from the
+`clk` port up the west strip and along the spine to the four pair muxes and the core mux, and the cells that
+release 1.2's ECO copied in as orange dots, beside the counters at the south end of the west strip. Metal and via
+layers are hidden.
 
-**Status: release 1.1 is the signed-off release.** Release 1.1 is commit `b4bcf9a` (run 017, see Release 1.1
-below). Against release 1.0 (commit `8d36b84`, run 012) the flow no longer lets the router buffer against crosstalk,
-bounds crosstalk on the spine's long nets by its own rule, reads the port budgets on wires, and the top has a
-stronger power grid (runs 014 to 016). The placed-instance estimate is still exceeded (see Open items). The RTL is
-frozen at commit `7910df1`. The one change since, in commit `c289664`, renumbers the scoreboard's vectors without
-changing the netlist.
+**Status: release 1.2 is the signed-off release.** Release 1.2 adds the `COUNTER_CLEAR` register (0x00C), which
+clears the five event counters without a core reset, as a functional ECO on release 1.1's routed top (runs 018 and
+019, see Release 1.2 below). The tile, the top's floorplan, pins, grid and clock tree are release 1.1's. Release 1.1
+is commit `b4bcf9a` (run 017) and release 1.0 commit `8d36b84` (run 012). The placed-instance estimate is still
+exceeded (see Open items). The RTL in `rtl/` is release 1.1's, frozen at commit `7910df1` apart from commit
+`c289664`, which renumbers the scoreboard's vectors without changing the netlist. Release 1.2's change to it is the
+patch `eco/rtl.patch`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`). "Sign-off" figures are the sign-off
 command's, and the others are the project's own checks in `scripts/`, run on the routed netlists of both levels.
-Every figure below is from run 017, release 1.1, unless the row says otherwise. Release 1.0's figures are in run
-012 and beside these in run 016, whose layouts are byte for byte those of run 017.
+Every figure below is from run 019, release 1.2, whose layouts are byte for byte those of run 018, unless the row
+says otherwise. Release 1.1's figures are in run 017 and beside these in run 018, and release 1.0's in run 012.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile, every mode, SS and FF | SIGNOFF PASS | PASS: setup +57.0 ps, hold +8.5 ps (sign-off) | 017 |
-| top, every mode, SS and FF | SIGNOFF PASS | PASS: setup +37.0 ps, hold +4.5 ps (sign-off) | 017 |
-| tile outline | 7,130 to 7,140 um2 | 7,135.1 um2 (sign-off goal) | 017 |
-| top outline | at most 101,700 um2 | 101,638 um2 (sign-off goal) | 017 |
-| flat timing, every mode, SS and FF | slack >= 0 | func and capture SS setup +21.2 ps, FF hold +7.2 ps; shift SS setup +135.6 ps, FF hold +7.2 ps | 017 |
-| flat core-clock insertion at SS | at most 595 ps (plan's aim 555 ps) | 550.2 ps in func and capture, 339.0 ps at FF | 017 |
-| flat core-clock skew | at most 100 ps | 68.8 ps at SS, 42.7 ps at FF | 017 |
+| tile, every mode, SS and FF | SIGNOFF PASS | PASS: setup +57.0 ps, hold +8.5 ps (sign-off) | 019 |
+| top with the ECO, every mode, SS and FF | SIGNOFF PASS | PASS: setup +36.5 ps, hold +4.4 ps (sign-off) | 019 |
+| ECO goals | cells added at most 900, removed at most 1,450, moved 0, nets rerouted at most 1,800 | 271, 178, 0, 1,179 (sign-off) | 019 |
+| tile outline | 7,130 to 7,140 um2 | 7,135.1 um2 (sign-off goal) | 019 |
+| top outline | at most 101,700 um2 | 101,638 um2 (sign-off goal) | 019 |
+| flat timing, every mode, SS and FF | slack >= 0 | func and capture SS setup +22.4 ps, FF hold +7.2 ps; shift SS setup +135.6 ps, FF hold +7.2 ps | 019 |
+| flat core-clock insertion at SS | at most 595 ps (plan's aim 555 ps) | 550.8 ps in func and capture, 339.1 ps at FF | 019 |
+| flat core-clock skew | at most 100 ps | 69.4 ps at SS, 42.8 ps at FF | 019 |
 | insertion between builds of different non-clock logic | within 15 ps | 5.6 ps at SS, 3.8 ps at FF | 008 |
-| SLVT share of instances | at most 28% | 6.89% | 017 |
-| hold buffers, all modes together | under 8% of cell area | 2.30% over the block (870.4 of 37,905 um2), 6.3% of the top's own cells | 017 |
-| static drop, tile share | 0.6% at workload power | 0.221% functional (sign-off), 0.090% random-fill shift | 017 |
-| static drop, top share | 1.8% at workload power | 0.828% functional at 116.35 mW (sign-off), 0.347% random-fill shift at 53.0 mW | 017 |
-| static drop, sum at 1.25 x power | 3% per rail | functional 1.310% VDD and 1.208% VSS, shift 0.537% VDD and 0.516% VSS | 017 |
-| crosstalk on the spine's nets of 75 um or more, coupling counted twice, SS | setup slack >= 0 | +23.9 ps in func and capture, +33.0 ps in shift | 017 |
-| sustained throughput | 6.8 Gop/s | 6.803 Gop/s | bench `test=workload`, 017 |
-| scan chains | 32, lengths within 5% | 1,069 to 1,070 flops (0.09%) | 017 |
-| shift simulation through every chain | passes on the final netlists | passes with the staggered clocks, without delays and with the routed delays at SS and FF | 017 |
-| no unknown control output after reset | four-state simulation | 0 unknown on RTL and synthesized netlists | 017 |
-| routed top equal to RTL | proof | equivalent | 017 |
-| cluster's Liberty model against flat timing | within 5 ps at every `dec_*`, `sch_*`, `wb_*` port | largest difference 1.00 ps (setup at `sch_op[754]`) | 017 |
-| hand-off views | every view reads back | 25 of 25 files read back | 017 |
-| tile size | about 24,000 cells | 21,969 at synthesis (BYPASS_DEPTH 3), 29,139 routed | 017 |
-| top's own size | about 14,000 cells | 17,797 at synthesis, 37,898 routed | 017 |
-| placed instances | about 206,000 | open: 271,010 without fillers (256,873 without taps and end caps); see Open items | 017 |
+| SLVT share of instances | at most 28% | 6.89% | 019 |
+| hold buffers, all modes together | under 8% of cell area | 2.30% over the block (870.3 of 37,915 um2), 6.3% of the top's own cells | 019 |
+| static drop, tile share | 0.6% at workload power | 0.221% functional (sign-off), 0.090% random-fill shift | 019 |
+| static drop, top share | 1.8% at workload power | 0.828% functional at 116.36 mW (sign-off), 0.347% random-fill shift at 53.0 mW | 019 |
+| static drop, sum at 1.25 x power | 3% per rail | functional 1.310% VDD and 1.208% VSS, shift 0.537% VDD and 0.516% VSS | 019 |
+| crosstalk on the spine's nets of 75 um or more, coupling counted twice, SS | setup slack >= 0 | +25.1 ps in func and capture, +33.0 ps in shift | 019 |
+| sustained throughput | 6.8 Gop/s | 6.803 Gop/s | bench `test=workload`, 019 |
+| scan chains | 32, lengths within 5% | 1,069 to 1,070 flops (0.09%) | 019 |
+| shift simulation through every chain | passes on the final netlists | passes with the staggered clocks, without delays and with the routed delays at SS and FF | 019 |
+| no unknown control output after reset | four-state simulation | 0 unknown on the patched RTL, its synthesized netlist and the ECO top's netlist | 019 |
+| routed top equal to RTL | proof | the ECO top equivalent to the patched RTL | 019 |
+| cluster's Liberty model against flat timing | within 5 ps at every `dec_*`, `sch_*`, `wb_*` port | largest difference 0.99 ps (setup at `sch_op[754]`) | 019 |
+| hand-off views | every view reads back | 25 of 25 files read back | 019 |
+| tile size | about 24,000 cells | 21,969 at synthesis (BYPASS_DEPTH 3), 29,139 routed | 019 |
+| top's own size | about 14,000 cells | 17,797 at synthesis (17,676 with the patch), 37,991 routed with the ECO | 019 |
+| placed instances | about 206,000 | open: 271,103 without fillers (256,966 without taps and end caps); see Open items | 019 |
+
+## Release 1.2
+
+Release 1.2 adds `COUNTER_CLEAR` at 0x00C (Migmatite-FEX interface, section "Counter clear"). It is made as a
+functional ECO on release 1.1's routed top, so that `rtl/`, `tb/`, `model/` and the flow scripts stay release 1.1's
+and make still rebuilds release 1.1's top byte for byte. The change is held in `eco/` as patches to the RTL, the
+model and the testbench. `make eco-sources` applies them to a copy in `build/eco/src`, `make eco-synth`
+synthesizes the patched top with release 1.1's synthesis script, and the ECO (`make eco`, `scripts/eco_patch.py`
+and `flow/functional_eco.tcl`) copies the changed registers' fan-in cones from that netlist into release 1.1's
+routed top without moving any of its cells, routes the changed nets and repairs them. `signoff/fex_cluster_eco.toml`
+signs the result off with the top's limits, a `[frozen]` table and the ECO's own goals, and the patched netlist as
+the reference of its equivalence check.
+
+Release 1.2 is commit `dd69190`. A new clone of it, with `build/` linked to an empty folder, ran the same three
+commands as release 1.1 in 6,829 s, 174 s and a few seconds (run 019): `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`, which builds the tile and release 1.1's top,
+applies the ECO, signs off the tile and the ECO top and runs every own check on the ECO top, then `make handoff`
+and `make ir-record IR_MAP_DIR=doc`. Both levels gave SIGNOFF PASS with `--release` and nothing pending, every own
+check passed (`signoff: 0 step(s) failed`), and 25 of 25 hand-off files read back. The rebuilt release 1.1 top and
+the ECO's DEF and GDS are byte for byte those of the `--record` run on the same layouts, run 018.
+
+The ECO added 271 cells (259 copied, 12 by repair) against the plan's estimate of 150 to 250, reconnected 237 inputs,
+removed 178 cells that then drove nothing, moved none and rerouted 1,179 nets, and the top grew from 37,898 to
+37,991 cells. Every figure of the targets table is within a few picoseconds or a tenth of a percent of release
+1.1's (run 018 sets them side by side). Release 1.1's top configuration stays runnable on its own
+(`make signoff-release-1.1`, `make ir-record-release-1.1`, `make handoff SIGNED_TOP_DIR=build/fex_cluster`).
 
 ## Release 1.1
 
@@ -78,8 +107,8 @@ layout misses by 65.8 ps, is met by 23.9 ps. The top's setup slack at sign-off i
 hold slack +4.5 ps against +9.2 ps, and the flat insertion at SS 550.2 ps against 523.3 ps (run 016 gives every
 figure side by side). Open at the release: the placed-instance estimate (271,010 against about 206,000) and the
 top's aim of under 34,000 routed cells, and the weaknesses listed under Open items below. The integration notes
-(Migmatite-FEX integration notes) describe release 1.1's views, the power and clock connections, the port budgets,
-and scan and test for the core's integrator.
+(Migmatite-FEX integration notes) now describe release 1.2's views, the power and clock connections, the port
+budgets, and scan and test for the core's integrator.
 
 ## Release 1.0
 
@@ -97,8 +126,12 @@ route, simulation and equivalence tools described in `tools/README.rst`, and Ver
 |---|---|
 | `make place` | synthesis, floorplan, scan, power grid and placement of both levels |
 | `make gds` | both levels through clock tree, routing and the ECO stage to GDS, with the tile's views |
-| `make signoff` | `make gds`, then the sign-off command on the tile and the top, then the project's own checks below (`SIGNOFF_FLAGS=--release` for a release) |
-| `make ci` | the test command: function checks with mutants and coverage, the tile through placement with its equivalence check, early sign-off of both levels, and the floorplan check |
+| `make signoff` | `make gds` and the ECO, then the sign-off command on the tile and the ECO top, then the project's own checks on the ECO top (`SIGNOFF_FLAGS=--release` for a release) |
+| `make eco-sources`, `make eco-synth` | release 1.2's patches in `eco/` applied to a copy of the sources, and that copy's top synthesized |
+| `make eco-patch`, `make eco`, `make eco-gds` | the ECO's plan, the ECO on release 1.1's routed top, and its GDS, all in `build/eco/` |
+| `make eco-own-checks` | every own check of the list below on the ECO top |
+| `make signoff-release-1.1` | release 1.1's sign-off and own checks, on its top as it stands |
+| `make ci` | the test command: function checks with mutants and coverage of the top, of the ECO's patched copy and of the tile, the tile through placement with its equivalence check, early sign-off of both levels, and the floorplan check |
 | `make shift-sim`, `make xcheck` | scan shift simulation through all 32 chains without delays and with the routed delays at SS and FF, and the four-state reset check |
 | `make flat-timing clock-tree cell-mix cell-breakdown crosstalk-bound shift-ir equiv-top` | flat timing, flat clock insertion and skew in func and capture, SLVT share with hold buffers and chains, the added cells by stage and cause, the crosstalk bound, random-fill shift drop, and the top's equivalence proof |
 | `make handoff` | every view for chip integration in `build/handoff/`, read back, with the cluster's model compared against flat timing and a manifest of checksums |
@@ -106,7 +139,7 @@ route, simulation and equivalence tools described in `tools/README.rst`, and Ver
 | `make ir-record` | the drop of each rail at both levels, functional and shift, summed and at 1.25 times the power, with drop maps |
 | `make crosstalk-bound` | setup at SS with the coupling of the top's spine nets of 75 um or more counted twice, since sign-off times no crosstalk |
 | `make repeater-survey` | the repair repeaters of both levels by spacing, input edge, slack and net group, at placement and after routing (a record, not a check) |
-| `make own-check-faults shift-sim-fault handoff-read-fault model-compare-fault ir-record-fault` | the fault tests of the own checks, each of which must see its check fail on a damaged input |
+| `make own-check-faults shift-sim-fault handoff-read-fault model-compare-fault ir-record-fault eco-patch-fault` | the fault tests of the own checks, each of which must see its check fail on a damaged input, and of the ECO planner's refusals |
 | `make picture` | the layout pictures of the top (`doc/layout.png`) and of one tile (`doc/lane_layout.png`) |
 
 The last stage of each level is the ECO stage (`flow/eco.tcl`). It times the routed layout as sign-off does, each
@@ -123,6 +156,7 @@ when the content of its inputs changes. Continuous integration runs `.ci/run`, w
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | reference model and self-checking testbench |
+| `eco/` | release 1.2's patches to the RTL, the model and the testbench |
 | `constraints/` | SDC for func, shift and capture at both levels, and the flow's SDC |
 | `flow/` | one script per layout stage and the settings of each level |
 | `tools/` | everything that names a particular tool |
@@ -133,11 +167,24 @@ when the content of its inputs changes. Continuous integration runs `.ci/run`, w
 
 ## Open items
 
-- Placed instances: 271,010 without fillers against the plan's about 206,000 (run 017), and the top's 37,898 routed
-  cells against the aim of under 34,000. At synthesis the block is within the estimate (193,549). The router's
-  crosstalk cures, which had put about 14,000 repeaters into the spine, are off (run 014). Of what is left at the
+- The ECO added 271 cells against the plan's estimate of 150 to 250 (run 018). Most of the excess is 84 inverters
+  that the copied gates need on nets whose routed form has the other polarity.
+- The ECO planner stops if the new netlist has a register that the routed top lacks. The counter clear adds none,
+  so stitching a new register into a scan chain is not written.
+- The draw of mutants on the patched RTL reached one mutant in the clear's logic, which the bench caught. The rule
+  that an event of the clear cycle is not counted can't be told at the pins from a clear one cycle earlier, so the
+  bench holds it only at the edges of the clear's window.
+- The review's fix for C1 put fillers under the ECO's `[frozen]` exceptions, but the sign-off command's frozen check
+  does not compare fillers, so such an entry matches nothing and fails. The configuration lists the removed cells
+  only (run 018).
+- CI now also runs the ECO configuration's function checks with mutants and coverage (474 s), and the whole test
+  command took 1,334 s on a new clone of `dd69190` with an empty HOME, against the aim of about 20 minutes. Nothing
+  was moved out of it.
+- Placed instances: 271,103 without fillers against the plan's about 206,000 (run 019), and the top's 37,991 routed
+  cells against the aim of under 34,000. Release 1.1 had 271,010 and 37,898, and the ECO added 93 at the top. At
+  synthesis the block is within the estimate (193,549). The router's crosstalk cures, which had put about 14,000 repeaters into the spine, are off (run 014). Of what is left at the
   top, the setup repair behind the clock tree doubles the spine's repeaters from about 3 to about 6 a net though 97%
-  of them end with over 200 ps of slack, 3,844 hold buffers pad the short paths from the input pins, and 5,153
+  of them end with over 200 ps of slack, 3,844 hold buffers (3,842 after the ECO) pad the short paths from the input pins, and 5,153
   taps and end caps follow the rows. The Migmatite-FEX plan, section "Size", gives the count by cause. A trial build
   with the small inverters and buffers barred from the repairs gave 37,475 cells, better setup and 533.0 ps of
   insertion, and is not yet the flow (run 016). One with the setup repair giving slack beyond its target back for
@@ -147,18 +194,20 @@ when the content of its inputs changes. Continuous integration runs `.ci/run`, w
   crosstalk, the FF corner, timing windows and glitches are not checked.
 - Hold buffers are 2.30% of the block's cell area, under the 8% limit, but 6.3% of the top's own cells.
 - The 60 APB registers stand from x = 18 to 165 um, no longer beside their pins as in release 1.0, and the APB
-  clock's mean arrival at SS rose from 121.8 to 254.2 ps. Every APB path passes at sign-off, and why the placer
-  moved them was not traced (run 017).
-- The top's sign-off hold slack is +4.5 ps, since its repair margin is now 6 ps, and its setup slack +37.0 ps.
+  clock's mean arrival at SS rose from 121.8 to 254.2 ps (255.7 ps with the ECO). Every APB path passes at
+  sign-off, and why the placer moved them was not traced (runs 017 and 019).
+- The top's sign-off hold slack is +4.4 ps with the ECO (+4.5 ps in release 1.1), since its repair margin is 6 ps,
+  and its setup slack +36.5 ps.
 - Two mutants survive, each listed with its reason: the top's `executed_count[23]` stuck at 0 (reached after about a
-  million cycles, and the counter is read-only) and the tile's reset term of `out_done` (run 004).
+  million cycles, and the counter is read-only, which survives on the patched RTL too) and the tile's reset term of
+  `out_done` (run 004).
 - Flat timing takes the top's port budgets from the top's own session, as its sign-off does. Read with budgets
   counted from the mean over every register, the tiles' included, release 1.0's APB inputs missed shift hold at FF
   by up to 1.6 ps (`apb_pwdata[0]`, run 011). Repeated on release 1.1 in func and shift, that reading passes with
   hold at FF of +3.2 ps and +2.6 ps, against +7.2 ps with the top's own budgets (run 017).
-- The ECO stage's timer reads setup 10 to 26 ps below sign-off's and hold up to 2.1 ps above it, and the stage's
-  margins allow for that. Its repair path has run on the crosstalk rounds, and on copies with faults made for the
-  purpose, not on a late functional change.
+- The flow's ECO stage's timer reads setup 10 to 26 ps below sign-off's and hold up to 2.1 ps above it, and the
+  stage's margins allow for that. The functional ECO's own timing read +22.4 ps of setup and +7.2 ps of hold at the
+  end, where sign-off reads +36.5 ps and +4.4 ps.
 - A tile output is budgeted with 15 fF, the top's wire to its first repeater and that repeater, while on the worst
   paths of run 017's crosstalk check the top loads tile outputs with 5 to 44 fF. The top's sign-off times the real
   load through the tile's Liberty view, and the tile was not sized again for it.

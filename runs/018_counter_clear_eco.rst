@@ -106,8 +106,6 @@ The picture in the README dots them.
    functional_eco: func SS setup -234.2 ps, hold 21.0 ps, 187 slew and 1 capacitance violations
    functional_eco: shift FF setup 574.9 ps, hold -0.8 ps, 3 slew and 1 capacitance violations
    functional_eco: 37728 start cells kept from repair
-   [INFO RSZ-0038] Inserted 11 buffers in 9 nets.
-   [INFO RSZ-0032] Inserted 1 hold buffers.
    functional_eco: 772 fillers taken out near repair cells
    functional_eco: func SS setup 22.4 ps, hold 21.0 ps, 0 slew and 0 capacitance violations
    functional_eco: func FF setup 275.5 ps, hold 7.2 ps, 0 slew and 0 capacitance violations
@@ -115,9 +113,9 @@ The picture in the README dots them.
    functional_eco: 0 antenna violations
 
 The first route of the patch left 187 slews over the limit at SS on the copied high-fanout nets of the clear. Repair
-buffered them, with every start cell set dont-touch, and the ECO stage took 35 s in all. The first trial of the
-repair legalized with the fillers in place and stopped at "utilization greater than 100%". The stage now clears the
-fillers within 2 um of each repaired cell first.
+buffered them with 11 buffers on 9 nets and added 1 hold buffer, with every start cell set dont-touch, and the ECO
+stage took 35 s in all. The first trial of the repair legalized with the fillers in place and failed for want of
+free sites. The stage now clears the fillers within 2 um of each repaired cell first.
 
 Sign-off
 --------

@@ -53,7 +53,8 @@ CI
 ``.ci/run`` with an empty HOME passed on a new clone of ``dd69190`` in 1,334 s (11 steps), of which 474 s were the
 ECO configuration's function checks with mutants and coverage on the patched copy. The commits after ``dd69190``
 add documents, the picture, the run records and the ECO planner's fault test (``make eco-patch-fault``, which
-caught both of its faults).
+caught both of its faults). ``.ci/run`` passed again on a new clone of ``1a710b4``, which has all of them, in 1,236 s
+(11 steps).
 
 Release 1.1 and 1.0
 -------------------

@@ -18,9 +18,8 @@ LANE_DIR := $(BUILD)/$(LANE)
 TOP_DIR := $(BUILD)/$(TOP)
 ECO_DIR := $(BUILD)/eco
 
-# The top that the hand-off, the cluster model and the drop record are made from:
-# release 1.2's counter-clear ECO on release 1.1's routed top
-SIGNED_TOP_DIR ?= $(ECO_DIR)
+# The top that the hand-off, the cluster model and the drop record are made from
+SIGNED_TOP_DIR ?= $(TOP_DIR)
 LANE_VIEWS := $(LANE_DIR)/$(LANE).lef $(LANE_DIR)/$(LANE).ss.lib $(LANE_DIR)/$(LANE).tt.lib $(LANE_DIR)/$(LANE).ff.lib
 
 .PHONY: all place synth-lane floorplan-lane scan-lane grid-lane global-place-lane stitch-lane place-lane views-lane
@@ -161,7 +160,7 @@ include tools/equiv.mk
 # Continuous integration, step by step, stopping at the first failure
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function-top function-eco function-lane place-lane equiv-lane early-lane views-lane synth-top early-top \
+CI_STEPS := function-top function-lane place-lane equiv-lane early-lane views-lane synth-top early-top \
   floorplan floorplan-faults
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -183,8 +182,6 @@ ci:
 
 ci-function-top:
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/$(TOP)_function
-ci-function-eco: eco-sources
-	signoff run signoff/$(TOP)_eco.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/$(TOP)_eco_function
 ci-function-lane:
 	signoff run signoff/$(LANE).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/$(LANE)_function
 ci-place-lane: place-lane
@@ -245,12 +242,11 @@ own-check-faults:
 	$(OWN_CHECK_ENV) bash tests/crosstalk_bound_fault.sh $(BUILD)
 
 # Pictures of the top for the README and of one tile for the plan, with the
-# supply metal hidden, the clock trunk drawn over the cells and the ECO's cells
-# dotted
+# supply metal hidden and the clock trunk drawn over the cells
 .PHONY: picture
 picture: $(SIGNED_TOP_DIR)/final.gds $(LANE_DIR)/final.gds
 	python3 scripts/draw_layout.py --design $(TOP) --def $(SIGNED_TOP_DIR)/final.def --gds $(SIGNED_TOP_DIR)/final.gds \
-	  --lef $(LANE_DIR)/$(LANE).lef --stop clock_mux --mark-cells '^eco_' --output doc/layout.png --width 1200
+	  --lef $(LANE_DIR)/$(LANE).lef --stop clock_mux --output doc/layout.png --width 1200
 	python3 scripts/draw_layout.py --design $(LANE) --def $(LANE_DIR)/final.def --gds $(LANE_DIR)/final.gds \
 	  --output doc/lane_layout.png --width 600 --trunk-pixels 2
 
@@ -262,21 +258,11 @@ shift-ir:
 shift-ir-fault:
 	THREADS=4 bash tests/shift_ir_fault.sh
 
-# Sign-off of the tile and of release 1.2's top, the counter-clear ECO on release
-# 1.1's routed top, then the project's own checks on them. Every step runs, and
-# the target fails if any of them failed. signoff-release-1.1 does the same for
-# release 1.1's top as it stands.
+# Sign-off of both levels, then the project's own checks on them. Every step
+# runs, and the target fails if any of them failed.
 OWN_CHECKS := flat-timing clock-tree cell-mix cell-breakdown crosstalk-bound shift-sim xcheck shift-ir equiv-top
-.PHONY: signoff signoff-lane signoff-top signoff-eco signoff-release-1.1
-signoff: gds eco-gds
-	@failed=0; \
-	for step in signoff-lane signoff-eco $(ECO_OWN_CHECKS); do \
-	  echo "== signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
-	done; \
-	echo "signoff: $$failed step(s) failed"; \
-	test $$failed -eq 0
-signoff-release-1.1: gds
+.PHONY: signoff signoff-lane signoff-top
+signoff: gds
 	@failed=0; \
 	for step in signoff-lane signoff-top $(OWN_CHECKS); do \
 	  echo "== signoff: $$step"; \
@@ -291,8 +277,6 @@ signoff-lane:
 	signoff run signoff/$(LANE).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LANE)
 signoff-top:
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
-signoff-eco:
-	signoff run signoff/$(TOP)_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 
 # Cluster abstract and timing model for the core's integration
 
@@ -469,7 +453,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/read.passed scripts/handoff_manifest.py
 
 .PHONY: handoff handoff-read handoff-read-fault
 # The layout comes first, which does nothing once it is built and signed off
-handoff: gds eco-gds $(HANDOFF_DIR)/MANIFEST model-compare
+handoff: gds $(HANDOFF_DIR)/MANIFEST model-compare
 handoff-read: $(HANDOFF_FILES)
 	$(HANDOFF_READ_ENV) bash scripts/handoff_read.sh
 handoff-read-fault: $(HANDOFF_FILES)
@@ -480,20 +464,16 @@ handoff-read-fault: $(HANDOFF_FILES)
 IR_RECORD_DIR := $(BUILD)/ir_record
 IR_MAP_DIR ?= $(IR_RECORD_DIR)
 
-.PHONY: ir-record ir-record-release-1.1 ir-record-fault
+.PHONY: ir-record ir-record-fault
 ir-record:
-	python3 scripts/ir_record.py --build $(BUILD) --top-signoff $(BUILD)/signoff/$(TOP)_eco \
-	  --lane-shift $(BUILD)/shift_ir_eco/$(LANE) --top-shift $(BUILD)/shift_ir_eco/$(TOP) \
-	  --top-def $(ECO_DIR)/final.def --out $(IR_RECORD_DIR) --map-dir $(IR_MAP_DIR)
-ir-record-release-1.1:
 	python3 scripts/ir_record.py --build $(BUILD) --out $(IR_RECORD_DIR) --map-dir $(IR_MAP_DIR)
 ir-record-fault:
 	bash tests/ir_record_fault.sh
 
-# Counter-clear ECO on the routed top. The patches in eco/ are applied to a copy
-# of the sources, and rtl/, tb/ and model/ stay those of release 1.1.
+# Functional ECO on the routed top. A change's patches are applied to a copy of
+# the sources, and rtl/, tb/ and model/ stay those of the routed release.
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 
 .PHONY: eco-sources eco-synth
@@ -504,7 +484,7 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/sources.inputs
 	bash scripts/eco_sources.sh $(ECO_DIR) $(ECO_PATCHES)
 eco-sources: $(ECO_DIR)/design.json
 
-# The patched top, with release 1.1's synthesis script and settings
+# The patched top, with the routed release's synthesis script and settings
 $(ECO_DIR)/synth.inputs: $(ECO_DIR)/design.json $(TOP_SDC_ALL) tools/synth.tcl tools/tools.mk \
     $(LANE_DIR)/$(LANE).ss.lib FORCE
 	@mkdir -p $(@D)
@@ -531,7 +511,7 @@ $(ECO_DIR)/patch.json: $(ECO_DIR)/patch.inputs
 	@cat $(ECO_DIR)/patch.log
 	mv $@.tmp $@
 
-# Apply it to release 1.1's routed top, route, repair and write the ECO's layout
+# Apply it to the routed top, route, repair and write the ECO's layout
 ECO_ENV := DESIGN=$(TOP) BUILD_DIR=$(ECO_DIR) SDC_FILE=$(TOP_SDC) ECO_DIR=$(ECO_DIR) \
   START_DB=$(TOP_DIR)/final.odb PATCH_FILE=$(ECO_DIR)/patch.tcl \
   MACRO_LIBS=$(LANE_DIR)/$(LANE).ss.lib MACRO_LIBS_FAST=$(LANE_DIR)/$(LANE).ff.lib MACRO_LEFS=$(LANE_DIR)/$(LANE).lef
@@ -546,10 +526,10 @@ $(eval $(call merge,$(ECO_DIR),$(TOP),$(TECH_LEF) $(CELL_LEFS) $(LANE_DIR)/$(LAN
 
 .PHONY: eco-patch eco eco-gds eco-patch-fault
 eco-patch: $(ECO_DIR)/patch.json
-eco-patch-fault: $(ECO_DIR)/synth.v
+eco-patch-fault:
 	ECO_LEFS="$(ECO_LEFS)" bash tests/eco_patch_fault.sh
 eco: $(ECO_DIR)/final.odb
 eco-gds: $(ECO_DIR)/final.gds
 
-# The project's own checks on the ECO top
+# The project's own checks on an ECO top
 include eco_checks.mk

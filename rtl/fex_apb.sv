@@ -21,6 +21,9 @@ module fex_apb (
   output logic [2:0]  counter_select
 );
 
+  // Select code that no counter uses, which asks the core side to clear them all
+  localparam logic [2:0] ClearSelect = 3'd7;
+
   logic [9:0]  word;
   logic        request;
   logic [2:0]  startup;
@@ -28,7 +31,10 @@ module fex_apb (
   logic        is_control;
   logic        is_lane_disable;
   logic        is_status;
+  logic        is_clear;
   logic        is_counter;
+  logic        counter_read;
+  logic        counter_clear;
   logic        access_error;
   logic [31:0] read_value;
   logic        counter_start;
@@ -75,9 +81,13 @@ module fex_apb (
   assign is_control = word == 10'd0;
   assign is_lane_disable = word == 10'd1;
   assign is_status = word == 10'd2;
+  assign is_clear = word == 10'd3;
   assign is_counter = (word >= 10'd4) & (word <= 10'd8);
-  assign access_error = ~(is_control | is_lane_disable | is_status | is_counter) | (apb_pwrite & (is_status | is_counter)) | (~apb_pwrite & is_counter & core_in_reset);
-  assign counter_start = request & is_counter & ~apb_pwrite & ~core_in_reset;
+  assign counter_read = is_counter & ~apb_pwrite;
+  assign counter_clear = is_clear & apb_pwrite & apb_pwdata[0];
+  assign access_error = ~(is_control | is_lane_disable | is_status | is_clear | is_counter) | (apb_pwrite & (is_status | is_counter)) | ((counter_read | counter_clear) & core_in_reset);
+  // A clear takes the counter handshake, so it completes as a counter read does
+  assign counter_start = request & (counter_read | counter_clear) & ~core_in_reset;
 
   // Read data of the registers
   always_comb begin
@@ -134,7 +144,7 @@ module fex_apb (
     if (!rst_n) begin
       counter_select <= '0;
     end else if (counter_start) begin
-      counter_select <= 3'(word - 10'd4);
+      counter_select <= counter_clear ? ClearSelect : 3'(word - 10'd4);
     end
   end
 

@@ -18,6 +18,9 @@ module fex_core_control (
   input  logic        event_stall
 );
 
+  // Select code of a clear, which no counter uses
+  localparam logic [2:0] ClearSelect = 3'd7;
+
   logic [2:0]  startup;
   logic        armed;
   logic        toggle_seen;
@@ -25,6 +28,7 @@ module fex_core_control (
   logic        settings_arrive;
   logic        settings_valid;
   logic        request_seen;
+  logic        counter_clear;
   logic [7:0]  executed_bits;
   logic [7:0]  passed_bits;
   logic [3:0]  accepted_bits;
@@ -86,6 +90,9 @@ module fex_core_control (
     end
   end
 
+  // Clear the counters in the cycle that takes a request with the clear code
+  assign counter_clear = request_seen & ~counter_ack & (counter_select == ClearSelect);
+
   // Event counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,14 +109,26 @@ module fex_core_control (
     end else begin
       executed_bits <= event_executed;
       passed_bits <= event_passed;
-      accepted_bits <= event_accepted;
-      dropped_bits <= event_dropped;
       stall_bit <= event_stall;
-      executed_count <= executed_count + 32'(ones(executed_bits));
-      passed_count <= passed_count + 32'(ones(passed_bits));
-      accepted_count <= accepted_count + 32'(ones({4'd0, accepted_bits}));
-      dropped_count <= dropped_count + 32'(ones({4'd0, dropped_bits}));
-      stall_count <= stall_count + 32'(stall_bit);
+      // Write-backs reach their increment registers a cycle after their compare, so
+      // a clear empties those too, and every counter drops the events of the same cycles
+      if (counter_clear) begin
+        accepted_bits <= '0;
+        dropped_bits <= '0;
+        executed_count <= '0;
+        passed_count <= '0;
+        accepted_count <= '0;
+        dropped_count <= '0;
+        stall_count <= '0;
+      end else begin
+        accepted_bits <= event_accepted;
+        dropped_bits <= event_dropped;
+        executed_count <= executed_count + 32'(ones(executed_bits));
+        passed_count <= passed_count + 32'(ones(passed_bits));
+        accepted_count <= accepted_count + 32'(ones({4'd0, accepted_bits}));
+        dropped_count <= dropped_count + 32'(ones({4'd0, dropped_bits}));
+        stall_count <= stall_count + 32'(stall_bit);
+      end
     end
   end
 

@@ -23,6 +23,7 @@ module fex_tb;
   localparam bit [11:0] ADDRESS_CTRL = 12'h000;
   localparam bit [11:0] ADDRESS_LANE_DISABLE = 12'h004;
   localparam bit [11:0] ADDRESS_STATUS = 12'h008;
+  localparam bit [11:0] ADDRESS_COUNTER_CLEAR = 12'h00c;
   localparam bit [11:0] ADDRESS_EXECUTED = 12'h010;
   localparam bit [11:0] ADDRESS_PASSED = 12'h014;
 
@@ -649,6 +650,7 @@ module fex_tb;
     case (address[11:2])
       10'h000: return {31'd0, apb_ctrl};
       10'h001: return {24'd0, apb_lane_disable};
+      10'h003: return 0;
       default: begin
         error = 1;
         return 0;
@@ -668,7 +670,9 @@ module fex_tb;
     longint first;
     longint last;
     bit expect_error;
-    expect_error = !(address[11:2] inside {10'h000, 10'h001});
+    if (address[11:2] == 10'h003 && data[0])
+      fail("a write with COUNTER_CLEAR bit 0 high must go through counter_clear");
+    expect_error = !(address[11:2] inside {10'h000, 10'h001, 10'h003});
     apb_transfer(1, address, data, read_data, error, waits, first, last);
     if (waits < apb_waits_minimum || waits > apb_waits_extra)
       fail($sformatf("APB write to 0x%03h took %0d wait cycles, expected %0d to %0d", address, waits,
@@ -678,7 +682,7 @@ module fex_tb;
     if (!expect_error) begin
       if (address[11:2] == 10'h000)
         apb_ctrl = data[0];
-      else
+      else if (address[11:2] == 10'h001)
         apb_lane_disable = data[7:0];
     end
     $display("cycle %0d: APB write 0x%03h = 0x%08h", cycle, address, data);
@@ -727,7 +731,7 @@ module fex_tb;
             found = 1;
         if (!found)
           fail($sformatf("counter 0x%03h read 0x%08h (%0d), never its value between cycles %0d and %0d (now %0d)",
-                         address, read_data, read_data, first, last, model().counter[index]));
+                         address, read_data, read_data, first, last, model().counter_value(index)));
       end
       if (error)
         $display("cycle %0d: APB read 0x%03h failed with pslverr", cycle, address);
@@ -749,6 +753,51 @@ module fex_tb;
                          read_data, error, expected, expect_error));
       end
     end
+  endtask
+
+  // Counter clear with the expected completion, noted in the models when it acts
+  bit clear_error;
+  int clear_waits;
+
+  task automatic counter_clear(bit [31:0] data, bit [11:0] address = ADDRESS_COUNTER_CLEAR);
+    bit [31:0] read_data;
+    bit error;
+    int waits;
+    longint first;
+    longint last;
+    bit reset_before;
+    bit settled_before;
+    bit in_reset_certain;
+    bit running_certain;
+    if (!data[0])
+      fail("counter_clear needs bit 0 high");
+    reset_before = !rst_n;
+    settled_before = core_reset_settled();
+    apb_transfer(1, address, data, read_data, error, waits, first, last);
+    clear_error = error;
+    clear_waits = waits;
+
+    // Completion as for a counter read
+    in_reset_certain = reset_before && settled_before && !rst_n;
+    running_certain = !reset_before && settled_before && rst_n && core_reset_settled();
+    if (in_reset_certain && (error !== 1'b1 || waits < apb_waits_minimum || waits > apb_waits_extra))
+      fail($sformatf("counter clear during core reset: pslverr %b after %0d wait cycles, expected 1 after %0d to %0d",
+                     error, waits, apb_waits_minimum, apb_waits_extra));
+    if (running_certain && error !== 1'b0)
+      fail($sformatf("counter clear with the core running ended with pslverr after %0d wait cycles", waits));
+    if (waits > 12 + apb_waits_extra)
+      fail($sformatf("counter clear took %0d wait cycles, at most %0d allowed", waits, 12 + apb_waits_extra));
+    if (waits < apb_waits_minimum)
+      fail($sformatf("counter clear completed after %0d wait cycles, in the APB reset or learning", waits));
+
+    // A clear that completed without error acted at one cycle of its window
+    if (!error)
+      foreach (hypotheses[h])
+        hypotheses[h].counter_clear(first - 2, last + 1);
+    if (error)
+      $display("cycle %0d: counter clear failed with pslverr after %0d wait cycles", cycle, waits);
+    else
+      $display("cycle %0d: counters cleared in cycles %0d to %0d, %0d wait cycles", cycle, first, last, waits);
   endtask
 
   task automatic read_counters();

@@ -7,8 +7,7 @@ rm -rf $work
 mkdir -p $work
 status=0
 old=build/fex_cluster/synth.v
-new=build/eco/synth.v
-for file in $old $new build/fex_cluster/final.v build/fex_cluster/final.def; do
+for file in $old build/fex_cluster/final.v build/fex_cluster/final.def; do
   [ -r "$file" ] || { echo "eco_patch_fault: cannot read $file"; exit 1; }
 done
 
@@ -30,12 +29,12 @@ expect_fail() {
   fi
 }
 
-# Release 1.1's own netlist as the new one, which changes nothing
+# The routed release's own netlist as the new one, which changes nothing
 expect_fail no_change "no register, port or macro pin changed" $old
 
-# A register of the new netlist renamed, as if the change had added one
-sed -E '0,/u_apb\.counter_request\$/s//u_apb.counter_request_added$/' $new > $work/added_register.v
-if cmp -s $new $work/added_register.v; then
+# A register of that netlist renamed, as if a change had added one
+sed -E '0,/u_apb\.counter_request\$/s//u_apb.counter_request_added$/' $old > $work/added_register.v
+if cmp -s $old $work/added_register.v; then
   echo "fault added_register: no register to rename"
   exit 1
 fi

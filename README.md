@@ -18,9 +18,12 @@ layers are hidden.
 clears the five event counters without a core reset, as a functional ECO on release 1.1's routed top (runs 018 and
 019, see Release 1.2 below). The tile, the top's floorplan, pins, grid and clock tree are release 1.1's. Release 1.1
 is commit `b4bcf9a` (run 017) and release 1.0 commit `8d36b84` (run 012). The placed-instance estimate is still
-exceeded (see Open items). The RTL in `rtl/` is release 1.1's, frozen at commit `7910df1` apart from commit
-`c289664`, which renumbers the scoreboard's vectors without changing the netlist. Release 1.2's change to it is the
-patch `eco/rtl.patch`.
+exceeded (see Open items). The RTL in `rtl/` is frozen at commit `7910df1` apart from two changes: commit
+`c289664`, which renumbers the scoreboard's vectors without changing the netlist, and commit `FOLDCOMMIT`, which
+folds release 1.2's counter clear into `rtl/`, `model/` and `tb/` (its patches, applied as they stood). The folded
+top synthesizes byte for byte to release 1.2's patched netlist. Release 1.3, a full rebuild of both levels from the
+folded sources, is in progress on this branch, and release 1.2 stays the signed-off release until it lands.
+Release 1.2 is built from its own commit.
 
 ## Targets and results
 
@@ -126,12 +129,11 @@ route, simulation and equivalence tools described in `tools/README.rst`, and Ver
 |---|---|
 | `make place` | synthesis, floorplan, scan, power grid and placement of both levels |
 | `make gds` | both levels through clock tree, routing and the ECO stage to GDS, with the tile's views |
-| `make signoff` | `make gds` and the ECO, then the sign-off command on the tile and the ECO top, then the project's own checks on the ECO top (`SIGNOFF_FLAGS=--release` for a release) |
-| `make eco-sources`, `make eco-synth` | release 1.2's patches in `eco/` applied to a copy of the sources, and that copy's top synthesized |
-| `make eco-patch`, `make eco`, `make eco-gds` | the ECO's plan, the ECO on release 1.1's routed top, and its GDS, all in `build/eco/` |
-| `make eco-own-checks` | every own check of the list below on the ECO top |
-| `make signoff-release-1.1` | release 1.1's sign-off and own checks, on its top as it stands |
-| `make ci` | the test command: function checks with mutants and coverage of the top, of the ECO's patched copy and of the tile, the tile through placement with its equivalence check, early sign-off of both levels, and the floorplan check |
+| `make signoff` | `make gds`, then the sign-off command on both levels, then the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make eco-sources`, `make eco-synth` | a functional change's patches in `eco/` applied to a copy of the sources, and that copy's top synthesized |
+| `make eco-patch`, `make eco`, `make eco-gds` | the ECO's plan, the ECO on the routed top, and its GDS, all in `build/eco/` |
+| `make eco-own-checks` | every own check of the list below on an ECO top |
+| `make ci` | the test command: function checks with mutants and coverage of the top and of the tile, the tile through placement with its equivalence check, early sign-off of both levels, and the floorplan check |
 | `make shift-sim`, `make xcheck` | scan shift simulation through all 32 chains without delays and with the routed delays at SS and FF, and the four-state reset check |
 | `make flat-timing clock-tree cell-mix cell-breakdown crosstalk-bound shift-ir equiv-top` | flat timing, flat clock insertion and skew in func and capture, SLVT share with hold buffers and chains, the added cells by stage and cause, the crosstalk bound, random-fill shift drop, and the top's equivalence proof |
 | `make handoff` | every view for chip integration in `build/handoff/`, read back, with the cluster's model compared against flat timing and a manifest of checksums |
@@ -156,7 +158,6 @@ when the content of its inputs changes. Continuous integration runs `.ci/run`, w
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | reference model and self-checking testbench |
-| `eco/` | release 1.2's patches to the RTL, the model and the testbench |
 | `constraints/` | SDC for func, shift and capture at both levels, and the flow's SDC |
 | `flow/` | one script per layout stage and the settings of each level |
 | `tools/` | everything that names a particular tool |

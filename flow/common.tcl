@@ -200,3 +200,88 @@ proc report_clock_spread {stage clock corner} {
   puts [format "%s: %s %s insertion %.1f to %.1f ps, skew %.1f ps" $stage $corner $clock $earliest $latest \
     [expr {$latest - $earliest}]]
 }
+
+# Masters of every placed cell but fillers, by instance name
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match FILLER* $master]} {
+      dict set masters [$inst getName] $master
+    }
+  }
+  return $masters
+}
+
+# Ends under the repair's margin, or limit violations, before a repair step, as
+# trace lines
+proc trace_reasons {check} {
+  set lines {}
+  switch -- $check {
+    limits {
+      with_output_to_variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+      set kind ""
+      foreach line [split $report \n] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+          continue
+        }
+        if {[regexp {^\s*(\S+)(?:\s+\([^)]*\))?\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+          lappend lines [list reason $kind $pin $slack]
+        }
+      }
+    }
+    setup - hold {
+      set scenes [expr {[info exists ::trace_scenes] ? $::trace_scenes : {slow fast}}]
+      set scene [lindex $scenes [expr {$check eq "setup" ? 0 : 1}]]
+      set min_max [expr {$check eq "setup" ? "max" : "min"}]
+      set margin [expr {$check eq "setup" ? $::setup_margin : $::hold_margin}]
+      with_output_to_variable report [list report_checks -path_delay $min_max -scenes $scene \
+        -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin -format end]
+      foreach line [split $report \n] {
+        if {[regexp {^(\S+)(?:\s+\([^)]*\))?\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)(\s+\(VIOLATED\))?$} $line -> pin slack]} {
+          lappend lines [list reason $check $pin $slack]
+        }
+      }
+    }
+  }
+  return $lines
+}
+
+# Run a repair step and write what it added, removed and resized, with the
+# violations that it started from, to the stage's trace
+proc trace_step {stage step check body} {
+  set before [cell_masters]
+  set reasons [trace_reasons $check]
+  uplevel #0 $body
+  set after [cell_masters]
+  file mkdir $::build_dir/trace
+  set trace [open $::build_dir/trace/$stage.tsv a]
+  set counts [dict create added 0 removed 0 resized 0]
+  dict for {name master} $after {
+    if {![dict exists $before $name]} {
+      puts $trace [join [list $step added $name $master] \t]
+      dict incr counts added
+    } elseif {[dict get $before $name] ne $master} {
+      puts $trace [join [list $step resized $name $master] \t]
+      dict incr counts resized
+    }
+  }
+  dict for {name master} $before {
+    if {![dict exists $after $name]} {
+      puts $trace [join [list $step removed $name $master] \t]
+      dict incr counts removed
+    }
+  }
+  foreach reason $reasons {
+    puts $trace [join [list $step {*}$reason] \t]
+  }
+  close $trace
+  puts [format "trace: %s %s added %d, removed %d, resized %d, from %d %s violations" $stage $step \
+    [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [llength $reasons] $check]
+}
+
+# Start a stage's trace afresh
+proc trace_start {stage} {
+  file mkdir $::build_dir/trace
+  close [open $::build_dir/trace/$stage.tsv w]
+}

@@ -43,15 +43,18 @@ detailed_placement
 
 # Build the top's trunk first. The tree builder then leaves its held nets alone
 # and balances the trees behind the muxes and clock gates against the tiles' pins.
+trace_start cts
 if {$clock_trunk} {
-  source $flow_dir/clock_trunk.tcl
+  trace_step cts clock_trunk none {source $flow_dir/clock_trunk.tcl}
 }
 
 # Build the tree from LVT clock cells, with clock wires priced on M5
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew -apply_ndr $clock_ndr
+trace_step cts clock_tree none {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_skew $clock_max_skew -apply_ndr $clock_ndr
+}
 
 # Read the constraints again behind the tree, once the wires are estimated,
 # because the port budgets take their reference register from clock arrivals
@@ -64,10 +67,12 @@ report_clock_spread cts_tree core_clk slow
 report_clock_spread cts_tree core_clk fast
 
 # Repair setup, then hold, at both corners
-repair_timing -setup -setup_margin $setup_margin
+trace_step cts setup_repair setup {repair_timing -setup -setup_margin $setup_margin}
 set area_before_hold [report_size cts_setup]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
-  -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+trace_step cts hold_repair hold {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
+    -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+}
 detailed_placement
 optimize_mirroring
 check_placement

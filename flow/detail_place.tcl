@@ -5,7 +5,8 @@ read_stage stitch
 
 # Buffer every data port, so that each meets one cell of known drive
 set_routing_layers -signal $routing_layers
-buffer_ports -inputs -outputs
+trace_start place
+trace_step place port_buffers none {buffer_ports -inputs -outputs}
 
 # Move each input's buffer to its pin. Placement pulls a buffer that an earlier
 # repair put on a port towards its loads, up to 90 um into the top's spine, and
@@ -64,7 +65,7 @@ puts "place: $held port nets held"
 
 # Buffer the scan enable and long nets, then legalize
 estimate_parasitics -placement
-repair_design
+trace_step place limit_repair limits {repair_design}
 detailed_placement
 optimize_mirroring
 check_placement

@@ -194,6 +194,7 @@ proc unlock_cells {names} {
 # constraints, so the budgets' reference register is the one nearest the mean
 # at both: on the tile that moved port slack by 3 ps from sign-off's choice.
 set start [clock seconds]
+trace_start final
 annotate_extraction
 set macro_libs [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : {}}]
 set macro_libs_fast [expr {[info exists ::env(MACRO_LIBS_FAST)] ? $::env(MACRO_LIBS_FAST) : {}}]
@@ -235,6 +236,7 @@ proc repair_and_route {failures {sizing_only 0}} {
   # locked for it, but setup repair must stay free to resize them.
   foreach mode [dict keys $failures] {
     set_mode $mode
+    set ::trace_scenes [list $::mode_scene($mode,SS) $::mode_scene($mode,FF)]
     set checks {}
     foreach check [failed_checks $mode] {
       if {$check in [dict get $failures $mode]} {
@@ -243,21 +245,25 @@ proc repair_and_route {failures {sizing_only 0}} {
     }
     if {"limits" in $checks} {
       if {$::eco_repair_design} {
-        repair_design
+        trace_step final limit_repair limits {repair_design}
       } else {
         puts "eco: $mode slew and capacitance violations are left, since limit repair is off at this level"
       }
     }
     if {"setup" in $checks && $sizing_only} {
-      repair_timing -setup -setup_margin $::eco_crosstalk_repair_margin -skip_cell_moves -skip_buffering \
-        -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+      trace_step final crosstalk_sizing setup {
+        repair_timing -setup -setup_margin $::eco_crosstalk_repair_margin -skip_cell_moves -skip_buffering \
+          -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+      }
     } elseif {"setup" in $checks} {
-      repair_timing -setup -setup_margin $::eco_repair_setup_margin -skip_cell_moves
+      trace_step final setup_repair setup {repair_timing -setup -setup_margin $::eco_repair_setup_margin -skip_cell_moves}
     }
     if {"hold" in $checks} {
       set locked [lock_unchanged_cells $cells_before]
-      repair_timing -hold -hold_margin $::eco_repair_hold_margin -setup_margin 0 -skip_cell_moves \
-        -hold_missed_only -max_buffer_percent $::hold_buffer_percent -warn_on_max_buffer_count
+      trace_step final hold_repair hold {
+        repair_timing -hold -hold_margin $::eco_repair_hold_margin -setup_margin 0 -skip_cell_moves \
+          -hold_missed_only -max_buffer_percent $::hold_buffer_percent -warn_on_max_buffer_count
+      }
       unlock_cells $locked
     }
   }

@@ -13,12 +13,15 @@ estimate_parasitics -global_routing
 report_corners global_route_first
 
 # Repair what the routes cost, then route again from the legal placement
+trace_start global_route
 if {$repair_design_after_global_route} {
-  repair_design
+  trace_step global_route limit_repair limits {repair_design}
 }
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
-  -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+trace_step global_route setup_repair setup {repair_timing -setup -setup_margin $setup_margin}
+trace_step global_route hold_repair hold {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
+    -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+}
 detailed_placement
 check_placement
 global_route -congestion_report_file $build_dir/global_route.congestion.rpt

@@ -17,8 +17,9 @@ read_built_constraints
 
 # Repair setup and hold on extracted wires where the router has a step for it.
 # The ECO stage repairs what is left in every mode either way.
+trace_start route
 if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
-  source $::env(ROUTED_REPAIR)
+  trace_step route routed_repair setup {source $::env(ROUTED_REPAIR)}
 } else {
   puts "route: no routed repair step, so the ECO stage takes every repair"
 }

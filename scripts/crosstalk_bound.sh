@@ -10,7 +10,9 @@ modes=${MODES:-func capture shift}
 out=${OUT_DIR:-build/crosstalk_bound}
 export TOP_DB=${TOP_DB:-$build/fex_cluster/final.odb}
 export TOP_SPEF=${TOP_SPEF:-$build/fex_cluster/final.spef}
-lane_lib=${LANE_LIB_SS:-$build/fex_lane/fex_lane.ss.lib}
+export LANE_LIB_SS=${LANE_LIB_SS:-$build/fex_lane/fex_lane.ss.lib}
+export LANE_LIB_FF=${LANE_LIB_FF:-$build/fex_lane/fex_lane.ff.lib}
+export SDC_DIR=${SDC_DIR:-constraints}
 
 fail() {
   echo "crosstalk_bound: $1"
@@ -21,16 +23,16 @@ fail() {
 # Stop at the first missing tool or input
 command -v "$timer" > /dev/null || fail "no timer '$timer'"
 [ -n "${LIBS_SS:-}" ] || fail "no slow Liberty files in \$LIBS_SS"
-for path in "$TOP_DB" "$TOP_SPEF" "$lane_lib" $LIBS_SS; do
+[ -n "${LIBS_FF:-}" ] || fail "no fast Liberty files in \$LIBS_FF"
+for path in "$TOP_DB" "$TOP_SPEF" "$LANE_LIB_SS" "$LANE_LIB_FF" $LIBS_SS $LIBS_FF; do
   [ -r "$path" ] || fail "cannot read $path"
 done
 for mode in $modes; do
-  [ -r "constraints/fex_cluster.$mode.sdc" ] || fail "cannot read constraints/fex_cluster.$mode.sdc"
+  [ -r "$SDC_DIR/fex_cluster.$mode.sdc" ] || fail "cannot read $SDC_DIR/fex_cluster.$mode.sdc"
 done
-export LIBERTY_FILES="$LIBS_SS $lane_lib"
 export NETS_FILE=$out/spine_nets.txt SPINE_SPEF=$out/spine_nets.spef
 mkdir -p "$out"
-rm -rf "$NETS_FILE" "$SPINE_SPEF" "$out"/*.log "$out"/{func,capture,shift}
+rm -rf "$NETS_FILE" "$SPINE_SPEF" "$out"/*.log "$out"/{func,capture,shift}.{SS,FF}
 
 # Select the spine's long nets on the routed top
 log=$out/select.log
@@ -48,7 +50,7 @@ selected=${BASH_REMATCH[1]}
 length=${BASH_REMATCH[2]}
 [ "$selected" -gt 0 ] || fail "no nets selected"
 
-# Cut their sections out of the SPEF, for a second read with the coupling doubled
+# Cut their sections out of the SPEF, for a second read with the coupling scaled
 log=$out/spef.log
 echo "crosstalk_bound: writing the selected nets' parasitics to $SPINE_SPEF"
 python3 scripts/crosstalk_spef.py --spef "$TOP_SPEF" --nets "$NETS_FILE" --output "$SPINE_SPEF" 2>&1 | tee "$log"
@@ -59,37 +61,49 @@ line=$(grep -E "$summary" "$log")
 [[ $line =~ $summary ]]
 export COUPLING_FF=${BASH_REMATCH[2]}
 
-# Time each mode in a session of its own, and read every figure back
+# Time each mode and corner in a session of its own, because a session with
+# both corners loaded gives wrong fast views, and read every figure back. SS
+# bounds setup with the coupling doubled, FF bounds hold with it removed.
 failed=0
 report=()
 number='-?[0-9]+\.[0-9]'
 for mode in $modes; do
-  export STEP=time MODE=$mode REPORT_DIR=$out/$mode
-  mkdir -p "$REPORT_DIR"
-  log=$REPORT_DIR/session.log
-  echo "crosstalk_bound: $mode started, log in $log"
-  "$timer" -threads "$threads" -exit scripts/crosstalk_bound.tcl 2>&1 | tee "$log" \
-    | grep --line-buffered "^crosstalk_bound:"
-  status=${PIPESTATUS[0]}
+  for corner in SS FF; do
+    case $corner in
+      SS) check=setup factor=2 libraries="$LIBS_SS $LANE_LIB_SS" ;;
+      FF) check=hold factor=0 libraries="$LIBS_FF $LANE_LIB_FF" ;;
+    esac
+    export STEP=time MODE=$mode CORNER=$corner REPORT_DIR=$out/$mode.$corner LIBERTY_FILES=$libraries
+    mkdir -p "$REPORT_DIR"
+    log=$REPORT_DIR/session.log
+    echo "crosstalk_bound: $mode $corner started, log in $log"
+    "$timer" -threads "$threads" -exit scripts/crosstalk_bound.tcl 2>&1 | tee "$log" \
+      | grep --line-buffered "^crosstalk_bound:"
+    status=${PIPESTATUS[0]}
 
-  once=$(sed -n -E "s/^crosstalk_bound: $mode factor 1 worst slack ($number) ps from .*$/\1/p" "$log")
-  twice_line=$(grep -E "^crosstalk_bound: $mode factor 2 worst slack $number ps from \S+ to \S+$" "$log")
-  back=$(sed -n -E "s/^crosstalk_bound: $mode factor 2 worst path at factor 1 slack ($number) ps$/\1/p" "$log")
-  twice=$(echo "$twice_line" | sed -n -E "s/^.* worst slack ($number) ps from (\S+) to (\S+)$/\1/p")
-  path=$(echo "$twice_line" | sed -n -E "s/^.* worst slack $number ps from (\S+) to (\S+)$/\1 to \2/p")
-  if [ "$status" -ne 0 ] || ! grep -q "^crosstalk_bound: $mode PASS$" "$log"; then
-    verdict=FAIL
-  elif [ -z "$once" ] || [ -z "$twice" ] || [ -z "$back" ] || [ -z "$path" ]; then
-    verdict="FAIL (a report line was not read)"
-  else
-    verdict=PASS
-  fi
-  [ "$verdict" = PASS ] || failed=1
-  report+=("$mode: factor 2 ${twice:-?} ps, same path at factor 1 ${back:-?} ps, worst at factor 1 ${once:-?} ps, \
-from ${path:-?} | $verdict")
+    label="$mode $corner"
+    top=$(sed -n -E "s/^crosstalk_bound: $label factor 1 top worst $check slack ($number) ps$/\1/p" "$log")
+    once=$(sed -n -E "s/^crosstalk_bound: $label factor 1 worst $check slack ($number) ps from .*$/\1/p" "$log")
+    bound_line=$(grep -E "^crosstalk_bound: $label factor $factor worst $check slack $number ps from \S+ to \S+$" "$log")
+    back=$(sed -n -E "s/^crosstalk_bound: $label factor $factor worst path at factor 1 $check slack ($number) ps$/\1/p" \
+      "$log")
+    bound=$(echo "$bound_line" | sed -n -E "s/^.* slack ($number) ps from (\S+) to (\S+)$/\1/p")
+    path=$(echo "$bound_line" | sed -n -E "s/^.* slack $number ps from (\S+) to (\S+)$/\1 to \2/p")
+    if [ "$status" -ne 0 ] || ! grep -q "^crosstalk_bound: $label PASS$" "$log"; then
+      verdict=FAIL
+    elif [ -z "$top" ] || [ -z "$once" ] || [ -z "$bound" ] || [ -z "$back" ] || [ -z "$path" ]; then
+      verdict="FAIL (a report line was not read)"
+    else
+      verdict=PASS
+    fi
+    [ "$verdict" = PASS ] || failed=1
+    report+=("$label $check: factor $factor ${bound:-?} ps, same path at factor 1 ${back:-?} ps, \
+worst at factor 1 ${once:-?} ps (top ${top:-?} ps), from ${path:-?} | $verdict")
+  done
 done
 
-echo "crosstalk_bound: $selected nets, $length um, $COUPLING_FF fF of coupling, worst setup slack through them at SS"
+echo "crosstalk_bound: $selected nets, $length um, $COUPLING_FF fF of coupling, worst setup slack through them at SS \
+with the coupling doubled and worst hold slack at FF with it removed"
 for line in "${report[@]}"; do
   echo "  $line"
 done

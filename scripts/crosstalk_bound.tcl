@@ -93,20 +93,27 @@ if {$step eq "select"} {
   exit 0
 }
 
-# Time one mode at the slow corner
+# Time one mode at one corner, SS for setup or FF for hold
 
 set mode $::env(MODE)
+set corner $::env(CORNER)
 set report_dir $::env(REPORT_DIR)
+set sdc_file [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/$top.$mode.sdc
+switch $corner {
+  SS {set check setup; set min_max max; set bound_factor 2}
+  FF {set check hold; set min_max min; set bound_factor 0}
+  default {stop "$mode corner $corner is neither SS nor FF"}
+}
+set label "$mode $corner"
 file mkdir $report_dir
-check_readable [concat $::env(TOP_DB) $::env(TOP_SPEF) $::env(SPINE_SPEF) $nets_file $::env(LIBERTY_FILES) \
-  constraints/$top.$mode.sdc]
+check_readable [concat $::env(TOP_DB) $::env(TOP_SPEF) $::env(SPINE_SPEF) $nets_file $::env(LIBERTY_FILES) $sdc_file]
 foreach lib $::env(LIBERTY_FILES) {
   read_liberty $lib
 }
 read_db $::env(TOP_DB)
 read_spef $::env(TOP_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/$top.$mode.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # Find the selected nets in the netlist
@@ -119,17 +126,17 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 if {[llength $names] == 0} {
-  stop "$mode no nets in $nets_file"
+  stop "$label no nets in $nets_file"
 }
 set nets {}
 foreach name $names {
   set net [get_nets -quiet $name]
   if {[llength $net] != 1} {
-    stop "$mode net $name not found in the netlist"
+    stop "$label net $name not found in the netlist"
   }
   lappend nets $net
 }
-say "$mode [llength $nets] selected nets found"
+say "$label [llength $nets] selected nets found"
 
 # Sum the wire capacitance of the selected nets, in fF
 proc wire_capacitance {nets} {
@@ -137,17 +144,17 @@ proc wire_capacitance {nets} {
   foreach net $nets {
     with_output_to_variable text {report_net -digits 6 [get_full_name $net]}
     if {![regexp -line {^\s*Wire capacitance: ([-0-9.eE+]+)$} $text -> value]} {
-      stop "$::mode cannot parse the report of net [get_full_name $net]"
+      stop "$::label cannot parse the report of net [get_full_name $net]"
     }
     set total [expr {$total + $value}]
   }
   return $total
 }
 
-# Return the slack, start, end and pins of the worst setup path through the
-# nets, or stop if there is none
+# Return the slack, start, end and pins of the worst path of the session's
+# check, or stop if there is none
 proc worst_path {args} {
-  set ends [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths {*}$args -path_delay $::min_max -group_path_count 1 -sort_by_slack]
   set worst {}
   foreach end $ends {
     set slack [get_property $end slack]
@@ -163,58 +170,67 @@ proc worst_path {args} {
     }
   }
   if {$worst eq ""} {
-    stop "$::mode no timed setup path through the selected nets"
+    stop "$::label no timed $::check path through the selected nets"
   }
   return $worst
 }
 
 proc save_report {name} {
-  report_checks -through $::nets -path_delay max -group_path_count 5 -format full_clock_expanded \
+  report_checks -through $::nets -path_delay $::min_max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap net fanout} > $::report_dir/$name.rpt
 }
 
-# Time with every coupling counted once
+# Time with every coupling counted once, and over the whole top for comparison
+# with sign-off
 set capacitance_once [wire_capacitance $nets]
+set design_worst [sta::worst_slack -$min_max]
+if {![string is double -strict $design_worst] || abs($design_worst) > 1e20} {
+  stop "$label no timed $check path in the top"
+}
+say [format "%s factor 1 top worst %s slack %.1f ps" $label $check $design_worst]
 lassign [worst_path -through $nets] slack_once start_once end_once
 save_report factor1
-say [format "%s factor 1 worst slack %.1f ps from %s to %s" $mode $slack_once $start_once $end_once]
+say [format "%s factor 1 worst %s slack %.1f ps from %s to %s" $label $check $slack_once $start_once $end_once]
 
-# Count the selected nets' couplings twice, as if every neighbour switched the
-# other way at the same time. The reader grounds each coupling on the net whose
-# section lists it, and the SPEF lists it in both nets' sections, so a net
-# outside the selection keeps its side once.
-read_spef -coupling_reduction_factor 2 $::env(SPINE_SPEF)
-set added [expr {[wire_capacitance $nets] - $capacitance_once}]
-set expected $::env(COUPLING_FF)
-say [format "%s factor 2 adds %.1f fF to the selected nets, their coupling is %.1f fF" $mode $added $expected]
-if {abs($added - $expected) > 0.001 * $expected + 0.1} {
-  stop "$mode the doubled coupling does not match the SPEF"
+# Scale the selected nets' couplings. Factor 2 is every neighbour switching the
+# other way at the same time, which slows the net, and factor 0 every neighbour
+# switching with it, which speeds it. The reader grounds each coupling on the
+# net whose section lists it, and the SPEF lists it in both nets' sections, so
+# a net outside the selection keeps its side once.
+read_spef -coupling_reduction_factor $bound_factor $::env(SPINE_SPEF)
+set change [expr {[wire_capacitance $nets] - $capacitance_once}]
+set expected [expr {($bound_factor - 1) * $::env(COUPLING_FF)}]
+say [format "%s factor %d changes the selected nets by %+.1f fF, their coupling is %.1f fF" \
+  $label $bound_factor $change $::env(COUPLING_FF)]
+if {abs($change - $expected) > 0.001 * abs($expected) + 0.1} {
+  stop "$label the scaled coupling does not match the SPEF"
 }
-lassign [worst_path -through $nets] slack_twice start_twice end_twice pins
-save_report factor2
-say [format "%s factor 2 worst slack %.1f ps from %s to %s" $mode $slack_twice $start_twice $end_twice]
+lassign [worst_path -through $nets] slack_bound start_bound end_bound pins
+save_report factor$bound_factor
+say [format "%s factor %d worst %s slack %.1f ps from %s to %s" \
+  $label $bound_factor $check $slack_bound $start_bound $end_bound]
 
 # Time that path again with the coupling counted once
 read_spef $::env(SPINE_SPEF)
 if {abs([wire_capacitance $nets] - $capacitance_once) > 0.1} {
-  stop "$mode the second read at factor 1 does not give back the first capacitance"
+  stop "$label the second read at factor 1 does not give back the first capacitance"
 }
 set throughs {}
 foreach pin [lrange $pins 1 end-1] {
   lappend throughs -through [get_pins $pin]
 }
-set from [get_pins -quiet $start_twice]
+set from [get_pins -quiet $start_bound]
 if {[llength $from] == 0} {
-  set from [get_ports $start_twice]
+  set from [get_ports $start_bound]
 }
-set to [get_pins -quiet $end_twice]
+set to [get_pins -quiet $end_bound]
 if {[llength $to] == 0} {
-  set to [get_ports $end_twice]
+  set to [get_ports $end_bound]
 }
 lassign [worst_path -from $from {*}$throughs -to $to] slack_back
-say [format "%s factor 2 worst path at factor 1 slack %.1f ps" $mode $slack_back]
+say [format "%s factor %d worst path at factor 1 %s slack %.1f ps" $label $bound_factor $check $slack_back]
 
-if {$slack_twice < 0} {
-  stop "$mode factor 2 slack below zero"
+if {$slack_bound < 0} {
+  stop "$label factor $bound_factor $check slack below zero"
 }
-say "$mode PASS"
+say "$label PASS"

@@ -4,22 +4,26 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 build=${1:-${BUILD:-build}}
 work=${WORK:-build/crosstalk_bound_fault}
-spef=$build/fex_cluster/final.spef
+spef=${TOP_SPEF:-$build/fex_cluster/final.spef}
 rm -rf "$work"
 mkdir -p "$work"
 status=0
 export MODES=func
 
-# Run the check on the intact build for its selection and its slack
+# Run the check on the intact build for its selection and its slacks
 echo "intact: running"
 OUT_DIR=$work/intact bash scripts/crosstalk_bound.sh "$build" > $work/intact.log 2>&1
 intact_status=$?
-intact_slack=$(sed -n -E 's/^crosstalk_bound: func factor 2 worst slack (-?[0-9.]+) ps .*$/\1/p' $work/intact.log)
-if [ -z "$intact_slack" ] || [ ! -s $work/intact/spine_nets.txt ]; then
-  echo "intact: no factor 2 slack or no selection, see $work/intact.log"
+setup_line='^crosstalk_bound: func SS factor 2 worst setup slack (-?[0-9.]+) ps .*$'
+hold_line='^crosstalk_bound: func FF factor 0 worst hold slack (-?[0-9.]+) ps .*$'
+intact_slack=$(sed -n -E "s/$setup_line/\1/p" $work/intact.log)
+intact_hold=$(sed -n -E "s/$hold_line/\1/p" $work/intact.log)
+if [ -z "$intact_slack" ] || [ -z "$intact_hold" ] || [ ! -s $work/intact/spine_nets.txt ]; then
+  echo "intact: no factor 2 setup slack, factor 0 hold slack or selection, see $work/intact.log"
   exit 1
 fi
-echo "intact: exit $intact_status, func factor 2 worst slack $intact_slack ps, $(wc -l < $work/intact/spine_nets.txt) nets"
+echo "intact: exit $intact_status, func SS factor 2 worst setup slack $intact_slack ps," \
+  "func FF factor 0 worst hold slack $intact_hold ps, $(wc -l < $work/intact/spine_nets.txt) nets"
 
 # Expect the check to fail with a line that matches the given pattern
 expect_fail() {
@@ -92,9 +96,8 @@ PYTHON
 # Scale the selected nets' couplings tenfold
 echo "fault coupling_tenfold: scaling the couplings of the selected nets"
 damage $work/tenfold.spef tenfold || { echo "fault coupling_tenfold: cannot damage the SPEF"; exit 1; }
-expect_fail coupling_tenfold "^crosstalk_bound: func factor 2 worst slack -" TOP_SPEF=$work/tenfold.spef
-tenfold_slack=$(sed -n -E 's/^crosstalk_bound: func factor 2 worst slack (-?[0-9.]+) ps .*$/\1/p' \
-  $work/coupling_tenfold.log)
+expect_fail coupling_tenfold "^crosstalk_bound: func SS factor 2 worst setup slack -" TOP_SPEF=$work/tenfold.spef
+tenfold_slack=$(sed -n -E "s/$setup_line/\1/p" $work/coupling_tenfold.log)
 if [ -z "$tenfold_slack" ] || ! awk -v damaged="$tenfold_slack" -v intact="$intact_slack" \
   'BEGIN { exit !(damaged < intact) }'; then
   echo "fault coupling_tenfold: slack ${tenfold_slack:-?} ps not below the intact $intact_slack ps"
@@ -105,6 +108,33 @@ fi
 echo "fault one_sided_coupling: dropping one coupling from the other net's section"
 damage $work/one_sided.spef one_sided || { echo "fault one_sided_coupling: cannot damage the SPEF"; exit 1; }
 expect_fail one_sided_coupling "do not list their couplings in both nets' sections" TOP_SPEF=$work/one_sided.spef
+
+# Raise the hold uncertainty in a copy of the constraints, so that the bounded
+# hold slack ends at least 10 ps below zero. Every hold slack moves by the
+# increase, so the damaged slack must be the intact one less the increase.
+echo "fault hold_uncertainty: raising the hold uncertainty of func"
+mkdir -p $work/hold_sdc
+sdc=constraints/fex_cluster.func.sdc
+uncertainty=$(sed -n -E 's/^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]$/\1/p' $sdc)
+if [ -z "$uncertainty" ]; then
+  echo "fault hold_uncertainty: no hold uncertainty line in $sdc"
+  exit 1
+fi
+increase=$(awk -v slack="$intact_hold" 'BEGIN { print (slack > 0 ? slack : 0) + 10 }')
+raised=$(awk -v base="$uncertainty" -v increase="$increase" 'BEGIN { print base + increase }')
+sed -E "s/^set_clock_uncertainty -hold [0-9.]+ \[all_clocks\]$/set_clock_uncertainty -hold $raised [all_clocks]/" \
+  $sdc > $work/hold_sdc/fex_cluster.func.sdc
+echo "fault hold_uncertainty: hold uncertainty $uncertainty ps raised to $raised ps"
+expect_fail hold_uncertainty "^crosstalk_bound: func FF factor 0 worst hold slack -" SDC_DIR=$work/hold_sdc
+damaged_hold=$(sed -n -E "s/$hold_line/\1/p" $work/hold_uncertainty.log)
+if [ -z "$damaged_hold" ] || ! awk -v damaged="$damaged_hold" -v intact="$intact_hold" -v increase="$increase" \
+  'BEGIN { difference = damaged - (intact - increase); exit !(difference < 0.2 && difference > -0.2) }'; then
+  echo "fault hold_uncertainty: hold slack ${damaged_hold:-?} ps, not the intact $intact_hold ps less $increase ps"
+  status=1
+fi
+
+# Leave out the tile's fast view
+expect_fail missing_fast_view "cannot read $work/missing.ff.lib" LANE_LIB_FF=$work/missing.ff.lib
 
 # Leave out the SPEF
 expect_fail missing_spef "cannot read $work/missing.spef" TOP_SPEF=$work/missing.spef

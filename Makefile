@@ -240,6 +240,17 @@ own-check-faults:
 	bash tests/cell_mix_fault.sh
 	bash tests/cell_breakdown_fault.sh $(BUILD)
 	$(OWN_CHECK_ENV) bash tests/crosstalk_bound_fault.sh $(BUILD)
+	bash tests/release_goals_fault.sh
+
+# The release's goals on the own checks' figures and the drop record, which
+# read the reports of the steps before them and never rebuild anything
+.PHONY: release-goals release-goals-fault
+release-goals:
+	python3 scripts/ir_record.py --build $(BUILD) --out $(BUILD)/release_goals/ir
+	python3 scripts/release_goals.py --build $(BUILD) --flat-timing $(BUILD)/flat_timing --clock-tree $(BUILD)/clock_tree \
+	  --drop $(BUILD)/release_goals/ir/summary.rst
+release-goals-fault:
+	bash tests/release_goals_fault.sh
 
 # Pictures of the top for the README and of one tile for the plan, with the
 # supply metal hidden and the clock trunk drawn over the cells
@@ -260,7 +271,8 @@ shift-ir-fault:
 
 # Sign-off of both levels, then the project's own checks on them. Every step
 # runs, and the target fails if any of them failed.
-OWN_CHECKS := flat-timing clock-tree cell-mix cell-breakdown crosstalk-bound shift-sim xcheck shift-ir equiv-top
+OWN_CHECKS := flat-timing clock-tree cell-mix cell-breakdown crosstalk-bound shift-sim xcheck shift-ir equiv-top \
+  release-goals
 .PHONY: signoff signoff-lane signoff-top
 signoff: gds
 	@failed=0; \

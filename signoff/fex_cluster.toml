@@ -108,3 +108,8 @@ reason = "held from the acknowledge until the request falls, and read only after
 # Activity of the testbench's sustained run; the bumps are the grid's M9 pins
 [power]
 workload = "test=workload"
+
+# Release 1.3: block power at the workload 3% below release 1.2's 116.36 mW
+[[goal]]
+figure = "power_mw"
+max = 112.8

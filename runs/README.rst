@@ -301,6 +301,8 @@ Records:
   own check on it, and its figures against release 1.1's.
 - ``019_release_1_2.rst``: release 1.2, with the sign-off command's release run on the tile and the ECO top, every
   own check on the ECO top, the hand-off views and the drop record.
+- ``020_cell_trace.rst``: every class of cell that layout adds at both levels, traced to the repair step and the
+  ends or limits behind it, the hold buffers to their paths, power by group, and release 1.3's goals.
 
 ``signoff.csv`` holds the main figures of run 016 for ``fex_lane`` and ``fex_cluster``, written by the sign-off
 command with ``--record``. Release 1.1 (run 017) has the same layouts and the same figures. The ``fex_cluster_eco``

@@ -12,18 +12,21 @@ python=${PYTHON:-python3}
 all_checks="layout abstract liberty netlist flat gds sdc"
 checks=${CHECKS:-$all_checks}
 cluster_model=${CLUSTER_MODEL:-1}
+sdc_select=${SDC_SELECT:-}
 logs=${LOG_DIR:-$handoff/work/read}
 lane=fex_lane
 top=fex_cluster
 
-# Routed DEF of a level, with the top taken from its own folder
-layout_def() {
+# Routed layout of a level, with the top taken from its own folder:
+# layout_file LEVEL def
+layout_file() {
   if [ "$1" = "$top" ]; then
-    echo "$top_layout/final.def"
+    echo "$top_layout/final.$2"
   else
-    echo "$layouts/$1/final.def"
+    echo "$layouts/$1/final.$2"
   fi
 }
+
 mkdir -p "$logs"
 
 if [ -z "$timer" ] || ! command -v "$timer" > /dev/null; then
@@ -122,7 +125,7 @@ for check in $checks; do
       for level in $lane $top; do
         run_check $lane/$lane.lef:$level.def "$lane/$lane.lef" timer_session CHECK=layout DESIGN=$level \
           LABEL=$lane/$lane.lef:$level.def LEF_FILES="$cell_lefs $handoff/$lane/$lane.lef" \
-          DEF_FILE=$(layout_def $level)
+          DEF_FILE=$(layout_file $level def)
       done
       ;;
     abstract)
@@ -132,7 +135,7 @@ for check in $checks; do
       for level in $levels; do
         run_check $level/$level.lef:abstract "$level/$level.lef" timer_session CHECK=abstract DESIGN=$level \
           LABEL=$level/$level.lef:abstract LEF_FILES="${TECH_LEF} $handoff/$level/$level.lef" \
-          NETLIST=$handoff/$level/$level.v DEF_FILE=$(layout_def $level)
+          NETLIST=$handoff/$level/$level.v DEF_FILE=$(layout_file $level def)
       done
       ;;
     liberty)
@@ -170,24 +173,60 @@ for check in $checks; do
     gds)
       for level in $lane $top; do
         run_check $level/$level.gds "$level/$level.gds" "$python" scripts/handoff_read_gds.py \
-          --gds $handoff/$level/$level.gds --design $level --def $(layout_def $level) --label $level/$level.gds
+          --gds $handoff/$level/$level.gds --design $level --def $(layout_file $level def) --label $level/$level.gds
       done
       ;;
     sdc)
-      # Each mode's written constraints in a fresh session on the hand-off netlist
+      # Each mode's written constraints in a fresh session on the hand-off
+      # netlist, then flat at SS and FF against the level's own constraints.
+      # The slack at every port must agree within 0.5 ps. That is far above
+      # the rounding and extraction noise between the sessions (under 0.001 ps)
+      # and below the least common-path credit of any output (about 4 ps), so
+      # an output that loses its credit never passes.
+      tolerance=0.5
+      budgets=$logs/budgets
+      mkdir -p "$budgets"
       for level in $lane $top; do
-        macros_ss="" macros_ff="" lefs="$cell_lefs"
+        macros_ss="" macros_ff="" lefs="$cell_lefs" tile_netlist="" tile_spef_ss="" tile_spef_ff=""
         if [ $level = $top ]; then
           macros_ss=$handoff/$lane/$lane.ss.lib
           macros_ff=$handoff/$lane/$lane.ff.lib
           lefs="$cell_lefs $handoff/$lane/$lane.lef"
+          tile_netlist=$handoff/$lane/$lane.v
+          tile_spef_ss=$handoff/$lane/$lane.ss.spef
+          tile_spef_ff=$handoff/$lane/$lane.ff.spef
         fi
         for mode in func shift capture; do
+          if [ -n "$sdc_select" ] && [[ " $sdc_select " != *" $level.$mode "* ]]; then
+            continue
+          fi
           file=sdc/$level.$mode.sdc
           run_check $file "$file" timer_session CHECK=sdc DESIGN=$level LABEL=$file \
             LIBERTY_SS="$(libraries ss) $macros_ss" LIBERTY_FF="$(libraries ff) $macros_ff" LEF_FILES="$lefs" \
             NETLISTS=$handoff/$level/$level.v SPEF_SS=$handoff/$level/$level.ss.spef \
-            SPEF_FF=$handoff/$level/$level.ff.spef SDC_FILE=$handoff/$file SLACK_FILE=$handoff/work/$level.$mode.slack
+            SPEF_FF=$handoff/$level/$level.ff.spef SDC_FILE=$handoff/$file SLACK_FILE=$handoff/work/$level.$mode.slack \
+            TOLERANCE_PS=$tolerance
+
+          # Count the port budgets from the registers that the level's own
+          # sign-off picks, which flat timing takes from the routed layout too
+          reference_sdc=$budgets/$level.$mode.sdc
+          rm -f "$reference_sdc"
+          run_check $file:budgets "$file" timer_session CHECK=budgets DESIGN=$level MODE=$mode LABEL=$file:budgets \
+            LIBERTY_SS="$(libraries ss) $macros_ss" LIBERTY_FF="$(libraries ff) $macros_ff" \
+            DB_FILE=$(layout_file $level odb) SPEF_FILE=$(layout_file $level spef) BUDGET_SDC=$reference_sdc
+          for corner in SS FF; do
+            spef_name=tile_spef_${corner,,}
+            table=$budgets/$level.$mode.$corner.slack
+            rm -f "$table"
+            run_check $file:$corner:flat "$file" timer_session CHECK=slack_table DESIGN=$level LABEL=$file:$corner:flat \
+              CORNER=$corner LIBERTY_FILES="$(libraries $corner)" LEF_FILES="$cell_lefs" \
+              NETLISTS="$tile_netlist $handoff/$level/$level.v" SPEF_FILE=$handoff/$level/$level.${corner,,}.spef \
+              TILE_SPEF="${!spef_name}" SDC_FILE=$reference_sdc TABLE_OUT=$table
+            run_check $file:$corner "$file" timer_session CHECK=slack_compare DESIGN=$level LABEL=$file:$corner \
+              CORNER=$corner LIBERTY_FILES="$(libraries $corner)" LEF_FILES="$cell_lefs" \
+              NETLISTS="$tile_netlist $handoff/$level/$level.v" SPEF_FILE=$handoff/$level/$level.${corner,,}.spef \
+              TILE_SPEF="${!spef_name}" SDC_FILE=$handoff/$file REFERENCE_TABLE=$table TOLERANCE_PS=$tolerance
+          done
         done
       done
       ;;

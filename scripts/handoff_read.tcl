@@ -26,7 +26,7 @@ proc env_list {name} {
 
 # Stop at the first missing input
 foreach name {LEF_FILES LIB_FILE LIBERTY_FILES NETLIST NETLISTS SPEF_FILE TILE_SPEF DEF_FILE SDC_FILE SLACK_FILE
-              LIBERTY_SS LIBERTY_FF SPEF_SS SPEF_FF} {
+              LIBERTY_SS LIBERTY_FF SPEF_SS SPEF_FF DB_FILE REFERENCE_TABLE} {
   foreach path [env_list $name] {
     if {![file readable $path]} {
       fail "cannot read $path"
@@ -160,6 +160,54 @@ proc link_level {} {
   return [lsort -dictionary $tiles]
 }
 
+# Link the level's netlists at one corner, annotate every level's wires and
+# read the constraints, as flat timing reads the cluster and its tiles
+proc read_flat {} {
+  foreach lib $::env(LIBERTY_FILES) {
+    read_liberty $lib
+  }
+  set tiles [link_level]
+  read_spef $::env(SPEF_FILE)
+  if {[llength [env_list TILE_SPEF]] > 0} {
+    if {[llength $tiles] != 8} {
+      fail "found [llength $tiles] tile copies, not 8"
+    }
+    foreach tile $tiles {
+      read_spef -path $tile $::env(TILE_SPEF)
+    }
+  } elseif {[llength $tiles] > 0} {
+    fail "[llength $tiles] tile copies and no tile parasitics"
+  }
+  check_annotation
+  read_sdc $::env(SDC_FILE)
+}
+
+# Worst slack of the corner's check at every port and over the level, in ps:
+# setup at SS and hold at FF, the checks that the hand-off's numbers serve
+proc port_slacks {corner} {
+  set property [dict get {SS slack_max FF slack_min} $corner]
+  set slacks [dict create]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    dict set slacks [get_full_name $port] [get_property $port $property]
+  }
+  if {[dict size $slacks] == 0} {
+    fail "no ports"
+  }
+  set worst [sta::worst_slack -[dict get {SS max FF min} $corner]]
+  if {abs($worst) > 1e20} {
+    fail "no timed path at $corner"
+  }
+  return [list $worst $slacks]
+}
+
+# Slack in ps to two places, or INF
+proc format_slack {slack} {
+  if {$slack eq "INF"} {
+    return INF
+  }
+  return [format %.2f $slack]
+}
+
 switch $check {
   layout {
     # Read the LEF files, then the level's DEF over them
@@ -278,14 +326,15 @@ switch $check {
     read_spef -corner slow $::env(SPEF_SS)
     read_spef -corner fast $::env(SPEF_FF)
     read_sdc $::env(SDC_FILE)
+    set tolerance $::env(TOLERANCE_PS)
     set stream [open $::env(SLACK_FILE)]
     set failed 0
     set compared 0
     while {[gets $stream line] >= 0} {
-      lassign $line corner check original credit
-      if {$credit eq ""} {
-        fail "no common-path credit in '$line'"
+      if {[llength $line] != 3} {
+        fail "cannot read '$line' in $::env(SLACK_FILE)"
       }
+      lassign $line corner check original
       # The numbers hold for setup at SS and hold at FF only
       if {"$corner $check" ni {{SS setup} {FF hold}}} {
         say "$corner $check not compared, since the port delays are numbers for SS setup and FF hold"
@@ -295,12 +344,10 @@ switch $check {
       set min_max [dict get {setup max hold min} $check]
       set worst [sta::worst_slack -$min_max -scene $scene]
       set difference [expr {$worst - $original}]
-      say [format "%s %s worst slack %.1f ps, original constraints %.1f ps, difference %.2f ps, allowed 0.5 to -%.1f ps" \
-        $corner $check $worst $original $difference [expr {$credit + 0.5}]]
+      say [format "%s %s worst slack %.1f ps, original constraints %.1f ps, difference %.2f ps, allowed %.1f ps" \
+        $corner $check $worst $original $difference $tolerance]
       incr compared
-
-      # Numbers in place of a reference pin may only lose that pin's common-path credit
-      if {$difference > 0.5 || $difference < -($credit + 0.5)} {
+      if {abs($difference) > $tolerance} {
         set failed 1
       }
     }
@@ -311,7 +358,152 @@ switch $check {
     if {$failed} {
       fail "the written constraints time differently"
     }
-    pass "stands alone and times as the original constraints, less the reference pins' credit"
+    pass "stands alone and times as the original constraints"
+  }
+
+  budgets {
+    # Write the level's own constraints from its routed layout, with each port
+    # budget's reference register named, as its sign-off counts them
+    define_corners slow fast
+    foreach lib $::env(LIBERTY_SS) {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $::env(LIBERTY_FF) {
+      read_liberty -corner fast $lib
+    }
+    read_db $::env(DB_FILE)
+    foreach scene {slow fast} {
+      read_spef -corner $scene $::env(SPEF_FILE)
+    }
+    set ::clock_tree_built 1
+    read_sdc constraints/$design.$::env(MODE).sdc
+    set_propagated_clock [all_clocks]
+    set budget_sdc $::env(BUDGET_SDC)
+    write_sdc $budget_sdc.tmp
+    set stream [open $budget_sdc.tmp]
+    set text [read $stream]
+    close $stream
+
+    # Name the driving cell without its library, so that each corner's finds it
+    regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+    set stream [open $budget_sdc.tmp w]
+    puts -nonewline $stream $text
+    close $stream
+    set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
+    if {[llength $references] == 0} {
+      fail "no port budget names a reference register"
+    }
+    file rename -force $budget_sdc.tmp $budget_sdc
+    foreach reference $references {
+      say "budgets count from [lindex [regexp -inline {\{([^\}]+)\}} $reference] 1]"
+    }
+    pass "constraints in $budget_sdc"
+  }
+
+  slack_table {
+    # Time the level flat at one corner with its own constraints and keep the
+    # worst slack at every port
+    set corner $::env(CORNER)
+    read_flat
+    lassign [port_slacks $corner] worst slacks
+    set table $::env(TABLE_OUT)
+    set stream [open $table.tmp w]
+    puts $stream "worst $worst"
+    dict for {port slack} $slacks {
+      puts $stream "port $port $slack"
+    }
+    close $stream
+    file rename -force $table.tmp $table
+    pass [format "%d ports timed at %s, worst slack %.1f ps" [dict size $slacks] $corner $worst]
+  }
+
+  slack_compare {
+    # Time the level flat at one corner with the hand-off constraints, and
+    # compare every port's worst slack with flat timing under its own constraints
+    set corner $::env(CORNER)
+    set tolerance $::env(TOLERANCE_PS)
+    set stream [open $::env(REFERENCE_TABLE)]
+    set reference [dict create]
+    set reference_worst ""
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^worst (\S+)$} $line -> value]} {
+        set reference_worst $value
+      } elseif {[regexp {^port (\S+) (\S+)$} $line -> port value]} {
+        dict set reference $port $value
+      } else {
+        fail "cannot read '$line' in $::env(REFERENCE_TABLE)"
+      }
+    }
+    close $stream
+    if {$reference_worst eq "" || [dict size $reference] == 0} {
+      fail "no figures in $::env(REFERENCE_TABLE)"
+    }
+    read_flat
+    lassign [port_slacks $corner] worst slacks
+    if {[lsort [dict keys $slacks]] ne [lsort [dict keys $reference]]} {
+      fail "the ports differ from flat timing's"
+    }
+
+    # Compare the level's worst slack, then each port's, and give the worst
+    # at an input and an output that carries no clock
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    set check [dict get {SS setup FF hold} $corner]
+    set beyond {}
+    set largest 0.0
+    set largest_port ""
+    set worst_at [dict create input {INF INF} output {INF INF}]
+    dict set slacks "the level" $worst
+    dict set reference "the level" $reference_worst
+    dict for {port slack} $slacks {
+      set flat [dict get $reference $port]
+      if {$slack eq "INF" || $flat eq "INF"} {
+        if {$slack ne $flat} {
+          lappend beyond [list 1e30 "$port $slack ps, flat $flat ps"]
+        }
+        continue
+      }
+      if {![string is double -strict $slack] || ![string is double -strict $flat]} {
+        fail "cannot compare '$slack' with '$flat' at $port"
+      }
+      set difference [expr {$slack - $flat}]
+      if {abs($difference) >= abs($largest)} {
+        set largest $difference
+        set largest_port $port
+      }
+      if {abs($difference) > $tolerance} {
+        lappend beyond [list [expr {abs($difference)}] [format "%s %.2f ps, flat %.2f ps" $port $slack $flat]]
+      }
+      if {$port ne "the level" && $port ni $clock_ports} {
+        set direction [get_property [get_ports $port] direction]
+        lassign [dict get $worst_at $direction] least flat_least
+        if {$least eq "INF" || $slack < $least} {
+          set least $slack
+        }
+        if {$flat_least eq "INF" || $flat < $flat_least} {
+          set flat_least $flat
+        }
+        dict set worst_at $direction [list $least $flat_least]
+      }
+    }
+    say [format "%s %s worst slack %.2f ps, flat %.2f ps" $corner $check $worst $reference_worst]
+    foreach direction {input output} {
+      lassign [dict get $worst_at $direction] least flat_least
+      say "$corner $check worst at an $direction [format_slack $least] ps, flat [format_slack $flat_least] ps"
+    }
+    say [format "%s %s largest difference %.4f ps at %s over %d ports, allowed %.1f ps" \
+      $corner $check $largest $largest_port [expr {[dict size $slacks] - 1}] $tolerance]
+    foreach item [lrange [lsort -real -decreasing -index 0 $beyond] 0 4] {
+      say "beyond the tolerance: [lindex $item 1]"
+    }
+    if {[llength $beyond] > 0} {
+      fail "[llength $beyond] slacks differ from flat timing by more than $tolerance ps"
+    }
+    pass "times as flat timing at $corner within $tolerance ps"
   }
 
   default {

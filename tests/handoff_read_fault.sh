@@ -26,18 +26,31 @@ new_case() {
   cp "$source_dir/$damaged" "$case_dir/$damaged"
 }
 
-# Expect the read-back to fail on the damaged file: expect_fail NAME FILE CHECKS
+# Expect the read-back to fail on the damaged file, and where given, with the
+# text in its output: expect_fail NAME FILE CHECKS [TEXT]. Damaged constraints
+# are read back alone, since every other mode times as before.
 expect_fail() {
-  local name=$1 file=$2 checks=$3
+  local name=$1 file=$2 checks=$3 text=${4:-}
   local log=$work/$name.log
+  local select=""
+  if [[ $file == sdc/* ]]; then
+    select=$(basename "$file" .sdc)
+  fi
   echo "fault $name: reading back with $checks"
-  if env HANDOFF_DIR="$work/$name" LOG_DIR="$work/$name/read" CHECKS="$checks" \
+  if env HANDOFF_DIR="$work/$name" LOG_DIR="$work/$name/read" CHECKS="$checks" SDC_SELECT="$select" \
       bash scripts/handoff_read.sh > "$log" 2>&1; then
     echo "fault $name: not caught"
     status=1
+  elif [ -n "$text" ] && ! grep -qF -- "$text" "$log"; then
+    echo "fault $name: failed without '$text'"
+    status=1
   elif grep -q "^handoff_read: FAIL $file" "$log" && grep -q "^HANDOFF READ FAIL$" "$log"; then
     echo "fault $name: caught, $(grep -m1 "^handoff_read: FAIL $file" "$log")"
-    { grep "^  \(\[\|Error\)" "$log"; grep "^  $file" "$log"; } | head -3 | cut -c1-200 | sed 's/^/  /'
+    if [ -n "$text" ]; then
+      grep -F -- "$text" "$log" | head -3 | cut -c1-200 | sed 's/^/  /'
+    else
+      { grep "^  \(\[\|Error\)" "$log"; grep "^  $file" "$log"; } | head -3 | cut -c1-200 | sed 's/^/  /'
+    fi
   else
     echo "fault $name: failed without a FAIL line for $file"
     status=1
@@ -133,6 +146,25 @@ sed -i '0,/^\(set_input_delay .* -max\) /s//\1 -reference_pin [get_pins {u_issue
 grep -q -- '-reference_pin' $work/$name/$file || { echo "fault $name: could not damage $file"; exit 1; }
 damage $name $file
 expect_fail $name $file sdc
+
+# Take the common-path credit out of one output's number again, which only
+# the comparison with flat timing sees
+name=sdc_credit
+file=sdc/fex_cluster.func.sdc
+new_case $name $file
+awk '!done && $1 == "set_output_delay" && $5 == "{core_clk}]" && $6 == "-max" && $NF == "{sch_op[0]}]" {
+  $2 = sprintf("%.4f", $2 + 30); done = 1 } { print }' "$source_dir/$file" > $work/$name/$file
+damage $name $file
+expect_fail $name $file sdc "sdc/fex_cluster.func.sdc:SS beyond the tolerance: sch_op[0] "
+
+# Drop the bounds of the outputs that the APB registers drive in func, so that
+# the core clock's bound counts their numbers from the ideal edge
+name=sdc_bound
+file=sdc/fex_cluster.func.sdc
+new_case $name $file
+grep -v '^set_max_delay .* -to \[get_ports {scan_out' "$source_dir/$file" > $work/$name/$file
+damage $name $file
+expect_fail $name $file sdc "sdc/fex_cluster.func.sdc:SS beyond the tolerance: scan_out["
 
 # Leave out the flat netlist
 name=flat_missing

@@ -27,12 +27,11 @@ source constraints/fex_cluster.common.sdc
 source constraints/fex_cluster.ports_at_speed.sdc
 source constraints/fex_cluster.ports_shift.sdc
 
-# Test inputs from the south pins, which the tester holds for many cycles
-set test_inputs [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_outside -max 0 -add_delay $test_inputs
-set_input_delay {*}$core_outside -min 0 -add_delay $test_inputs
-set_input_delay {*}$shift_outside -max 0 -add_delay $test_inputs
-set_input_delay {*}$shift_outside -min 0 -add_delay $test_inputs
+# Every sign-off mode holds test_mode and scan_en constant, so no path starts at
+# them. They are left free here only so that both arms of the reset and scan
+# muxes are timed. Timed against a core period, they drew setup and hold repair
+# onto paths that no mode has.
+set_false_path -from [get_ports {test_mode scan_en}]
 
 # The settings and the counter select cross as held values, which the core takes
 # only after a toggle or a request has passed two synchronizer flops, so one core

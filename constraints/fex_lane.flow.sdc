@@ -17,7 +17,6 @@ set scan_input_delay 400
 set scan_output_delay 676
 source constraints/fex_lane.boundary.sdc
 
-# Scan enable from the south pins
-set test_inputs [get_ports scan_en]
-set_input_delay {*}$outside -max 620 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
+# Every sign-off mode holds scan_en constant, so no path starts at it. Timed
+# against the core clock, it drew setup and hold repair onto paths that no mode has.
+set_false_path -from [get_ports scan_en]

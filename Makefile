@@ -81,7 +81,7 @@ $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.inputs
 $(eval $(call stage,$(LANE_DIR),floorplan,flow/floorplan_tile.tcl,$(LANE_DIR)/synth.v $(LANE_SDC_ALL),$(LANE_ENV)))
 $(eval $(call stage,$(LANE_DIR),scan,flow/scan_swap.tcl,$(LANE_DIR)/floorplan.odb,$(LANE_ENV)))
 $(eval $(call stage,$(LANE_DIR),grid,flow/grid_tile.tcl,$(LANE_DIR)/scan.odb,$(LANE_ENV)))
-$(eval $(call stage,$(LANE_DIR),global_place,flow/global_place.tcl,$(LANE_DIR)/grid.odb,$(LANE_ENV)))
+$(eval $(call stage,$(LANE_DIR),global_place,flow/global_place.tcl,$(LANE_DIR)/grid.odb flow/apb_place.tcl,$(LANE_ENV)))
 $(eval $(call stage,$(LANE_DIR),stitch,flow/scan_stitch.tcl,$(LANE_DIR)/global_place.odb,$(LANE_ENV)))
 $(eval $(call stage,$(LANE_DIR),place,flow/detail_place.tcl,$(LANE_DIR)/stitch.odb,$(LANE_ENV)))
 $(eval $(call stage,$(LANE_DIR),cts,flow/cts.tcl,$(LANE_DIR)/place.odb,$(LANE_ENV)))
@@ -123,7 +123,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs
 $(eval $(call stage,$(TOP_DIR),floorplan,flow/floorplan_top.tcl,$(TOP_DIR)/synth.v $(TOP_SDC_ALL) $(LANE_VIEWS),$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),scan,flow/scan_swap.tcl,$(TOP_DIR)/floorplan.odb,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),grid,flow/grid_top.tcl,$(TOP_DIR)/scan.odb,$(TOP_ENV)))
-$(eval $(call stage,$(TOP_DIR),global_place,flow/global_place.tcl,$(TOP_DIR)/grid.odb,$(TOP_ENV)))
+$(eval $(call stage,$(TOP_DIR),global_place,flow/global_place.tcl,$(TOP_DIR)/grid.odb flow/apb_place.tcl,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),stitch,flow/scan_stitch.tcl,$(TOP_DIR)/global_place.odb,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),place,flow/detail_place.tcl,$(TOP_DIR)/stitch.odb,$(TOP_ENV)))
 $(eval $(call stage,$(TOP_DIR),cts,flow/cts.tcl,$(TOP_DIR)/place.odb $(LANE_VIEWS) flow/clock_trunk.tcl,$(TOP_ENV)))
@@ -241,6 +241,30 @@ own-check-faults:
 	bash tests/cell_breakdown_fault.sh $(BUILD)
 	$(OWN_CHECK_ENV) bash tests/crosstalk_bound_fault.sh $(BUILD)
 	bash tests/release_goals_fault.sh
+	$(MAKE) --no-print-directory tile-budgets-fault
+
+# The tile's minimum input delays against the earliest arrivals that the routed
+# top gives, with the top's budgets from flat timing's session
+.PHONY: tile-budgets tile-budgets-fault
+tile-budgets:
+	TIMER=$(PNR_EXE) THREADS=4 python3 scripts/tile_budgets.py --sdc-dir $(BUILD)/flat_timing/budgets \
+	  --signoff-dir $(BUILD)/signoff/$(LANE) --out $(BUILD)/tile_budgets
+tile-budgets-fault: hold-trace
+	TIMER=$(PNR_EXE) THREADS=4 bash tests/tile_budgets_fault.sh
+
+# Hold buffers traced to their paths at FF, and power by group from the sign-off
+# runs (records, not checks)
+.PHONY: hold-trace power-groups
+hold-trace:
+	TIMER=$(PNR_EXE) python3 scripts/hold_trace.py --level $(LANE) --db $(LANE_DIR)/final.odb \
+	  --spef $(LANE_DIR)/final.spef --threads 4 --out $(BUILD)/hold_trace/$(LANE)
+	TIMER=$(PNR_EXE) python3 scripts/hold_trace.py --level $(TOP) --db $(TOP_DIR)/final.odb \
+	  --spef $(TOP_DIR)/final.spef --macro-lib $(LANE_DIR)/$(LANE).ff.lib --threads 4 --out $(BUILD)/hold_trace/$(TOP)
+power-groups:
+	python3 scripts/power_groups.py --design $(LANE) --power $(BUILD)/signoff/$(LANE)/power/instances.tsv \
+	  --build $(BUILD) --out $(BUILD)/power_groups/$(LANE).tsv
+	python3 scripts/power_groups.py --design $(TOP) --power $(BUILD)/signoff/$(TOP)/power/instances.tsv \
+	  --build $(BUILD) --out $(BUILD)/power_groups/$(TOP).tsv
 
 # The release's goals on the own checks' figures and the drop record, which
 # read the reports of the steps before them and never rebuild anything
@@ -271,8 +295,8 @@ shift-ir-fault:
 
 # Sign-off of both levels, then the project's own checks on them. Every step
 # runs, and the target fails if any of them failed.
-OWN_CHECKS := flat-timing clock-tree cell-mix cell-breakdown crosstalk-bound shift-sim xcheck shift-ir equiv-top \
-  release-goals
+OWN_CHECKS := flat-timing tile-budgets clock-tree cell-mix cell-breakdown crosstalk-bound shift-sim xcheck shift-ir \
+  equiv-top release-goals
 .PHONY: signoff signoff-lane signoff-top
 signoff: gds
 	@failed=0; \

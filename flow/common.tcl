@@ -201,6 +201,11 @@ proc report_clock_spread {stage clock corner} {
     [expr {$latest - $earliest}]]
 }
 
+# Hold repair options that the level's settings ask for
+proc hold_repair_options {} {
+  return [expr {$::hold_missed_only ? {-hold_missed_only} : {}}]
+}
+
 # Masters of every placed cell but fillers, by instance name
 proc cell_masters {} {
   set masters [dict create]

@@ -71,7 +71,7 @@ trace_step cts setup_repair setup {repair_timing -setup -setup_margin $setup_mar
 set area_before_hold [report_size cts_setup]
 trace_step cts hold_repair hold {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
-    -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+    -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count {*}[hold_repair_options]
 }
 detailed_placement
 optimize_mirroring

@@ -322,7 +322,9 @@ if {[dict size $failures] == 0} {
 
 # Bound crosstalk where the level asks for it. Sign-off times no crosstalk, so
 # setup is repaired once more with the spine's long nets' coupling counted twice
-# at the slow corner, as if every neighbour switched the other way at once. The
+# at the slow corner, as if every neighbour switched the other way at once, and
+# hold with their coupling taken out at the fast corner, as if every neighbour
+# switched with the net. The
 # SPEF lists each coupling in both nets' sections and the reader grounds it on
 # the net whose section it reads, so the other net keeps its side once. The
 # repair only sizes cells: buffering for the doubled load took 2,659 cells at
@@ -335,6 +337,8 @@ for {set round 1} {$round <= $eco_crosstalk_rounds} {incr round} {
   foreach mode $eco_modes {
     read_spef -corner $mode_scene($mode,SS) -coupling_reduction_factor $eco_crosstalk_coupling \
       $build_dir/spine_nets.spef
+    read_spef -corner $mode_scene($mode,FF) -coupling_reduction_factor $eco_crosstalk_hold_coupling \
+      $build_dir/spine_nets.spef
   }
   puts "eco: crosstalk round $round on [llength $nets] spine nets of $eco_crosstalk_length um or more"
   set crosstalk_failures {}
@@ -343,7 +347,13 @@ for {set round 1} {$round <= $eco_crosstalk_rounds} {incr round} {
     puts [format "eco: crosstalk round %d, %s SS setup worst slack %.1f ps with coupling counted %s times" \
       $round $mode $worst $eco_crosstalk_coupling]
     if {$worst < $eco_setup_margin} {
-      dict set crosstalk_failures $mode setup
+      dict lappend crosstalk_failures $mode setup
+    }
+    set worst [sta::worst_slack -min -scene $mode_scene($mode,FF)]
+    puts [format "eco: crosstalk round %d, %s FF hold worst slack %.1f ps with coupling counted %s times" \
+      $round $mode $worst $eco_crosstalk_hold_coupling]
+    if {$worst < $eco_crosstalk_hold_margin} {
+      dict lappend crosstalk_failures $mode hold
     }
   }
   if {[dict size $crosstalk_failures] == 0} {

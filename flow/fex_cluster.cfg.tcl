@@ -66,6 +66,11 @@ set crosstalk_repair 0
 # setup swung by 100 ps between two global routes of the same placement.
 set global_place_resize 0
 set place_density 0.55
+# The APB registers stay in the south end of the west strip, the rows nearest
+# their pins
+set apb_clock apb_clk
+set apb_region_width 5.4
+set apb_region_height 16.2
 set routing_layers M2-M7
 
 # Clock tree
@@ -96,6 +101,10 @@ set trunk_ndr_spacing {M5:M7 *2}
 set setup_margin 10
 set hold_margin 6
 set hold_buffer_percent 8
+# Pad only the ends that miss the margin. Kept in hand at ends that met it, the
+# padding put 1,852 hold buffers on the top's global routes against 27 ends
+# that missed.
+set hold_missed_only 1
 
 # Routing
 set routing_adjustment 0.25
@@ -122,3 +131,6 @@ set eco_crosstalk_rounds 3
 set eco_crosstalk_coupling 2
 set eco_crosstalk_length 75
 set eco_crosstalk_repair_margin 15
+# and hold again with their coupling taken out at FF, with hold buffers
+set eco_crosstalk_hold_coupling 0
+set eco_crosstalk_hold_margin 2

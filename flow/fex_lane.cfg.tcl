@@ -39,7 +39,10 @@ set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213}
 
 # Placement
 set crosstalk_repair 0
-set global_place_resize 1
+# Leave the netlist alone while cells spread, as at the top. The repair inside
+# global placement left 2,808 of its repeaters in the routed tile, and without it
+# the tile routed with 487 cells fewer and the same setup slack.
+set global_place_resize 0
 set place_density 0.62
 set routing_layers M2-M6
 
@@ -58,6 +61,7 @@ set clock_trunk 0
 set setup_margin 10
 set hold_margin 6
 set hold_buffer_percent 8
+set hold_missed_only 1
 
 # Routing
 set routing_adjustment 0.25

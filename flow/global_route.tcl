@@ -20,7 +20,7 @@ if {$repair_design_after_global_route} {
 trace_step global_route setup_repair setup {repair_timing -setup -setup_margin $setup_margin}
 trace_step global_route hold_repair hold {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
-    -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+    -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count {*}[hold_repair_options]
 }
 detailed_placement
 check_placement

@@ -23,23 +23,32 @@ sdc = ["constraints/fex_lane.capture.sdc"]
 # Port budgets of the tile, from the plan's timing budgets, in every mode
 [[timing.port]]
 name = ["in_valid", "in_op*", "in_execute", "in_mark"]
-input_ns = [0.0, 0.550]
+input_ns = [0.040, 0.550]
 
 [[timing.port]]
-name = ["remote_write*", "remote_rd*", "remote_data*", "wb_rd*", "wb_data*"]
-input_ns = [0.0, 0.700]
+name = ["remote_write*", "remote_rd*", "remote_data*"]
+input_ns = [0.045, 0.700]
+
+[[timing.port]]
+name = ["wb_rd*", "wb_data*"]
+input_ns = [0.020, 0.700]
 
 [[timing.port]]
 name = ["wb_accept*"]
-input_ns = [0.0, 0.600]
+input_ns = [0.055, 0.600]
 
 [[timing.port]]
-name = ["stall", "flush", "rst_n"]
+name = ["stall", "flush"]
+input_ns = [0.040, 0.620]
+
+[[timing.port]]
+name = ["rst_n"]
 input_ns = [0.0, 0.620]
 
 [[timing.port]]
 name = ["out_valid", "out_op*", "out_done", "out_taken", "out_write"]
 output_ns = [0.0, 0.941]
+load_ff = 70.0
 
 [[timing.port]]
 name = ["scan_in*"]

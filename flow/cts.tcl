@@ -53,7 +53,7 @@ estimate_parasitics -placement
 trace_step cts clock_tree none {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew -apply_ndr $clock_ndr
+    -max_skew $clock_max_skew -apply_ndr $clock_ndr {*}[expr {[info exists clock_max_slew] ? [list -max_slew $clock_max_slew] : {}}]
 }
 
 # Read the constraints again behind the tree, once the wires are estimated,
@@ -67,7 +67,7 @@ report_clock_spread cts_tree core_clk slow
 report_clock_spread cts_tree core_clk fast
 
 # Repair setup, then hold, at both corners
-trace_step cts setup_repair setup {repair_timing -setup -setup_margin $setup_margin}
+trace_step cts setup_repair setup {repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options}
 set area_before_hold [report_size cts_setup]
 trace_step cts hold_repair hold {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \

@@ -97,33 +97,38 @@ set trunk_mux_offset 3.0
 set trunk_ndr_width {M5:M7 *2}
 set trunk_ndr_spacing {M5:M7 *2}
 
-# Repair behind the tree
-set setup_margin 10
-set hold_margin 6
+# Repair behind the tree. The margins keep flat timing at release 1.2's +22.4 ps
+# of setup at SS and +7.2 ps of hold at FF, with a few ps to spare.
+set setup_margin 25
+set hold_margin 9
 set hold_buffer_percent 8
 # Pad only the ends that miss the margin. Kept in hand at ends that met it, the
 # padding put 1,852 hold buffers on the top's global routes against 27 ends
 # that missed.
 set hold_missed_only 1
+# Setup repair keeps the limit repair's buffers. Free to take them out, it took
+# out up to 2,602 on the broadcast and write-back nets and put in twice as many,
+# on nets with no failing end; kept, the tree's repair added 5 cells.
+set setup_repair_options {-skip_buffer_removal}
 
 # Routing
 set routing_adjustment 0.25
 set repair_design_after_global_route 1
 set routed_limit_repair 1
 set droute_end_iterations 64
-set routed_setup_margin 5
-set routed_hold_margin 6
+set routed_setup_margin 25
+set routed_hold_margin 9
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO
 set eco_modes {func shift capture}
-# The router's extracted setup slack reads about 17 ps below sign-off's here,
-# and its hold slack 1 ps above
-set eco_setup_margin 0
-set eco_hold_margin 2
-set eco_repair_setup_margin 5
-set eco_repair_hold_margin 4
+# The router's extracted slack reads within 1 ps of flat timing on the top's
+# worst paths, and its setup about 17 ps below sign-off's
+set eco_setup_margin 23
+set eco_hold_margin 8
+set eco_repair_setup_margin 28
+set eco_repair_hold_margin 10
 set eco_repair_design 1
 # Repair setup again with the coupling of the spine's nets of 75 um or more
 # counted twice at SS, up to this many rounds, to bound crosstalk there

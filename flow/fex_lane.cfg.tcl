@@ -51,17 +51,23 @@ set clock_mux_pattern ""
 set clock_routing_layers M4-M6
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 24
-set clock_cluster_diameter 20
+# Leaves drive up to 32 registers at a slew of 50 ps at SS, within the 60 ps
+# at TT that sign-off allows. At the tools' own 33 ps the tree took 840 buffers
+# for 3,580 registers, most leaves driving three to five.
+set clock_cluster_size 32
+set clock_cluster_diameter 25
+set clock_max_slew 50
 set clock_max_skew 30
 set clock_ndr root_only
 set clock_trunk 0
 
-# Repair behind the tree
+# Repair behind the tree. Hold inside the tile reads a few ps lower in flat
+# timing than alone, so its margin keeps flat hold at FF over +7.2 ps.
 set setup_margin 10
-set hold_margin 6
+set hold_margin 9
 set hold_buffer_percent 8
 set hold_missed_only 1
+set setup_repair_options {}
 
 # Routing
 set routing_adjustment 0.25
@@ -69,7 +75,7 @@ set repair_design_after_global_route 1
 set routed_limit_repair 1
 set droute_end_iterations 64
 set routed_setup_margin 5
-set routed_hold_margin 6
+set routed_hold_margin 9
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
@@ -80,9 +86,9 @@ set eco_modes {func shift capture}
 # arrival for output budgets, and its hold slack reads 2 ps above. A mode
 # therefore fails on setup only under 0, and on hold under the routed margin.
 set eco_setup_margin 0
-set eco_hold_margin 6
+set eco_hold_margin 9
 set eco_repair_setup_margin 5
-set eco_repair_hold_margin 8
+set eco_repair_hold_margin 11
 set eco_repair_design 1
 set eco_crosstalk_rounds 0
 set eco_crosstalk_coupling 1

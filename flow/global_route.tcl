@@ -17,7 +17,7 @@ trace_start global_route
 if {$repair_design_after_global_route} {
   trace_step global_route limit_repair limits {repair_design}
 }
-trace_step global_route setup_repair setup {repair_timing -setup -setup_margin $setup_margin}
+trace_step global_route setup_repair setup {repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options}
 trace_step global_route hold_repair hold {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
     -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count {*}[hold_repair_options]

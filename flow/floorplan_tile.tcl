@@ -27,8 +27,10 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Insert well taps and end caps
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+# Insert well taps. The kit asks for a tap within 30 um along both wells of each
+# cell, which the taps meet alone, so the rows get no end caps.
+tapcell -distance $tap_distance -tapcell_master $tap_cell
+puts "floorplan: taps without end caps"
 
 # Put the clock pin at the middle of the pin edge
 set pin_y [expr {$pin_edge eq "top" ? $die_height : 0}]

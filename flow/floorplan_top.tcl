@@ -73,9 +73,10 @@ foreach row [$block getRows] {
   odb::dbRow_create $block ${name}_east $site_master $east_x $y $orient HORIZONTAL $east_sites $site_width
 }
 
-# Insert well taps and end caps
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $tile_halo -halo_width_y $tile_halo
+# Insert well taps. The kit asks for a tap within 30 um along both wells of each
+# cell, which the taps meet alone, so the rows get no end caps.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $tile_halo -halo_width_y $tile_halo
+puts "floorplan: taps without end caps"
 
 # Put clock and reset at the southwest corner
 set offset $corner_pin_offset

@@ -31,6 +31,7 @@ LIMIT_REPAIR_NAME = re.compile(r"^(max_length|load_slew|max_cap|max_fanout|wire|
 EVENTS = {
     "endcaps": re.compile(r"\[INFO TAP-0004\] Inserted (\d+) endcaps"),
     "taps": re.compile(r"\[INFO TAP-0005\] Inserted (\d+) tapcells"),
+    "no endcaps": re.compile(r"^floorplan: taps without end caps$"),
     "input buffers": re.compile(r"\[INFO RSZ-0027\] Inserted (\d+) \S+ input buffers"),
     "output buffers": re.compile(r"\[INFO RSZ-0028\] Inserted (\d+) \S+ output buffers"),
     "limit repair buffers": re.compile(r"\[INFO RSZ-0038\] Inserted (\d+) buffers in \d+ nets"),
@@ -248,7 +249,13 @@ def analyse_level(build, design, block_master):
         raise BreakdownError(f"{path}: {instances} instances, the netlist holds {len(synthesis) + len(blocks)}")
     rows.append(("synthesis", "netlist", "synthesis cells", len(synthesis), 0))
     taps = int(find_one(logs["floorplan"], EVENTS["taps"], path, "the tap cells").group(1))
-    endcaps = int(find_one(logs["floorplan"], EVENTS["endcaps"], path, "the end caps").group(1))
+    # A floorplan says so where it inserts no end caps
+    if any(EVENTS["no endcaps"].search(line) for line in logs["floorplan"]):
+        if any(EVENTS["endcaps"].search(line) for line in logs["floorplan"]):
+            raise BreakdownError(f"{path}: end caps inserted where the floorplan says there are none")
+        endcaps = 0
+    else:
+        endcaps = int(find_one(logs["floorplan"], EVENTS["endcaps"], path, "the end caps").group(1))
     rows.append(("floorplan", "tapcell", "taps and end caps", taps + endcaps, 0))
 
     # Scan swap keeps names, and adds an inverter only where a flop needs Q

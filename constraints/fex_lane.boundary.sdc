@@ -11,14 +11,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $tile_clock]
 
 # Every data input is driven by a register of the top or of another tile across
-# the spine, so its minimum delay is the least arrival that the routed top gives,
-# with the coupling of the top's wires taken out, less 5 ps (Migmatite-FEX
+# the spine, so its minimum delay is the least that the routed top gives, with
+# the coupling of the top's wires taken out, less 5 ps (Migmatite-FEX
 # constraints, section "Tile budgets")
 
 # Issue register in the spine
 set issue_inputs [get_ports {in_valid in_op* in_execute in_mark}]
 set_input_delay {*}$outside -max 550 $issue_inputs
-set_input_delay {*}$outside -min 40 $issue_inputs
+set_input_delay {*}$outside -min 30 $issue_inputs
 
 # Other tiles' R1, across up to 420 um of spine
 set remote_inputs [get_ports {remote_write* remote_rd* remote_data*}]
@@ -38,22 +38,22 @@ set_input_delay {*}$outside -min 55 $accept_inputs
 # Stall and flush registers at the east end
 set control_inputs [get_ports {stall flush}]
 set_input_delay {*}$outside -max 620 $control_inputs
-set_input_delay {*}$outside -min 40 $control_inputs
+set_input_delay {*}$outside -min 35 $control_inputs
 
 # Core reset, which comes straight from its pin in test mode
 set reset_inputs [get_ports rst_n]
 set_input_delay {*}$outside -max 620 $reset_inputs
 set_input_delay {*}$outside -min 0 $reset_inputs
 
-# R1 to the other tiles' kept stage and the east output register, with the
-# largest load that the routed top puts on one
+# R1 to the other tiles' kept stage and the east output register, with the load
+# that the routed top puts on 95% of them
 set result_outputs [get_ports {out_valid out_op* out_done out_taken out_write}]
-set_load 70 $result_outputs
+set_load 50 $result_outputs
 set_output_delay {*}$outside -max 941 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # Scan chains, with the mode's budget
 set_input_delay {*}$outside -max $scan_input_delay [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min $scan_input_min_delay [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_output_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -6,7 +6,8 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Drivers and loads. An output drives the top's wire up to its first repeater,
-# at most about 75 um or 14 fF, and that repeater's input.
+# at most about 75 um or 14 fF, and that repeater's input. The result outputs get
+# the load that the routed top gives them in the boundary file.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 15 [all_outputs]
 
@@ -14,6 +15,8 @@ set_load 15 [all_outputs]
 # too. scan_out keeps the shift mode's 465 ps inside the tile.
 set tile_clock core_clk
 set scan_input_delay 400
+# As in shift, where the routed top gave scan_in as little as -7.8 ps
+set scan_input_min_delay -10
 set scan_output_delay 676
 source constraints/fex_lane.boundary.sdc
 

@@ -9,7 +9,8 @@ set_clock_uncertainty -hold 8 [get_clocks shift_clk]
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads. An output drives the top's wire up to its first repeater,
-# at most about 75 um or 14 fF, and that repeater's input.
+# at most about 75 um or 14 fF, and that repeater's input. The result outputs get
+# the load that the routed top gives them in the boundary file.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 15 [all_outputs]
 
@@ -18,5 +19,7 @@ set_load 15 [all_outputs]
 # only 1 ns after its own.
 set tile_clock shift_clk
 set scan_input_delay 1300
+# The routed top gave scan_in as little as -7.8 ps in shift, coupling taken out
+set scan_input_min_delay -10
 set scan_output_delay 3500
 source constraints/fex_lane.boundary.sdc

@@ -33,10 +33,10 @@ Clocks and modes
 
 The clocks and the case analysis of each mode follow the Migmatite-FEX plan, section "Levels, clocks and modes".
 Every clock has 35 ps of setup and 8 ps of hold uncertainty. Cell and net delays are derated by 5% early and late.
-Every input is driven by a ``BUFx4_ASAP7_75t_R``. A top output carries 5 fF. A tile output carries 15 fF, which is
-the top's wire up to a first repeater about 75 um from the pin (14 fF on M4 to M6) and that repeater's input. The
-top's layout does not hold to it: on the worst paths of run 016 a tile output drives 5 to 44 fF, which the top's
-sign-off times through the tile's Liberty view.
+Every input is driven by a ``BUFx4_ASAP7_75t_R``. A top output carries 5 fF. A tile's result output carries 50 fF,
+the load that release 1.2's routed top puts on 95% of them (48.6 fF; median 21.3 fF, largest 69.3 fF at
+``u_lane3/out_op[47]``), so that its drivers are sized for nearly every place in the top, and the top's own repair
+buffers the few heavier nets. The other tile outputs carry 15 fF.
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +166,49 @@ goes to the top. The rest is left inside the tile.
 A broadcast therefore adds up to the cycle: 200 ps in the source tile, 500 ps of spine, 441 ps in the receiving tile
 and 35 ps of uncertainty. In shift the functional ports keep the same delays against the 4 ns shift clock. The
 budgets hold no separate share for clock skew between the levels. Flat timing of the final layout checks the sum.
+
+Tile budgets
+~~~~~~~~~~~~
+
+The minimum input delays come from release 1.2's routed top. Every tile data input is driven by a register of the
+top or of another tile through the spine's wires and repeaters, so it changes well after the tile's clock edge. The
+top was read flat with both levels' parasitics at FF in each mode, once as extracted and once with the coupling of
+the top's wires taken out, as if every neighbour switched with the net. For each bit of all eight tiles the figure
+is the minimum input delay at which the tile alone reads the same hold slack as flat timing at the first register
+behind the pin, so it counts the late clock at that register and the common-path credit as flat timing does. Each
+budget is the least figure over modes, tiles and bits with the coupling taken out, less 5 ps for the difference
+between the router's extraction and sign-off's, rounded down to 5 ps. The 8 ps of hold uncertainty stays in the
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - least figure at FF, coupling taken out
+     - minimum input delay
+   * - ``in_valid``, ``in_op``, ``in_execute``, ``in_mark``
+     - 39.7 ps (func and capture)
+     - 30 ps
+   * - ``remote_write``, ``remote_rd``, ``remote_data``
+     - 56.6 ps
+     - 45 ps
+   * - ``wb_rd``, ``wb_data``
+     - 27.2 ps
+     - 20 ps
+   * - ``wb_accept``
+     - 62.2 ps
+     - 55 ps
+   * - ``stall``, ``flush``
+     - 44.9 ps
+     - 35 ps
+   * - ``scan_in`` in shift
+     - -7.8 ps
+     - -10 ps
+
+``rst_n`` keeps a minimum delay of 0, because in shift and capture it comes straight from its pin and has no hold
+relation. ``scan_in`` keeps 0 in func and capture, where it carries nothing while ``scan_en`` is low. The figures belong to one layout, so ``make tile-budgets`` (``scripts/tile_budgets.py``), one of
+the checks of ``make signoff``, measures them again on every routed top and fails when a budget is kinder than the
+top gives with its coupling taken out.
 
 Exceptions
 ----------

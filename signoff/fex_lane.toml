@@ -20,10 +20,11 @@ sdc = ["constraints/fex_lane.shift.sdc"]
 name = "capture"
 sdc = ["constraints/fex_lane.capture.sdc"]
 
-# Port budgets of the tile, from the plan's timing budgets, in every mode
+# Port budgets of the tile in every mode: the maximum delays from the plan's timing
+# budgets, the minimum delays and the result outputs' load from release 1.2's routed top
 [[timing.port]]
 name = ["in_valid", "in_op*", "in_execute", "in_mark"]
-input_ns = [0.040, 0.550]
+input_ns = [0.030, 0.550]
 
 [[timing.port]]
 name = ["remote_write*", "remote_rd*", "remote_data*"]
@@ -39,7 +40,7 @@ input_ns = [0.055, 0.600]
 
 [[timing.port]]
 name = ["stall", "flush"]
-input_ns = [0.040, 0.620]
+input_ns = [0.035, 0.620]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -48,7 +49,7 @@ input_ns = [0.0, 0.620]
 [[timing.port]]
 name = ["out_valid", "out_op*", "out_done", "out_taken", "out_write"]
 output_ns = [0.0, 0.941]
-load_ff = 70.0
+load_ff = 50.0
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -261,6 +261,7 @@ hold-trace:
 	TIMER=$(PNR_EXE) python3 scripts/hold_trace.py --level $(TOP) --db $(TOP_DIR)/final.odb \
 	  --spef $(TOP_DIR)/final.spef --macro-lib $(LANE_DIR)/$(LANE).ff.lib --threads 4 --out $(BUILD)/hold_trace/$(TOP)
 power-groups:
+	@mkdir -p $(BUILD)/power_groups
 	python3 scripts/power_groups.py --design $(LANE) --power $(BUILD)/signoff/$(LANE)/power/instances.tsv \
 	  --build $(BUILD) --out $(BUILD)/power_groups/$(LANE).tsv
 	python3 scripts/power_groups.py --design $(TOP) --power $(BUILD)/signoff/$(TOP)/power/instances.tsv \

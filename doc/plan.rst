@@ -997,12 +997,22 @@ register is added. The ECO copied 259 cells, added 12 in repair and removed 178,
 estimate of 150 to 250, of which 84 are inverters for nets whose routed form has the other polarity. It moved no
 cell and rerouted 1,179 nets, and every goal above holds (run 018).
 
+Release 1.3 folds the change into ``rtl/``, ``model/`` and ``tb/``, whose top synthesizes byte for byte to the
+patched netlist, and rebuilds both levels. Release 1.2 stays buildable from its own commit (``dd69190``), with its
+patches and ECO configuration. A later functional change starts from release 1.3's routed top in the same way: its
+patches go into ``eco/``, ``make eco-sources eco-synth eco-patch eco eco-gds`` applies them to a copy of the
+sources, synthesizes that copy with the release's script and places the patch on ``build/fex_cluster/final.odb``,
+and its sign-off configuration is written from release 1.2's (``git show dd69190:signoff/fex_cluster_eco.toml``)
+with the new release's routed DEF under ``[frozen]``, the removed cells as exceptions and goals derived from the
+change's estimate. ``make eco-own-checks`` runs the own checks on the ECO top. The planner stops on a new
+register, whose scan stitching is not written.
+
 Verification
 ------------
 
 The self-checking testbench drives the cluster against a reference model written from the Migmatite-FEX
-interface. It has these runs, each named by ``test=<name>``. ``tb/`` and ``model/`` are release 1.1's, and release
-1.2's patch in ``eco/`` adds the counter clear's cases to two of the runs, so that the run list stays the same.
+interface. It has these runs, each named by ``test=<name>``. Release 1.2 added the counter clear's cases to two of
+the runs, so that the run list stayed the same, and release 1.3 folds them into ``tb/`` and ``model/``.
 
 .. list-table::
    :header-rows: 1
@@ -1029,7 +1039,7 @@ interface. It has these runs, each named by ``test=<name>``. ``tb/`` and ``model
        the first cycle after each reset ends
    * - ``reset_minimum``
      - both resets at their minimum length from a random start state, alone and together, and in each cycle of a
-       settings transfer and of a counter snapshot. With release 1.2's patch it goes on with counter clears: during
+       settings transfer and of a counter snapshot. It goes on with counter clears: during
        a core reset, a core reset started in each core cycle of a clear's handshake, an APB reset in each APB cycle
        of a clear's wait, a clear as the first access after each reset, and both resets at minimum length during a
        clear
@@ -1038,7 +1048,7 @@ interface. It has these runs, each named by ``test=<name>``. ``tb/`` and ``model
    * - ``review``
      - the directed cases of the design review's findings R1 to R4 and the write-back cases of the interface
    * - ``apb``
-     - every register, failed accesses and counter reads back to back. With release 1.2's patch it goes on with
+     - every register, failed accesses and counter reads back to back. It goes on with
        counter clears in full traffic with every lane and write-back port busy and in a long stall, each followed by
        reads of all five counters, clears and reads back to back, writes with bit 0 low, reads of 0x00C, and a clear
        with the cluster idle

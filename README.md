@@ -19,7 +19,7 @@ clears the five event counters without a core reset, as a functional ECO on rele
 019, see Release 1.2 below). The tile, the top's floorplan, pins, grid and clock tree are release 1.1's. Release 1.1
 is commit `b4bcf9a` (run 017) and release 1.0 commit `8d36b84` (run 012). The placed-instance estimate is still
 exceeded (see Open items). The RTL in `rtl/` is frozen at commit `7910df1` apart from two changes: commit
-`c289664`, which renumbers the scoreboard's vectors without changing the netlist, and commit `FOLDCOMMIT`, which
+`c289664`, which renumbers the scoreboard's vectors without changing the netlist, and commit `68050c5`, which
 folds release 1.2's counter clear into `rtl/`, `model/` and `tb/` (its patches, applied as they stood). The folded
 top synthesizes byte for byte to release 1.2's patched netlist. Release 1.3, a full rebuild of both levels from the
 folded sources, is in progress on this branch, and release 1.2 stays the signed-off release until it lands.

@@ -16,7 +16,7 @@ set_load 15 [all_outputs]
 set tile_clock core_clk
 set scan_input_delay 400
 # As in shift, where the routed top gave scan_in as little as -7.8 ps
-set scan_input_min_delay -10
+set scan_input_min_delay -15
 set scan_output_delay 676
 source constraints/fex_lane.boundary.sdc
 

@@ -184,26 +184,33 @@ clock.
    :header-rows: 1
 
    * - ports
-     - least figure at FF, coupling taken out
+     - least figure at FF, extracted
+     - with the coupling taken out
      - minimum input delay
    * - ``in_valid``, ``in_op``, ``in_execute``, ``in_mark``
-     - 39.7 ps (func and capture)
+     - 49.7 ps (func and capture)
+     - 39.7 ps
      - 30 ps
    * - ``remote_write``, ``remote_rd``, ``remote_data``
+     - 68.3 ps
      - 56.6 ps
      - 45 ps
    * - ``wb_rd``, ``wb_data``
+     - 38.1 ps (func and capture)
      - 27.2 ps
      - 20 ps
    * - ``wb_accept``
-     - 62.2 ps
+     - 80.6 ps (func and capture)
+     - 60.1 ps
      - 55 ps
    * - ``stall``, ``flush``
+     - 55.8 ps (func and capture)
      - 44.9 ps
      - 35 ps
    * - ``scan_in`` in shift
+     - -6.4 ps
      - -7.8 ps
-     - -10 ps
+     - -15 ps
 
 ``rst_n`` keeps a minimum delay of 0, because in shift and capture it comes straight from its pin and has no hold
 relation. ``scan_in`` keeps 0 in func and capture, where it carries nothing while ``scan_en`` is low. The figures belong to one layout, so ``make tile-budgets`` (``scripts/tile_budgets.py``), one of

@@ -18,6 +18,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MODES = ("func", "shift", "capture")
 MAX_THREADS = 4
 SCAN_PORTS = ("scan_in*", "scan_out*", "scan_en")
+# Inputs that are held in every mode, and those that may start no hold check flat. In test
+# mode the reset comes straight from its pin, whose hold the top does not time.
+HELD_INPUTS = ("scan_en",)
+UNTIMED_FLAT = {"rst_n": ("shift", "capture")}
 # Net capacitance from the timer and from the SPEF's own total, in fF
 CAP_TOLERANCE_FF = 0.01
 
@@ -56,7 +60,7 @@ def make_variables(names):
     return wanted
 
 
-# Port groups of the tile's sign-off configuration, scan ports apart
+# Port groups of the tile's sign-off configuration, scan outputs apart
 def port_groups(path):
     with open(path, "rb") as stream:
         config = tomllib.load(stream)
@@ -64,22 +68,28 @@ def port_groups(path):
     for entry in config.get("timing", {}).get("port", []):
         names = entry.get("name")
         names = [names] if isinstance(names, str) else names
-        if names == ["*"] or all(any(fnmatch.fnmatchcase(name, scan) for scan in SCAN_PORTS) for name in names):
+        modes = entry.get("modes", list(MODES))
+        if names == ["*"]:
             continue
         for key, kind in (("input_ns", "input"), ("output_ns", "output")):
-            if key in entry:
-                groups.append({"names": names, "kind": kind, "budget_ns": entry[key], "label": ", ".join(names)})
+            if key not in entry or (kind == "output" and all(is_scan(name) for name in names)):
+                continue
+            label = ", ".join(names)
+            if len(modes) < len(MODES):
+                label += f" ({', '.join(modes)})"
+            groups.append({"names": names, "kind": kind, "modes": modes, "label": label})
     if not groups:
         raise BudgetError(f"{path}: no port groups")
     return groups
 
 
-def group_of(port, groups, kind):
+# The port group of a port in a mode, or the first that names it in any mode
+def group_of(port, groups, kind, mode=None):
     bus = re.sub(r"\[\d+\]$", "", port)
-    found = [group for group in groups if group["kind"] == kind
+    found = [group for group in groups if group["kind"] == kind and (mode is None or mode in group["modes"])
              and any(fnmatch.fnmatchcase(bus, name) or fnmatch.fnmatchcase(port, name) for name in group["names"])]
-    if len(found) > 1:
-        raise BudgetError(f"{port} is in {len(found)} port groups")
+    if mode is not None and len(found) > 1:
+        raise BudgetError(f"{port} is in {len(found)} port groups in {mode}")
     return found[0] if found else None
 
 
@@ -118,19 +128,13 @@ def run_session(args, part, mode, corner, table, extra):
     return table
 
 
-# Fields of each kind of line in the sessions' tables, with the numbers among them
+# Fields of each kind of line in the sessions' tables, with the numbers among them. A size of
+# None takes two fields or more.
 LINE_KINDS = {
-    "clock": (5, [2, 3, 4]),
-    "reference": (4, [3]),
-    "signoff_reference": (4, [3]),
-    "clock_load": (5, [4]),
-    "input": (6, [2, 3, 5]),
-    "output": (2, []),
-    "flat_reference": (5, [4]),
-    "flat_clock_load": (5, [4]),
-    "arrival": (8, [7]),
-    "clock_pin": (5, [4]),
-    "load": (7, [4, 5, 6]),
+    "tile": {"reference": (4, [3]), "signoff_reference": (4, [3]), "minimum": (3, [2]),
+             "endpoint": (6, [5]), "output": (2, []), "constant": (3, []), "untimed": (None, [])},
+    "flat": {"slack": (7, [6]), "constant": (4, []), "untimed": (None, [])},
+    "top": {"load": (7, [4, 5, 6])},
 }
 
 
@@ -141,151 +145,99 @@ def read_lines(path, part):
             fields = line.rstrip("\n").split("\t")
             where = f"{path}:{count}"
             kind = fields[0]
-            key = kind
             if part == "flat" and kind.startswith("uncoupled_"):
-                key = kind[len("uncoupled_"):]
-            if part == "flat" and key in ("reference", "clock_load"):
-                key = "flat_" + key
-            if kind in ("constant", "unclocked"):
-                if len(fields) < 5:
-                    raise BudgetError(f"{where}: cannot parse the line '{line.strip()[:100]}'")
-                rows[kind].append(fields)
-                continue
-            if key not in LINE_KINDS:
+                kind = kind[len("uncoupled_"):]
+            if kind not in LINE_KINDS[part]:
                 raise BudgetError(f"{where}: cannot parse the line '{line.strip()[:100]}'")
-            size, numbers = LINE_KINDS[key]
-            if len(fields) != size:
+            size, numbers = LINE_KINDS[part][kind]
+            if (size is None and len(fields) < 2) or (size is not None and len(fields) != size):
                 raise BudgetError(f"{where}: cannot parse the line '{line.strip()[:100]}'")
             for index in numbers:
                 fields[index] = number(fields[index], where)
-            rows[kind].append(fields)
+            rows[fields[0]].append(fields)
     if not rows:
         raise BudgetError(f"{path}: empty table")
     return rows
 
 
-def read_clocks(rows, path):
-    clocks = {}
-    for _, name, period, rise, fall in rows["clock"]:
-        clocks[name] = {"period": period, "rise": rise, "fall": fall}
-    if not clocks:
-        raise BudgetError(f"{path}: no clocks")
-    return clocks
-
-
-# The capture edge that hold is checked against, for a launch from another edge
-def hold_edge(clocks, launch, edge, capture):
-    if launch not in clocks or capture not in clocks:
-        raise BudgetError(f"clock {launch} or {capture} is not defined")
-    period = clocks[capture]["period"]
-    if abs(clocks[launch]["period"] - period) > 1e-6:
-        raise BudgetError(f"{launch} reaches a tile input of {capture}, whose period differs, so no hold edge is read")
-    launched = clocks[launch][edge]
-    captured = clocks[capture]["rise"]
-    return captured + period * math.floor((launched - captured) / period + 1e-9)
-
-
-def read_tile(path, groups):
+def read_tile(path, groups, mode):
     rows = read_lines(path, "tile")
-    clocks = read_clocks(rows, path)
-    references = {fields[1]: (fields[2], fields[3]) for fields in rows["reference"]}
+    references = {(fields[1], fields[2]): fields[3] for fields in rows["reference"]}
     if len(references) != 1:
-        raise BudgetError(f"{path}: the inputs count from {len(references)} clocks, not one")
-    clock, (reference, reference_ps) = next(iter(references.items()))
-    clock_loads = [fields[4] for fields in rows["clock_load"] if fields[1] == clock]
-    if not clock_loads:
-        raise BudgetError(f"{path}: no clock arrival at the loads of the clock port")
-    inputs = collections.defaultdict(dict)
-    minimum = {}
-    for _, port, delay, port_ps, load, load_ps in rows["input"]:
-        inputs[port][load] = load_ps
-        minimum[port] = delay
-    for fields in rows["constant"] + rows["unclocked"]:
-        port = fields[2]
-        if not is_scan(port):
-            raise BudgetError(f"{path}: input {port} has no minimum input delay ({fields[0]})")
+        raise BudgetError(f"{path}: the inputs count from {len(references)} reference registers, not one")
+    (clock, reference), reference_ps = next(iter(references.items()))
+    minimum = {fields[1]: fields[2] for fields in rows["minimum"]}
+    endpoints = collections.defaultdict(dict)
+    for _, port, endpoint, role, _, slack in rows["endpoint"]:
+        if port not in minimum:
+            raise BudgetError(f"{path}: hold checks behind {port}, which has no minimum input delay")
+        endpoints[port][endpoint] = (slack, role)
+    constant = {fields[1]: fields[2] for fields in rows["constant"]}
+    for port in constant:
+        if port not in HELD_INPUTS:
+            raise BudgetError(f"{path}: input {port} is held at {constant[port]} in {mode}")
+    for fields in rows["untimed"]:
+        raise BudgetError(f"{path}: input {fields[1]} starts no hold check in the tile alone")
     outputs = [fields[1] for fields in rows["output"]]
-    for port in list(inputs) + outputs:
-        kind = "input" if port in inputs else "output"
-        if not is_scan(port) and group_of(port, groups, kind) is None:
-            raise BudgetError(f"{path}: {kind} {port} is in no port group of the configuration")
+    for port in endpoints:
+        if group_of(port, groups, "input", mode) is None:
+            raise BudgetError(f"{path}: input {port} is in no port group of the configuration in {mode}")
+    for port in outputs:
+        if not is_scan(port) and group_of(port, groups, "output", mode) is None:
+            raise BudgetError(f"{path}: output {port} is in no port group of the configuration in {mode}")
+    if not endpoints:
+        raise BudgetError(f"{path}: no input starts a hold check")
     signoff = [(fields[2], fields[3]) for fields in rows["signoff_reference"]]
-    return {"clocks": clocks, "clock": clock, "reference": reference, "reference_ps": reference_ps,
-            "clock_load_ps": min(clock_loads), "inputs": inputs, "minimum": minimum, "outputs": outputs,
+    return {"clock": clock, "reference": reference, "reference_ps": reference_ps, "minimum": minimum,
+            "endpoints": endpoints, "constant": constant, "outputs": outputs,
             "signoff": signoff}
 
 
-# Each tile input bit as a minimum input delay that sign-off would count
+# Each tile input bit as the minimum input delay at which the tile alone reads the flat hold slack
 def read_flat(path, tile, prefix):
     rows = read_lines(path, "flat")
-    clocks = read_clocks(rows, path)
-    lanes = {}
-    for fields in rows[prefix + "reference"]:
-        _, lane, pin, clock, early = fields
-        lanes.setdefault(lane, {}).setdefault(pin, []).append((clock, early))
-    if len(lanes) != 8:
-        raise BudgetError(f"{path}: references in {len(lanes)} tiles, not 8")
-    reference = {}
-    signoff_shift = {}
-    for lane, pins in lanes.items():
-        arrivals = pins.get(tile["reference"], [])
-        if len(arrivals) != 1:
-            raise BudgetError(f"{path}: {len(arrivals)} clocks reach {lane}/{tile['reference']}, not one")
-        reference[lane] = arrivals[0]
-        for pin, _ in tile["signoff"]:
-            if len(pins.get(pin, [])) != 1:
-                raise BudgetError(f"{path}: no single clock at {lane}/{pin}")
-            signoff_shift[lane] = pins[pin][0][1] - arrivals[0][1]
-    clock_load = {fields[1]: fields[4] for fields in rows[prefix + "clock_load"]}
+    checks = collections.defaultdict(dict)
+    for _, lane, port, endpoint, role, clock, slack in rows[prefix + "slack"]:
+        if not endpoint.startswith(lane + "/"):
+            raise BudgetError(f"{path}: {lane}/{port} reaches {endpoint}, outside its tile")
+        endpoint = endpoint[len(lane) + 1:]
+        if endpoint not in tile["endpoints"].get(port, {}):
+            raise BudgetError(f"{path}: flat hold check at {lane}/{endpoint} behind {port}, which the tile alone "
+                              f"does not time")
+        checks[(lane, port)][endpoint] = (slack, clock)
     figures = {}
-    for _, lane, port, load, clock, edge, transition, arrival in rows[prefix + "arrival"]:
-        if lane not in reference:
-            raise BudgetError(f"{path}: arrival in {lane}, which has no reference")
-        if load not in tile["inputs"].get(port, {}):
-            raise BudgetError(f"{path}: {lane}/{load} is no load of {port} in the tile's own table")
-        capture, early = reference[lane]
-        start = hold_edge(clocks, clock, edge, capture)
-        value = arrival - early - (start - clocks[capture]["rise"]) - tile["inputs"][port][load]
-        key = (lane, port)
-        if key not in figures or value < figures[key][0]:
-            figures[key] = (value, clock)
-    unclocked = {}
-    for fields in rows["unclocked"] + rows["constant"]:
+    missed = 0
+    for (lane, port), ends in checks.items():
+        budget = tile["minimum"][port]
+        own = tile["endpoints"][port]
+        missed += len(set(own) - set(ends))
+        # Move the tile's budget by the gap between the flat slack and its own at each endpoint, so that
+        # the clock's spread and common-path credit count as flat timing counts them
+        values = [(slack - own[endpoint][0] + budget, endpoint, clock, slack)
+                  for endpoint, (slack, clock) in ends.items()]
+        least = min(values)
+        first = min(values, key=lambda value: value[3])
+        figures[(lane, port)] = {"value": least[0], "endpoint": least[1], "clock": least[2],
+                                 "first": first[0], "endpoints": len(values)}
+    untimed = {}
+    for fields in rows[prefix + "untimed"] + rows[prefix + "constant"]:
         lane, port = fields[1], fields[2]
-        starts = fields[4:]
-        if fields[0] == "constant" or not starts or any("/" in start for start in starts):
-            raise BudgetError(f"{path}: {lane}/{fields[3]} has no clocked arrival ({fields[0]} {' '.join(starts)})")
-        unclocked[(lane, port)] = starts
-    return {"figures": figures, "unclocked": unclocked, "reference": reference, "clock_load": clock_load,
-            "signoff_shift": signoff_shift}
+        untimed[(lane, port)] = fields[0].replace(prefix, "", 1) + " " + " ".join(fields[3:])
+        if not fields[0].endswith("untimed") or not fields[3:] or any("/" in start for start in fields[3:]):
+            raise BudgetError(f"{path}: no hold check behind {lane}/{port} ({untimed[(lane, port)]})")
+    return {"figures": figures, "untimed": untimed, "missed": missed}
 
 
-# The same from the top's own session, with the tile as a block
-def read_top(path, tile):
+# Loads on the tile's outputs from the top's own session, with the tile as a block
+def read_top(path):
     rows = read_lines(path, "top")
-    clocks = read_clocks(rows, path)
-    clock_pin = {}
-    for _, lane, _, clock, early in rows["clock_pin"]:
-        if lane in clock_pin:
-            raise BudgetError(f"{path}: more than one clock at {lane}/clk")
-        clock_pin[lane] = (clock, early)
-    if len(clock_pin) != 8:
-        raise BudgetError(f"{path}: clock pins of {len(clock_pin)} tiles, not 8")
-    inside = tile["reference_ps"] - tile["clock_load_ps"]
-    figures = {}
-    for _, lane, port, _, clock, edge, transition, arrival in rows["arrival"]:
-        capture, early = clock_pin[lane]
-        start = hold_edge(clocks, clock, edge, capture)
-        offset = min(tile["inputs"][port].values())
-        value = arrival - early - inside - (start - clocks[capture]["rise"]) - offset
-        key = (lane, port)
-        if key not in figures or value < figures[key]:
-            figures[key] = value
     loads = {}
     for _, lane, port, net, pin_cap, wire_cap, count in rows["load"]:
         loads[(lane, port)] = {"net": net, "pin": pin_cap, "wire": wire_cap, "total": pin_cap + wire_cap,
                                "count": int(count)}
-    return {"figures": figures, "loads": loads, "clock_pin": clock_pin}
+    if len({lane for lane, _ in loads}) != 8:
+        raise BudgetError(f"{path}: loads in {len({lane for lane, _ in loads})} tiles, not 8")
+    return {"loads": loads}
 
 
 # Total capacitance of the named nets, from the SPEF's own net headers
@@ -403,6 +355,8 @@ def main():
     parser.add_argument("--lane-lib-ss", default=os.environ.get("LANE_LIB_SS", "build/fex_lane/fex_lane.ss.lib"))
     parser.add_argument("--sdc-dir", default=os.environ.get("SDC_DIR", "build/flat_timing/budgets"),
                         help="the top's constraints with their reference registers, as flat timing writes them")
+    parser.add_argument("--lane-sdc-dir", default="constraints",
+                        help="the tile's mode files, fex_lane.MODE.sdc, whose minimum input delays are checked")
     parser.add_argument("--signoff-dir", help="the tile's sign-off run, to compare its reference register")
     parser.add_argument("--hold-trace", help="hold_buffers.tsv of the tile's hold trace, for the padding estimate")
     parser.add_argument("--margin-ps", type=float, default=5.0)
@@ -427,8 +381,10 @@ def main():
             if not os.path.isfile(path):
                 raise BudgetError(f"missing file {path}")
         for mode in modes:
-            if not os.path.isfile(os.path.join(args.sdc_dir, f"fex_cluster.{mode}.sdc")):
-                raise BudgetError(f"missing file {args.sdc_dir}/fex_cluster.{mode}.sdc")
+            for path in (os.path.join(args.sdc_dir, f"fex_cluster.{mode}.sdc"),
+                         os.path.join(args.lane_sdc_dir, f"fex_lane.{mode}.sdc")):
+                if not os.path.isfile(path):
+                    raise BudgetError(f"missing file {path}")
         groups = port_groups("signoff/fex_lane.toml")
         settings = make_variables(["LIBS_FF", "LIBS_SS", "TECH_LEF", "CELL_LEFS"])
         lefs = settings["TECH_LEF"] + " " + settings["CELL_LEFS"]
@@ -448,13 +404,14 @@ def main():
                     raise BudgetError(f"{sdc}: no minimum input delay with a reference register")
                 signoff_reference[mode] = f"{found.group(1)} {{{found.group(2)}}}"
 
-        # Measure each mode in the tile alone, flat, and in the top with the tile as a block
-        tiles, flats, uncoupled, tops = {}, {}, {}, {}
+        # Time each mode in the tile alone at its own budgets, then flat
+        tiles, flats, uncoupled = {}, {}, {}
         for mode in modes:
             table = run_session(args, "tile", mode, "FF", f"{out}/tile.{mode}.tsv",
                                 {"LANE_DB": args.lane_db, "LANE_SPEF": args.lane_spef, "LIBERTY_FILES": settings["LIBS_FF"],
+                                 "LANE_SDC_DIR": os.path.abspath(args.lane_sdc_dir),
                                  "SIGNOFF_REFERENCE": signoff_reference.get(mode, "")})
-            tiles[mode] = read_tile(table, groups)
+            tiles[mode] = read_tile(table, groups, mode)
             if args.signoff_dir and not tiles[mode]["signoff"]:
                 raise BudgetError(f"{table}: no arrival at sign-off's reference register")
         for mode in modes:
@@ -465,175 +422,172 @@ def main():
                                  "LEF_FILES": lefs, "PORTS_FILE": f"{out}/tile.{mode}.tsv", "UNCOUPLED": "1"})
             flats[mode] = read_flat(table, tiles[mode], "")
             uncoupled[mode] = read_flat(table, tiles[mode], "uncoupled_")
-        for mode in modes:
-            table = run_session(args, "top", mode, "FF", f"{out}/top.{mode}.tsv",
-                                {"TOP_DB": args.top_db, "TOP_SPEF": args.top_spef, "SDC_DIR": args.sdc_dir,
-                                 "LIBERTY_FILES": settings["LIBS_FF"], "LANE_LIB": args.lane_lib_ff,
-                                 "PORTS_FILE": f"{out}/tile.{mode}.tsv"})
-            tops[mode] = read_top(table, tiles[mode])
-        table = run_session(args, "top", modes[0], "SS", f"{out}/top.{modes[0]}.SS.tsv",
-                            {"TOP_DB": args.top_db, "TOP_SPEF": args.top_spef, "SDC_DIR": args.sdc_dir,
-                             "LIBERTY_FILES": settings["LIBS_SS"], "LANE_LIB": args.lane_lib_ss,
-                             "PORTS_FILE": f"{out}/tile.{modes[0]}.tsv"})
-        slow_loads = read_top(table, tiles[modes[0]])["loads"]
 
-        # Check that every bit of every group was read in every tile
-        lanes = sorted(next(iter(flats.values()))["reference"])
+        # Read the loads on the tile's outputs with the tile as a block, at both corners
+        loads = {}
+        for corner, libraries, lane_lib in (("FF", settings["LIBS_FF"], args.lane_lib_ff),
+                                            ("SS", settings["LIBS_SS"], args.lane_lib_ss)):
+            table = run_session(args, "top", modes[0], corner, f"{out}/top.{modes[0]}.{corner}.tsv",
+                                {"TOP_DB": args.top_db, "TOP_SPEF": args.top_spef, "SDC_DIR": args.sdc_dir,
+                                 "LIBERTY_FILES": libraries, "LANE_LIB": lane_lib,
+                                 "PORTS_FILE": f"{out}/tile.{modes[0]}.tsv"})
+            loads[corner] = read_top(table)["loads"]
+
+        # Check that every timed bit was read in every tile, or comes straight from a pin of the top
+        lanes = sorted({lane for lane, _ in loads["FF"]})
+        left_out = collections.defaultdict(set)
         for mode in modes:
-            for port in tiles[mode]["inputs"]:
-                if is_scan(port):
-                    continue
+            for port in tiles[mode]["endpoints"]:
                 for lane in lanes:
                     key = (lane, port)
-                    for name, source in (("flat", flats[mode]), ("coupling removed", uncoupled[mode])):
-                        if key not in source["figures"] and key not in source["unclocked"]:
+                    for name, source in (("extracted", flats[mode]), ("coupling removed", uncoupled[mode])):
+                        if key not in source["figures"] and key not in source["untimed"]:
                             raise BudgetError(f"{mode} {name}: no figure for {lane}/{port}")
-                    if (key in flats[mode]["figures"]) != (key in tops[mode]["figures"]):
-                        raise BudgetError(f"{mode}: {lane}/{port} is clocked in one session and not in the other")
-        faster = sum(1 for mode in modes for key, value in uncoupled[mode]["figures"].items()
-                     if value[0] < flats[mode]["figures"][key][0] - 0.1)
+                    if (key in flats[mode]["figures"]) != (key in uncoupled[mode]["figures"]):
+                        raise BudgetError(f"{mode}: {lane}/{port} is timed with the coupling and not without, "
+                                          f"or the other way")
+                    if key in flats[mode]["untimed"]:
+                        left_out[(mode, port)].add(lane)
+        for (mode, port), missing in left_out.items():
+            if mode not in UNTIMED_FLAT.get(port, ()):
+                raise BudgetError(f"{mode}: no hold check flat behind {', '.join(sorted(missing))} {port}")
+            if len(missing) != len(lanes):
+                raise BudgetError(f"{mode}: {port} has no hold check in {', '.join(sorted(missing))} alone")
+        faster = sum(1 for mode in modes for key, entry in uncoupled[mode]["figures"].items()
+                     if entry["value"] < flats[mode]["figures"][key]["value"] - 0.1)
         if not faster:
-            raise BudgetError("removing the top's coupling changed no arrival")
+            raise BudgetError("removing the top's coupling changed no hold slack")
 
-        # Gather each input group's figures
+        # Compare every bit with its budget, and gather each group's least figures
         def round_down(value):
-            return max(0.0, args.step_ps * math.floor((value - args.margin_ps) / args.step_ps))
+            return args.step_ps * math.floor((value - args.margin_ps) / args.step_ps)
 
-        lines = []
+        inputs = [group for group in groups if group["kind"] == "input"]
         table_rows = []
         proposals = {}
-        inputs = [group for group in groups if group["kind"] == "input"]
-        worst_gap = (0.0, None)
+        under = []
         for group in inputs:
-            label = group["label"]
             overall = None
             for mode in modes:
-                ports = [port for port in tiles[mode]["inputs"] if group_of(port, groups, "input") is group]
-                keys = [(lane, port) for lane in lanes for port in ports]
-                clocked = [key for key in keys if key in flats[mode]["figures"]]
-                if not clocked:
-                    raise BudgetError(f"{mode}: no clocked arrival at any bit of {label}")
-                flat_key = min(clocked, key=lambda key: flats[mode]["figures"][key][0])
-                quiet_key = min(clocked, key=lambda key: uncoupled[mode]["figures"][key][0])
-                top_key = min(clocked, key=lambda key: tops[mode]["figures"][key])
-                for key in clocked:
-                    gap = tops[mode]["figures"][key] - flats[mode]["figures"][key][0]
-                    if abs(gap) > abs(worst_gap[0]):
-                        worst_gap = (gap, (mode,) + key)
-                quiet = uncoupled[mode]["figures"][quiet_key][0]
-                skipped = sorted({key[1] for key in keys if key in flats[mode]["unclocked"]})
-                row = {"group": label, "mode": mode, "bits": len(keys), "unclocked": skipped,
-                       "flat": flats[mode]["figures"][flat_key][0], "flat_at": "/".join(flat_key),
-                       "median": statistics.median(flats[mode]["figures"][key][0] for key in clocked),
-                       "quiet": quiet, "quiet_at": "/".join(quiet_key),
-                       "top": tops[mode]["figures"][top_key], "top_at": "/".join(top_key),
-                       "launch": flats[mode]["figures"][flat_key][1]}
-                table_rows.append(row)
-                overall = quiet if overall is None else min(overall, quiet)
-            proposals[label] = round_down(overall)
+                if mode not in group["modes"]:
+                    continue
+                tile = tiles[mode]
+                ports = [port for port in tile["endpoints"] if group_of(port, groups, "input", mode) is group]
+                keys = [(lane, port) for lane in lanes for port in ports if (lane, port) in flats[mode]["figures"]]
+                skipped = sorted({port for port in ports if (mode, port) in left_out})
+                if not keys:
+                    if skipped:
+                        table_rows.append({"group": group["label"], "mode": mode, "skipped": skipped})
+                        continue
+                    raise BudgetError(f"{mode}: no hold check behind any bit of {group['label']}")
+                figures = uncoupled[mode]["figures"]
+                for key in keys:
+                    budget = tile["minimum"][key[1]]
+                    if figures[key]["value"] - args.margin_ps < budget:
+                        under.append((figures[key]["value"] - args.margin_ps - budget, mode, key, budget))
+                least = min(keys, key=lambda key: figures[key]["value"])
+                extracted = min(keys, key=lambda key: flats[mode]["figures"][key]["value"])
+                budgets = sorted({tile["minimum"][port] for port in ports})
+                table_rows.append({
+                    "group": group["label"], "mode": mode, "bits": len(keys), "skipped": skipped,
+                    "extracted": flats[mode]["figures"][extracted]["value"], "quiet": figures[least]["value"],
+                    "first": min(figures[key]["first"] for key in keys),
+                    "budget": "/".join(f"{value:g}" for value in budgets),
+                    "left": min(figures[key]["value"] - args.margin_ps - tile["minimum"][key[1]] for key in keys),
+                    "at": f"{least[0]}/{least[1]}", "endpoint": figures[least]["endpoint"],
+                    "clock": figures[least]["clock"]})
+                overall = figures[least]["value"] if overall is None else min(overall, figures[least]["value"])
+            if overall is not None:
+                proposals[group["label"]] = round_down(overall)
 
         # Gather the least figure of each bus, for budgets finer than the groups
         buses = collections.OrderedDict()
         for mode in modes:
-            for (lane, port), (value, _) in uncoupled[mode]["figures"].items():
+            for (lane, port), entry in uncoupled[mode]["figures"].items():
                 bus = re.sub(r"\[\d+\]$", "", port)
-                if bus not in buses or value < buses[bus][0]:
-                    buses[bus] = (value, f"{mode} {lane}/{port}")
+                if bus not in buses or entry["value"] < buses[bus][0]:
+                    buses[bus] = (entry["value"], f"{mode} {lane}/{port}")
         bus_proposals = {bus: round_down(value) for bus, (value, _) in buses.items()}
-
-        # Fail where the tile's own minimum delay is kinder than the top gives even with its coupling
-        kinder = []
-        for mode in modes:
-            for (lane, port), (value, _) in uncoupled[mode]["figures"].items():
-                if not is_scan(port) and tiles[mode]["minimum"][port] > value:
-                    kinder.append((value - tiles[mode]["minimum"][port], mode, lane, port))
-        for gap, mode, lane, port in sorted(kinder)[:5]:
-            say(f"{mode} {lane}/{port}: the tile's minimum input delay of {tiles[mode]['minimum'][port]:g} ps is "
-                f"{-gap:.1f} ps kinder than the top gives with its coupling removed")
-        if kinder:
-            raise BudgetError(f"{len(kinder)} input bits have a minimum input delay kinder than the top gives")
 
         # Gather the loads on the output groups
         load_rows = []
-        first = tops[modes[0]]
-        totals = spef_totals(args.top_spef, {entry["net"] for entry in first["loads"].values()})
-        for key, entry in first["loads"].items():
+        first = loads["FF"]
+        totals = spef_totals(args.top_spef, {entry["net"] for entry in first.values()})
+        for key, entry in first.items():
             if abs(totals[entry["net"]] - entry["wire"]) > CAP_TOLERANCE_FF:
                 raise BudgetError(f"{key[0]}/{key[1]}: the timer reads {entry['wire']:.4f} fF of wire on "
                                   f"{entry['net']}, the SPEF {totals[entry['net']]:.4f} fF")
         outputs = [group for group in groups if group["kind"] == "output"]
         output_groups = outputs + [{"label": "scan_out (for reference)", "names": ["scan_out*"], "kind": "scan"}]
         for group in output_groups:
-            keys = [key for key in first["loads"]
-                    if (group["kind"] == "scan" and is_scan(key[1])) or
-                    (group["kind"] == "output" and group_of(key[1], groups, "output") is group)]
-            expected = 8 * len([port for port in tiles[modes[0]]["outputs"]
-                                if (group["kind"] == "scan" and is_scan(port)) or
-                                (group["kind"] == "output" and group_of(port, groups, "output") is group)])
+            def member(port):
+                if group["kind"] == "scan":
+                    return fnmatch.fnmatchcase(port, "scan_out*")
+                return group_of(port, groups, "output", modes[0]) is group
+
+            keys = [key for key in first if member(key[1])]
+            expected = 8 * len([port for port in tiles[modes[0]]["outputs"] if member(port)])
             if not keys or len(keys) != expected:
                 raise BudgetError(f"loads on {len(keys)} pins of {group['label']}, not {expected}")
-            for corner, loads in (("FF", first["loads"]), ("SS", slow_loads)):
-                if any(key not in loads for key in keys):
+            for corner in ("FF", "SS"):
+                if any(key not in loads[corner] for key in keys):
                     raise BudgetError(f"{corner}: a load of {group['label']} is missing")
-                totals_ff = [loads[key]["total"] for key in keys]
-                wires = [loads[key]["wire"] for key in keys]
+                totals_ff = [loads[corner][key]["total"] for key in keys]
+                wires = [loads[corner][key]["wire"] for key in keys]
                 ordered = sorted(totals_ff)
-                top_key = max(keys, key=lambda key: loads[key]["total"])
+                top_key = max(keys, key=lambda key: loads[corner][key]["total"])
                 load_rows.append({"group": group["label"], "corner": corner, "bits": len(keys),
                                   "total": spread(totals_ff), "wire": spread(wires),
                                   "p95": ordered[min(len(ordered) - 1, int(0.95 * len(ordered)))],
-                                  "max_at": "/".join(top_key), "max_count": loads[top_key]["count"]})
+                                  "max_at": "/".join(top_key), "max_count": loads[corner][top_key]["count"]})
 
         # Write the tables and the summary
         with open(f"{out}/bits.tsv", "w") as stream:
-            stream.write("mode\tlane\tport\tgroup\tflat_ps\tcoupling_removed_ps\ttop_session_ps\tlaunch_clock\n")
+            stream.write("mode\tlane\tport\tgroup\tbudget_ps\textracted_ps\tcoupling_removed_ps\tendpoint\t"
+                         "endpoints\tlaunch_clock\n")
             for mode in modes:
-                for (lane, port), (value, clock) in sorted(flats[mode]["figures"].items()):
-                    group = group_of(port, groups, "input")
-                    stream.write(f"{mode}\t{lane}\t{port}\t{group['label'] if group else 'scan'}\t{value:.2f}\t"
-                                 f"{uncoupled[mode]['figures'][(lane, port)][0]:.2f}\t"
-                                 f"{tops[mode]['figures'][(lane, port)]:.2f}\t{clock}\n")
+                for (lane, port), entry in sorted(uncoupled[mode]["figures"].items()):
+                    stream.write(f"{mode}\t{lane}\t{port}\t{group_of(port, groups, 'input', mode)['label']}\t"
+                                 f"{tiles[mode]['minimum'][port]:g}\t{flats[mode]['figures'][(lane, port)]['value']:.2f}\t"
+                                 f"{entry['value']:.2f}\t{entry['endpoint']}\t{entry['endpoints']}\t{entry['clock']}\n")
         with open(f"{out}/loads.tsv", "w") as stream:
             stream.write("lane\tport\tnet\tloads\tpin_ff_fF\twire_fF\ttotal_ff_fF\ttotal_ss_fF\n")
-            for key, entry in sorted(first["loads"].items()):
+            for key, entry in sorted(first.items()):
                 stream.write(f"{key[0]}\t{key[1]}\t{entry['net']}\t{entry['count']}\t{entry['pin']:.3f}\t"
-                             f"{entry['wire']:.3f}\t{entry['total']:.3f}\t{slow_loads[key]['total']:.3f}\n")
+                             f"{entry['wire']:.3f}\t{entry['total']:.3f}\t{loads['SS'][key]['total']:.3f}\n")
 
+        lines = []
         for mode in modes:
             tile = tiles[mode]
-            text = (f"{mode}: the tile's inputs count from {tile['reference']} at {tile['reference_ps']:.1f} ps early "
-                    f"on {tile['clock']}")
+            text = (f"{mode}: the tile's budgets count from {tile['reference']} at {tile['reference_ps']:.1f} ps "
+                    f"early on {tile['clock']}")
             if tile["signoff"]:
                 pin, early = tile["signoff"][0]
-                shifts = flats[mode]["signoff_shift"].values()
-                text += (f"; sign-off's {pin} arrives at {early:.1f} ps in the same session and "
-                         f"{min(shifts):+.1f} to {max(shifts):+.1f} ps from it in the flat design")
+                text += f", sign-off's from {pin} at {early:.1f} ps in the same session"
             lines.append(text)
-            clocks = read_clocks(read_lines(f"{out}/flat.{mode}.tsv", "flat"), f"{out}/flat.{mode}.tsv")
-            early = [arrival - clocks[clock]["rise"] for clock, arrival in flats[mode]["reference"].values()]
-            lines.append(f"{mode}: flat, the reference arrives {min(early):.1f} to {max(early):.1f} ps after its "
-                         f"clock's edge over the 8 tiles")
-            pins = tops[mode]["clock_pin"]
-            wire = [flats[mode]["clock_load"][lane] - pins[lane][1] for lane in lanes]
-            inside = [flats[mode]["reference"][lane][1] - flats[mode]["clock_load"][lane] for lane in lanes]
-            model = tile["reference_ps"] - tile["clock_load_ps"]
-            lines.append(f"{mode}: the tile's clock pin to its first clock buffer takes {min(wire):.1f} to "
-                         f"{max(wire):.1f} ps, and that buffer to the reference {min(inside) - model:+.1f} to "
-                         f"{max(inside) - model:+.1f} ps more flat than in the tile's own session")
+            held = ", ".join(f"{port} at {value}" for port, value in sorted(tile["constant"].items()))
+            if held:
+                lines.append(f"{mode}: held constant, so not checked: {held}")
+            if flats[mode]["missed"]:
+                lines.append(f"{mode}: {flats[mode]['missed']} of the tile's own hold checks behind an input are "
+                             f"not reached flat")
         lines.append("")
-        lines.append("Minimum arrival at the tile's input pins at FF, as a minimum input delay from the tile's reference "
-                     "(ps): flat, least over 8 tiles and every bit, and its median; the same with the top's coupling "
-                     "removed; and the top's own session with the tile as a block")
-        lines.append(f"  {'group':<66} {'mode':<8} {'bits':>5} {'flat min':>9} {'median':>7} {'no coupl.':>9} "
-                     f"{'top sess.':>9}  least at")
+        lines.append("Each tile input bit at FF as the minimum input delay at which the tile alone reads the flat hold "
+                     "slack at the same endpoint, least over its endpoints, 8 tiles and every bit (ps): as extracted, "
+                     "and with the top's coupling removed; the latter at the endpoint of least flat slack alone; the "
+                     "tile's own budget; and what is left of the coupling-removed figure less "
+                     f"{args.margin_ps:g} ps over the budget")
+        lines.append(f"  {'group':<54} {'mode':<8} {'bits':>5} {'extracted':>9} {'no coupl.':>9} {'1st end':>8} "
+                     f"{'budget':>7} {'left':>6}  least at")
         for row in table_rows:
-            lines.append(f"  {row['group']:<66} {row['mode']:<8} {row['bits']:>5} {row['flat']:>9.1f} "
-                         f"{row['median']:>7.1f} {row['quiet']:>9.1f} {row['top']:>9.1f}  {row['flat_at']} "
-                         f"(from {row['launch']})")
-            if row["unclocked"]:
-                lines.append(f"  {'':<66} {'':<8} no clocked arrival, left out: {', '.join(row['unclocked'])}")
-        gap, where = worst_gap
-        lines.append(f"  top session minus flat, largest over every bit: {gap:+.2f} ps at {' '.join(where)}")
+            if "bits" in row:
+                lines.append(f"  {row['group']:<54} {row['mode']:<8} {row['bits']:>5} {row['extracted']:>9.1f} "
+                             f"{row['quiet']:>9.1f} {row['first']:>8.1f} {row['budget']:>7} {row['left']:>6.1f}  "
+                             f"{row['at']} to "
+                             f"{row['endpoint']} (from {row['clock']})")
+            if row["skipped"]:
+                lines.append(f"  {row['group']:<54} {row['mode']:<8} no hold check flat, from a pin of the top alone: "
+                             f"{', '.join(row['skipped'])}")
         lines.append("")
         lines.append("Loads on the tile's output pins (fF): the top's wire from its SPEF and the pins' capacitance")
         lines.append(f"  {'group':<50} {'corner':<6} {'bits':>5} {'min':>6} {'median':>7} {'95%':>6} {'max':>6}  "
@@ -644,7 +598,7 @@ def main():
             lines.append(f"  {row['group']:<50} {row['corner']:<6} {row['bits']:>5} {low:>6.1f} {middle:>7.1f} "
                          f"{row['p95']:>6.1f} {high:>6.1f}  {wire:>18}  {row['max_at']} ({row['max_count']} loads)")
         lines.append(f"  wire capacitance agrees with the SPEF's net totals within {CAP_TOLERANCE_FF} fF on "
-                     f"{len(first['loads'])} nets")
+                     f"{len(first)} nets")
         lines.append("")
         lines.append(f"Least figure of each bus over every mode, tile and bit, with the coupling removed, and a budget "
                      f"from it as for the groups")
@@ -654,16 +608,18 @@ def main():
         lines.append(f"Proposed minimum input delays: least with the coupling removed, less {args.margin_ps:g} ps, "
                      f"down to a multiple of {args.step_ps:g} ps")
         for group in inputs:
-            now = {tiles[mode]["minimum"][port] for mode in modes for port in tiles[mode]["minimum"]
-                   if group_of(port, groups, "input") is group}
-            lines.append(f"  {group['label']:<66} {proposals[group['label']]:>5.0f} ps, now "
+            if group["label"] not in proposals:
+                continue
+            now = {tiles[mode]["minimum"][port] for mode in modes if mode in group["modes"]
+                   for port in tiles[mode]["minimum"] if group_of(port, groups, "input", mode) is group}
+            lines.append(f"  {group['label']:<54} {proposals[group['label']]:>5.0f} ps, now "
                          f"{' or '.join(f'{value:g}' for value in sorted(now))} ps")
         if args.hold_trace:
             def by_group(port):
-                return proposals[group_of(port, groups, "input")["label"]]
+                return proposals.get(group_of(port, groups, "input")["label"], 0.0)
 
             def by_bus(port):
-                return bus_proposals[re.sub(r"\[\d+\]$", "", port)]
+                return bus_proposals.get(re.sub(r"\[\d+\]$", "", port), 0.0)
 
             for name, proposal_of in (("group", by_group), ("bus", by_bus)):
                 count, area, estimate = padding_estimate(args.hold_trace, groups, proposal_of,
@@ -673,7 +629,7 @@ def main():
                              f"whose path keeps less than {args.repair_margin_ps:g} ps of slack without its buffers; "
                              f"and those of them that keep it at the budgets by {name}")
                 for label, (paths, needed, freed, freed_area) in estimate.items():
-                    lines.append(f"  {label:<66} {paths:>4} on port paths, {needed:>4} needed, {freed:>4} freed "
+                    lines.append(f"  {label:<54} {paths:>4} on port paths, {needed:>4} needed, {freed:>4} freed "
                                  f"({freed_area:.2f} um2)")
                 freed = sum(entry[2] for entry in estimate.values())
                 freed_area = sum(entry[3] for entry in estimate.values())
@@ -683,6 +639,23 @@ def main():
         for line in lines:
             print(line)
         say(f"tables in {out}/bits.tsv and {out}/loads.tsv, summary in {out}/summary.txt")
+
+        # Fail where a budget is kinder than the top gives with its coupling removed, less the margin
+        for gap, mode, (lane, port), budget in sorted(under)[:10]:
+            value = uncoupled[mode]["figures"][(lane, port)]["value"]
+            say(f"{mode} {lane}/{port}: {value:.1f} ps with the coupling removed, less {args.margin_ps:g} ps, is "
+                f"{-gap:.1f} ps under the tile's budget of {budget:g} ps")
+        if under:
+            ports = collections.defaultdict(set)
+            for _, mode, (_, port), _ in under:
+                ports[mode].add(port)
+            for mode, names in ports.items():
+                names = sorted(names, key=lambda name: [int(part) if part.isdigit() else part
+                                                        for part in re.split(r"(\d+)", name)])
+                more = f" and {len(names) - 12} more" if len(names) > 12 else ""
+                say(f"{mode}: budgets too kind at {', '.join(names[:12])}{more}")
+            raise BudgetError(f"{len(under)} input bits have a minimum input delay kinder than the top gives, "
+                              f"less {args.margin_ps:g} ps")
     except (BudgetError, OSError) as error:
         say(str(error))
         print("TILE BUDGETS FAIL")

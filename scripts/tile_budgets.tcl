@@ -1,4 +1,4 @@
-# Arrivals and loads at the tile's ports
+# Hold checks and loads at the tile's ports
 
 set step tile_budgets
 set part $::env(PART)
@@ -68,25 +68,16 @@ proc check_parasitics {} {
   }
 }
 
-# Earliest data arrivals at a pin, one a tag: {clock edge transition ps}
-proc data_arrivals {pin} {
+# Worst hold check at each endpoint of the paths that the options select: {endpoint role clock ps}
+proc hold_ends {args} {
   set found {}
-  set vertex [lindex [$pin vertices] 0]
-  foreach transition {rise fall} {
-    set paths [$vertex path_iterator $transition min]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      set tag [$path tag]
-      if {[string match "*(clock *" $tag]} {
-        continue
-      }
-      if {![regexp {^\S+ \S+ [v^]min (\S+) ([v^])( |$)} $tag -> clock edge]} {
-        $paths finish
-        stop "cannot parse the arrival tag '$tag' at [get_full_name $pin]"
-      }
-      lappend found [list $clock [expr {$edge eq "^" ? "rise" : "fall"}] $transition [ps [$path arrival]]]
+  foreach end [find_timing_paths {*}$args -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    set tag [[$end path] tag]
+    if {![regexp {^\S+ \S+ [v^]min (\S+) [v^]( |$)} $tag -> clock]} {
+      stop "cannot parse the path tag '$tag' at [get_full_name [$end pin]]"
     }
-    $paths finish
+    lappend found [list [get_full_name [$end pin]] [$end check_role] $clock [ps [$end slack]]]
   }
   return $found
 }
@@ -110,64 +101,44 @@ proc clock_arrivals {pin} {
   return $found
 }
 
-# Why a pin carries no clocked arrival: a constant, or the start points that feed it
+# Why a pin starts or carries no hold check: a constant, or the start points that feed it
 proc unclocked_reason {pin} {
-  set value [sta::pin_sim_logic_value $pin]
-  if {$value in {0 1}} {
-    return [list constant $value]
+  # Read a tile pin's value at its driver, because the timer keeps none on a hierarchical pin
+  set leaf $pin
+  if {[get_property $pin is_hierarchical]} {
+    set leaf {}
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      if {![get_property $driver is_hierarchical]} {
+        set leaf $driver
+      }
+    }
+  }
+  if {$leaf ne "" && [sta::pin_sim_logic_value $leaf] in {0 1}} {
+    return [list constant [sta::pin_sim_logic_value $leaf]]
   }
   set starts [lmap start [get_fanin -to $pin -startpoints_only -flat] { get_full_name $start }]
-  return [list unclocked {*}[lsort $starts]]
+  return [list untimed {*}[lsort $starts]]
 }
 
-proc write_clocks {stream} {
-  foreach clock [all_clocks] {
-    lassign [$clock waveform] rise fall
-    puts $stream [join [list clock [get_name $clock] [ps [$clock period]] [ps $rise] [ps $fall]] \t]
-  }
-}
-
-# Write every arrival at a pin under a label, or why it has none
-proc write_arrivals {stream kind lane port name} {
-  set pin [one_pin $lane/$name]
-  set arrivals [data_arrivals $pin]
-  if {![llength $arrivals]} {
-    puts $stream [join [list [lindex [unclocked_reason $pin] 0] $lane $port $name \
-      {*}[lrange [unclocked_reason $pin] 1 end]] \t]
-    return
-  }
-  foreach arrival $arrivals {
-    puts $stream [join [list $kind $lane $port $name {*}$arrival] \t]
-  }
-}
-
-# Read the tile's ports, load pins and references written by the tile part
+# Read the tile's timed inputs and outputs written by the tile part
 proc read_ports {path} {
   set stream [open $path]
   set ::inputs {}
   set ::outputs {}
-  set ::references {}
-  set ::clock_loads {}
   foreach line [split [read $stream] "\n"] {
     set fields [split $line \t]
     switch -- [lindex $fields 0] {
-      input {
-        dict lappend ::inputs [lindex $fields 1] [lindex $fields 4]
+      endpoint {
+        dict set ::inputs [lindex $fields 1] 1
       }
       output {
         lappend ::outputs [lindex $fields 1]
       }
-      reference - signoff_reference {
-        lappend ::references [lindex $fields 2]
-      }
-      clock_load {
-        lappend ::clock_loads [lindex $fields 3]
-      }
     }
   }
   close $stream
-  if {![dict size $::inputs] || ![llength $::outputs] || ![llength $::references]} {
-    stop "no inputs, outputs or reference pins in $path"
+  if {![dict size $::inputs] || ![llength $::outputs]} {
+    stop "no timed inputs or no outputs in $path"
   }
 }
 
@@ -176,7 +147,7 @@ set stream [open $out_file.tmp w]
 switch -- $part {
   tile {
     # Read the routed tile under the mode's own constraints
-    set sdc_file constraints/fex_lane.$mode.sdc
+    set sdc_file $::env(LANE_SDC_DIR)/fex_lane.$mode.sdc
     need_files [list $::env(LANE_DB) $::env(LANE_SPEF) $sdc_file {*}$::env(LIBERTY_FILES)]
     say "reading [llength $::env(LIBERTY_FILES)] Liberty files and $::env(LANE_DB)"
     foreach lib $::env(LIBERTY_FILES) {
@@ -189,7 +160,6 @@ switch -- $part {
     set ::clock_tree_built 1
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
-    write_clocks $stream
 
     # Take each input's minimum delay and reference register as the timer holds them
     set written [file rootname $out_file].sdc
@@ -209,34 +179,20 @@ switch -- $part {
     }
     close $sdc_stream
 
-    # Measure each reference register and the clock port, early
-    set clock_ports {}
-    foreach clock [all_clocks] {
-      foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-      }
-    }
-    set reference_ps {}
+    # Measure each reference register, early
+    set references {}
     foreach {port entry} $minimum {
       lassign $entry value clock reference
-      if {[dict exists $reference_ps $clock,$reference]} {
+      if {[dict exists $references $clock,$reference]} {
         continue
       }
       set early [lsearch -inline -index 0 [clock_arrivals [one_pin $reference]] $clock]
       if {$early eq ""} {
         stop "no $clock arrival at the reference register $reference"
       }
-      dict set reference_ps $clock,$reference [lindex $early 1]
+      dict set references $clock,$reference 1
       puts $stream [join [list reference $clock $reference [lindex $early 1]] \t]
       say "budgets on $clock count from $reference at [lindex $early 1] ps, early"
-      foreach source $clock_ports {
-        foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $source]] -filter "direction == input"] {
-          set at_load [lsearch -inline -index 0 [clock_arrivals $load] $clock]
-          if {$at_load ne ""} {
-            puts $stream [join [list clock_load $clock $source [get_full_name $load] [lindex $at_load 1]] \t]
-          }
-        }
-      }
     }
     if {[info exists ::env(SIGNOFF_REFERENCE)] && $::env(SIGNOFF_REFERENCE) ne ""} {
       lassign $::env(SIGNOFF_REFERENCE) clock reference
@@ -248,73 +204,65 @@ switch -- $part {
       say "sign-off's reference $reference arrives at [lindex $early 1] ps here"
     }
 
-    # Measure each input and its loads against the reference, as a minimum delay of 0 would place them
+    # Write the worst hold check at every endpoint of each input, at the input's own minimum delay
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
     set count 0
     foreach port [lsort -dictionary [lmap port [all_inputs] { get_full_name $port }]] {
       if {$port in $clock_ports} {
         continue
       }
-      set pin [sta::get_port_pin [get_ports $port]]
-      set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
-      if {![llength $loads]} {
-        stop "input $port drives nothing"
-      }
-      if {![dict exists $minimum $port]} {
-        foreach load $loads {
-          puts $stream [join [list [lindex [unclocked_reason $pin] 0] - $port [get_full_name $load] \
-            {*}[lrange [unclocked_reason $pin] 1 end]] \t]
-        }
+      set ends [hold_ends -from [get_ports $port]]
+      if {![llength $ends]} {
+        set reason [unclocked_reason [sta::get_port_pin [get_ports $port]]]
+        puts $stream [join [list [lindex $reason 0] $port {*}[lrange $reason 1 end]] \t]
         continue
       }
-      lassign [dict get $minimum $port] value clock reference
-      set base [expr {[dict get $reference_ps $clock,$reference] + $value}]
-      set at_port [lsearch -all -inline -index 0 [data_arrivals $pin] $clock]
-      if {![llength $at_port]} {
-        stop "no $clock arrival at input $port"
+      if {![dict exists $minimum $port]} {
+        stop "input $port starts hold checks but has no minimum input delay"
       }
-      set port_ps [tcl::mathfunc::min {*}[lmap arrival $at_port { lindex $arrival 3 }]]
-      foreach load $loads {
-        set at_load [lsearch -all -inline -index 0 [data_arrivals $load] $clock]
-        if {![llength $at_load]} {
-          stop "no $clock arrival at [get_full_name $load]"
+      puts $stream [join [list minimum $port [lindex [dict get $minimum $port] 0]] \t]
+      foreach end $ends {
+        if {[get_ports -quiet [lindex $end 0]] ne ""} {
+          stop "input $port reaches the output [lindex $end 0] with no register between"
         }
-        set load_ps [tcl::mathfunc::min {*}[lmap arrival $at_load { lindex $arrival 3 }]]
-        puts $stream [join [list input $port $value [format %.3f [expr {$port_ps - $base}]] [get_full_name $load] \
-          [format %.3f [expr {$load_ps - $base}]]] \t]
+        puts $stream [join [list endpoint $port {*}$end] \t]
         incr count
       }
     }
     foreach port [lsort -dictionary [lmap port [all_outputs] { get_full_name $port }]] {
       puts $stream [join [list output $port] \t]
     }
-    say "$count input loads measured"
+    say "$count hold checks behind [llength [dict keys $minimum]] inputs"
   }
 
   flat {
     # Read both levels flat, with the top's budgets counted in its own session
     source [file join [file dirname [info script]] read_flat.tcl]
     read_ports $::env(PORTS_FILE)
-    write_clocks $stream
 
-    # Write each tile's reference arrivals and the arrivals at its input loads
+    # Write the worst hold check at every endpoint behind each tile input pin
     proc write_flat {stream prefix} {
+      set count 0
       foreach lane $::lanes {
-        foreach reference [lsort -unique $::references] {
-          foreach arrival [clock_arrivals [one_pin $lane/$reference]] {
-            puts $stream [join [list ${prefix}reference $lane $reference {*}$arrival] \t]
+        foreach port [dict keys $::inputs] {
+          set ends [hold_ends -through [one_pin $lane/$port]]
+          if {![llength $ends]} {
+            set reason [unclocked_reason [one_pin $lane/$port]]
+            puts $stream [join [list ${prefix}[lindex $reason 0] $lane $port {*}[lrange $reason 1 end]] \t]
+            continue
           }
-        }
-        foreach load [lsort -unique $::clock_loads] {
-          foreach arrival [clock_arrivals [one_pin $lane/$load]] {
-            puts $stream [join [list ${prefix}clock_load $lane $load {*}$arrival] \t]
-          }
-        }
-        foreach {port loads} $::inputs {
-          foreach load $loads {
-            write_arrivals $stream ${prefix}arrival $lane $port $load
+          foreach end $ends {
+            puts $stream [join [list ${prefix}slack $lane $port {*}$end] \t]
+            incr count
           }
         }
       }
+      say "$count hold checks behind the input pins of [llength $::lanes] tiles"
     }
     say "measuring [dict size $::inputs] inputs in [llength $lanes] tiles"
     write_flat $stream ""
@@ -344,22 +292,15 @@ switch -- $part {
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     read_ports $::env(PORTS_FILE)
-    write_clocks $stream
 
     set lanes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fex_lane" *] { get_full_name $cell }]]
     if {[llength $lanes] != 8} {
       stop "found [llength $lanes] tile copies, not 8"
     }
 
-    # Write each tile's clock pin, the arrivals at its input pins and the loads on its outputs
-    say "measuring [dict size $::inputs] inputs and [llength $::outputs] outputs in [llength $lanes] tiles"
+    # Write the loads on each tile's outputs
+    say "measuring [llength $::outputs] outputs in [llength $lanes] tiles"
     foreach lane $lanes {
-      foreach arrival [clock_arrivals [one_pin $lane/clk]] {
-        puts $stream [join [list clock_pin $lane clk {*}$arrival] \t]
-      }
-      foreach port [dict keys $::inputs] {
-        write_arrivals $stream arrival $lane $port $port
-      }
       foreach port $::outputs {
         set net [get_nets -of_objects [one_pin $lane/$port]]
         with_output_to_variable text {report_net -digits 4 [get_full_name $net]}

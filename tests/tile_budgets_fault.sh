@@ -1,5 +1,5 @@
 #!/bin/bash
-# Tile budgets against missing parasitics, a missing tile and damaged lines
+# Tile budgets against missing parasitics, a missing tile, damaged lines and a budget above the top's
 set -uo pipefail
 cd "$(dirname "$0")/.."
 build=${1:-${BUILD:-build}}
@@ -62,6 +62,20 @@ expect_fail missing_tile "found 7 tile copies, not 8" --top-netlist "$work/seven
 # Cut one row of the hold trace short
 awk -F '\t' 'NR == 2 { NF = 5 } { print }' OFS='\t' "$hold_trace" > "$work/cut_row.tsv"
 expect_fail cut_trace_row "cut_row.tsv:2: cannot parse the line" --hold-trace "$work/cut_row.tsv"
+
+# Raise the issue inputs' minimum delay above what the top gives, in a copy of the tile's constraints
+mkdir -p "$work/constraints"
+cp constraints/fex_lane.*.sdc "$work/constraints/"
+sed -i "s|^source constraints/fex_lane.boundary.sdc$|source $work/constraints/fex_lane.boundary.sdc|" \
+  "$work"/constraints/fex_lane.{func,shift,capture}.sdc
+sed -i 's/-min [-0-9.]* \$issue_inputs$/-min 47 $issue_inputs/' "$work/constraints/fex_lane.boundary.sdc"
+for mode in func shift capture; do
+  grep -q "^source $work/constraints/fex_lane.boundary.sdc$" "$work/constraints/fex_lane.$mode.sdc" ||
+    { echo "fault setup: $work/constraints/fex_lane.$mode.sdc still sources the checkout's boundary file"; exit 1; }
+done
+grep -q -- '-min 47 \$issue_inputs$' "$work/constraints/fex_lane.boundary.sdc" ||
+  { echo "fault setup: no issue inputs' minimum delay to raise in $work/constraints"; exit 1; }
+expect_fail issue_budget_47 "func: budgets too kind at .*in_op\[[0-9]+\]" --lane-sdc-dir "$work/constraints"
 
 # Garble the total of the first net in the top's parasitics
 awk '!done && /^\*D_NET / { $3 = $3 "x"; done = 1 } { print }' "$top/final.spef" > "$work/garbled.spef"

@@ -51,12 +51,8 @@ set clock_mux_pattern ""
 set clock_routing_layers M4-M6
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# Leaves drive up to 32 registers at a slew of 50 ps at SS, within the 60 ps
-# at TT that sign-off allows. At the tools' own 33 ps the tree took 840 buffers
-# for 3,580 registers, most leaves driving three to five.
-set clock_cluster_size 32
-set clock_cluster_diameter 25
-set clock_max_slew 50
+set clock_cluster_size 24
+set clock_cluster_diameter 20
 set clock_max_skew 30
 set clock_ndr root_only
 set clock_trunk 0

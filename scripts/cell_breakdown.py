@@ -249,11 +249,15 @@ def analyse_level(build, design, block_master):
         raise BreakdownError(f"{path}: {instances} instances, the netlist holds {len(synthesis) + len(blocks)}")
     rows.append(("synthesis", "netlist", "synthesis cells", len(synthesis), 0))
     taps = int(find_one(logs["floorplan"], EVENTS["taps"], path, "the tap cells").group(1))
-    # A floorplan says so where it inserts no end caps
+    # A floorplan says so where it inserts no end caps. The taps at the rows' ends
+    # are then not in the log's count, so the placed taps are counted by name.
     if any(EVENTS["no endcaps"].search(line) for line in logs["floorplan"]):
         if any(EVENTS["endcaps"].search(line) for line in logs["floorplan"]):
             raise BreakdownError(f"{path}: end caps inserted where the floorplan says there are none")
-        endcaps = 0
+        named_taps = sum(1 for name in placed if re.match(r"^TAP_", name))
+        if named_taps < taps:
+            raise BreakdownError(f"{path}: {taps} taps logged, {named_taps} named so in place.def")
+        taps, endcaps = named_taps, 0
     else:
         endcaps = int(find_one(logs["floorplan"], EVENTS["endcaps"], path, "the end caps").group(1))
     rows.append(("floorplan", "tapcell", "taps and end caps", taps + endcaps, 0))

@@ -134,17 +134,34 @@ def main():
     except (GoalError, KeyError) as error:
         errors.append(f"drop: {error}")
 
+    # A goal missed after three attempts stands under [pending] with its reason. A
+    # pending goal that is met, or that names no goal, fails, so the list stays true.
+    pending = goals.get("pending", {})
+    unknown = [name for name in pending if name not in {result[0] for result in results}]
     for name, value, kind, bound, met in results:
         relation = "<=" if kind == "max" else ">="
-        print(f"release_goals: {name}: {value:g} ({relation} {bound:g}) {'met' if met else 'MISSED'}")
+        if met and name in pending:
+            verdict = "met, but listed as pending"
+        elif met:
+            verdict = "met"
+        elif name in pending:
+            verdict = f"MISSED, pending: {pending[name]}"
+        else:
+            verdict = "MISSED"
+        print(f"release_goals: {name}: {value:g} ({relation} {bound:g}) {verdict}")
+    for name in unknown:
+        print(f"release_goals: the pending row '{name}' names no goal")
     for error in errors:
         print(f"release_goals: cannot judge {error}")
-    missed = sum(1 for result in results if not result[4])
-    print(f"release_goals: {len(results)} goals judged, {missed} missed, {len(errors)} groups not judged")
-    if missed or errors:
+    missed = sum(1 for result in results if not result[4] and result[0] not in pending)
+    stale = sum(1 for result in results if result[4] and result[0] in pending) + len(unknown)
+    waived = sum(1 for result in results if not result[4] and result[0] in pending)
+    print(f"release_goals: {len(results)} goals judged, {missed} missed, {waived} missed and pending, "
+          f"{stale} pending rows wrong, {len(errors)} groups not judged")
+    if missed or stale or errors:
         print("RELEASE GOALS FAIL")
         return 1
-    print("RELEASE GOALS PASS")
+    print("RELEASE GOALS PASS" + (" with pending goals" if waived else ""))
     return 0
 
 

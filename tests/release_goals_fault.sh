@@ -13,8 +13,10 @@ run_goals() {
   local name=$1 damage=$2
   rm -rf $work/$name
   cp -r $cases $work/$name
+  cp signoff/release_goals.toml $work/$name/goals.toml
   (cd $work/$name && eval "$damage")
-  python3 scripts/release_goals.py --cells-report $work/$name/cells.txt --flat-timing $work/$name/flat_timing \
+  python3 scripts/release_goals.py --goals $work/$name/goals.toml --cells-report $work/$name/cells.txt \
+    --flat-timing $work/$name/flat_timing \
     --clock-tree $work/$name/clock_tree --drop $work/$name/drop.rst > $work/$name.log 2>&1
 }
 
@@ -25,6 +27,17 @@ if run_goals clean true; then
 else
   echo "case clean: fails on undamaged figures"
   cat $work/clean.log
+  status=1
+fi
+
+# A missed goal listed as pending passes, and says so
+echo "case pending_miss: running"
+if run_goals pending_miss "sed -i 's/hold WNS 7.2 ps/hold WNS 7.1 ps/' flat_timing/shift.FF/session.log; printf '\\n[pending]\\n\"flat hold shift FF (ps)\" = \"missed in three attempts\"\\n' >> goals.toml" \
+    && grep -q "MISSED, pending: missed in three attempts" $work/pending_miss.log; then
+  echo "case pending_miss: passes with the goal pending"
+else
+  echo "case pending_miss: a pending miss failed the check"
+  tail -3 $work/pending_miss.log
   status=1
 fi
 
@@ -53,6 +66,10 @@ expect_fail insertion "flat insertion func SS (ps): 551.3 .* MISSED" \
 expect_fail drop "summed drop shift VSS at 1.25x (%): 0.517 .* MISSED" \
   "sed -i '/^sum    VSS   shift/s/0.516/0.517/' drop.rst"
 expect_fail missing_log "cannot judge clock tree" "rm clock_tree/capture/SS/session.log"
+expect_fail stale_pending "flat hold func FF (ps): 7.2 .* met, but listed as pending" \
+  "printf '\\n[pending]\\n\"flat hold func FF (ps)\" = \"a goal that is met\"\\n' >> goals.toml"
+expect_fail unknown_pending "the pending row 'no such goal' names no goal" \
+  "printf '\\n[pending]\\n\"no such goal\" = \"a row that names nothing\"\\n' >> goals.toml"
 expect_fail unparsed_row "cannot judge drop" "sed -i '/^sum    VDD   functional/s/1.310 /1.3x0 /' drop.rst"
 
 if [ $status -eq 0 ]; then

@@ -57,16 +57,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Scan outputs in the at-speed modes: a chain may end on an APB register, the APB reset
-# synchronizer's among them, whose output then reaches its scan_out pin, which carries
-# nothing while scan_en is low
-[[crossing]]
-scheme = "other"
-from = ["u_apb.*", "u_apb_reset_sync.*"]
-to = ["scan_out*"]
-modes = ["func", "capture"]
-reason = "scan_out is read only in shift, where every register shifts on pair 0's clock"
-
 # In test mode the pins drive the resets directly, through the synchronizers' bypass muxes
 [[crossing]]
 scheme = "other"

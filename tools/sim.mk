@@ -2,7 +2,7 @@
 
 SIM_EXE ?= poppy
 SIM_THREADS ?= 4
-XCHECK_LEVELS ?= rtl,synth
+XCHECK_LEVELS ?= rtl,synth,final
 export SIM_EXE SIM_THREADS
 
 .PHONY: shift-sim shift-sim-fault xcheck xcheck-fault

@@ -11,14 +11,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $tile_clock]
 
 # Every data input is driven by a register of the top or of another tile across
-# the spine, so its minimum delay is the least that the routed top gives, with
-# the coupling of the top's wires taken out, less 5 ps (Migmatite-FEX
-# constraints, section "Tile budgets")
+# the spine, so its minimum delay is the least that the routed tops of release
+# 1.2 and of release 1.3's first candidate give, with the coupling of the top's
+# wires taken out, less 5 ps (Migmatite-FEX constraints, section "Tile budgets")
 
 # Issue register in the spine
 set issue_inputs [get_ports {in_valid in_op* in_execute in_mark}]
 set_input_delay {*}$outside -max 550 $issue_inputs
-set_input_delay {*}$outside -min 30 $issue_inputs
+set_input_delay {*}$outside -min 20 $issue_inputs
 
 # Other tiles' R1, across up to 420 um of spine
 set remote_inputs [get_ports {remote_write* remote_rd* remote_data*}]
@@ -38,7 +38,7 @@ set_input_delay {*}$outside -min 55 $accept_inputs
 # Stall and flush registers at the east end
 set control_inputs [get_ports {stall flush}]
 set_input_delay {*}$outside -max 620 $control_inputs
-set_input_delay {*}$outside -min 35 $control_inputs
+set_input_delay {*}$outside -min 25 $control_inputs
 
 # Core reset, which comes straight from its pin in test mode
 set reset_inputs [get_ports rst_n]

@@ -15,8 +15,8 @@ set_load 15 [all_outputs]
 # too. scan_out keeps the shift mode's 465 ps inside the tile.
 set tile_clock core_clk
 set scan_input_delay 400
-# As in shift, where the routed top gave scan_in as little as -7.8 ps
-set scan_input_min_delay -15
+# As in shift, where the routed tops gave scan_in as little as -43.6 ps
+set scan_input_min_delay -50
 set scan_output_delay 676
 source constraints/fex_lane.boundary.sdc
 

@@ -19,8 +19,8 @@ set_load 15 [all_outputs]
 # only 1 ns after its own.
 set tile_clock shift_clk
 set scan_input_delay 1300
-# The routed top gave scan_in as little as -7.8 ps in shift, coupling taken out,
-# less the 5 ps that every minimum delay keeps
-set scan_input_min_delay -15
+# The routed tops gave scan_in as little as -43.6 ps in shift, coupling taken
+# out, less the 5 ps that every minimum delay keeps
+set scan_input_min_delay -50
 set scan_output_delay 3500
 source constraints/fex_lane.boundary.sdc

@@ -24,7 +24,7 @@ sdc = ["constraints/fex_lane.capture.sdc"]
 # budgets, the minimum delays and the result outputs' load from release 1.2's routed top
 [[timing.port]]
 name = ["in_valid", "in_op*", "in_execute", "in_mark"]
-input_ns = [0.030, 0.550]
+input_ns = [0.020, 0.550]
 
 [[timing.port]]
 name = ["remote_write*", "remote_rd*", "remote_data*"]
@@ -40,7 +40,7 @@ input_ns = [0.055, 0.600]
 
 [[timing.port]]
 name = ["stall", "flush"]
-input_ns = [0.035, 0.620]
+input_ns = [0.025, 0.620]
 
 [[timing.port]]
 name = ["rst_n"]

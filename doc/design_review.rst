@@ -200,3 +200,48 @@ from run 018.
        ``bench`` with mutants and coverage.
      - CI on a new clone of ``dd69190`` with an empty HOME: 11 steps passed in 1,334 s, the ECO configuration's
        function checks with mutants and coverage in 474 s (run 019)
+
+Tile budgets (release 1.3)
+--------------------------
+
+Release 1.3 sets the tile's minimum input delays from the routed top and budgets its result outputs at a load
+taken from the top (Migmatite-FEX constraints, section "Tile budgets"). The change was checked against the
+requirements with concrete cases on release 1.2's routed top read flat at FF, with the tile built to the new
+budgets placed in it as well: every mode, the staggered shift clocks, every tile placement including the mirrored
+north tiles, inputs with no register behind them, and light and heavy output loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - T1. The count left out the clock's spread up to the tile's clock pin
+     - Func, ``u_lane4/in_op[76]`` to ``slot_op[76]``: flat hold +69.05 ps, the tile alone at its 40 ps budget
+       +69.30 ps, so the top gives the equivalent of 39.7 ps, where the count gave 45.9 ps. Flat hold compares
+       against the capturing register's late arrival with common-path credit only up to the trunk's centre.
+     - minor
+     - Each bit is counted as the minimum delay at which the tile alone reads flat timing's hold slack at the same
+       register, and the check fails where that, less 5 ps, is under the budget. ``in_*`` went to 30 ps and
+       ``stall`` and ``flush`` to 35 ps.
+     - ``make tile-budgets`` (fails on run 022's top, which gives less again: budgets set from both tops)
+   * - T2. ``scan_in`` was left out though its budget was kinder than the top
+     - Shift, ``u_lane7/scan_in[2]``: -7.8 ps with the coupling taken out against a minimum of 0.
+     - minor
+     - Every input is checked but ``scan_en``, which each mode holds. ``scan_in`` in shift is budgeted from the
+       tops (-15 ps, then -50 ps after run 022's top gave -43.6 ps).
+     - ``make tile-budgets``, and the crosstalk bound in shift at FF
+   * - T3. The fault test never showed the budget comparison failing
+     - Damaged views and missing files failed, but no case raised a budget above what the top gives.
+     - minor
+     - A case raises ``in_*`` to 47 ps and must fail, naming the ports.
+     - ``make tile-budgets-fault`` (passes)
+   * - T4. Documents and comments disagreed with the change
+     - The constraints document still gave 15 fF and had no section "Tile budgets", and the sign-off
+       configuration still named the plan as the source of every budget.
+     - minor
+     - The texts were brought in line.
+     - read

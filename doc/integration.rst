@@ -302,10 +302,13 @@ each of the eight instances (``read_spef -path u_laneN``).
 The SDC files are written from the routed sessions. Each stands alone and sources no other file. The project's own
 constraints count each port delay from the mean clock arrival at the registers, and the written files give that as a
 number from the ideal clock edge at the pin instead. The ``-max`` delays take the arrival at SS, and the ``-min``
-delays the arrival at FF. Use them for setup at SS and for hold at FF. Because a number has no clock path in
-common with the register, it loses the common-path credit of the reference, so the written files read setup at up to
-the spread between that register's early and late arrival below the original constraints. The read-back checks
-exactly that for every file.
+delays the arrival at FF. Use them for setup at SS and for hold at FF. A number has no clock path in common with the
+register, so each output's number includes the common-path credit between the budget's reference register and the
+register that drives the output, the smallest over its drivers. Inputs earn no such credit in the timer, as in
+sign-off. Outputs under a bound that ignores clock latency get a bound of their own. Release 1.2's files, written
+before this, lose the credit (up to 62.5 ps at the top at SS). From release 1.3 on, the read-back times both levels
+flat with each file and with the level's own constraints, and fails any port whose slack differs by more than
+0.5 ps; on release 1.2's layouts every port agreed within 0.0005 ps.
 
 ``make handoff`` fails if any view does not read back, or if the cluster's SS model differs from flat timing by more
 than 5 ps at any ``dec_*``, ``sch_*`` or ``wb_*`` port.

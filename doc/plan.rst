@@ -825,86 +825,109 @@ Size
 
    * - figure
      - plan
-     - first synthesis, and after routing (release 1.1, run 017)
+     - first synthesis, and after routing (release 1.3, run 022)
    * - cells a tile
      - about 24,000
-     - 21,969, and 29,139 after routing
+     - 21,969, and 27,522 after routing
    * - flops a tile
      - 3,100
      - 3,580
    * - cells in the top's own logic
      - about 14,000
-     - 17,797, and 37,898 after routing (37,991 with release 1.2's ECO)
+     - 17,797 (17,684 with the counter clear), and 32,471 after routing
    * - flops in the top
      - 5,700
      - 5,593
    * - placed instances, fillers left out
      - about 206,000 (8 x 24,000 + 14,000)
-     - 193,549 at synthesis, 271,010 after routing (256,873 without taps and end caps)
+     - 193,549 at synthesis, 252,647 after routing in release 1.3 (245,509 without taps)
    * - ``BYPASS_DEPTH``
      - 2
      - 3 (17,607 cells at depth 1, 20,292 at depth 2, 21,952 at depth 3)
 
 ``BYPASS_DEPTH`` moves a tile by about 1,500 cells a step, more than anything else. You set it at the first
 synthesis to the depth that brings the tile nearest 24,000 cells, within 1 to 3. At synthesis the block is within
-the plan. After routing it is about a third over, and the top alone is 2.7 times its estimate. The estimates count
-the logic and not the cells that layout adds, which the table below gives by cause (``make cell-breakdown``, runs
-016 and 017, whose layouts are the same).
+the plan. The estimates count the logic and not the cells that layout adds, which the table below gives by cause
+(``make cell-breakdown``) for release 1.2 and for release 1.3's layouts (runs 020 to 022).
 
 .. list-table:: Routed cells by cause
    :header-rows: 1
 
    * - cause
-     - a tile
-     - the top
+     - a tile, release 1.2
+     - a tile, release 1.3
+     - the top, release 1.2
+     - the top, release 1.3
    * - synthesis cells kept
      - 20,244
+     - 20,529
      - 17,443
+     - 17,597
    * - repeaters of the limit and timing repairs
      - 3,575
+     - 3,110
      - 8,699
+     - 6,511
    * - taps and end caps
      - 1,123
+     - 483
      - 5,153
+     - 3,274
    * - hold buffers
      - 1,139
+     - 329
      - 3,844
+     - 2,424
    * - port buffers
      - 980
+     - 981
+     - 2,010
      - 2,010
    * - rebuilt logic
      - 1,286
+     - 1,311
      - 332
+     - 106
    * - clock tree and trunk
      - 790
+     - 779
      - 415
+     - 517
    * - scan output buffers
      - 2
+     - 0
      - 2
+     - 32
    * - total
      - 29,139
-     - 37,898
+     - 27,522
+     - 37,898 (37,991 with the ECO)
+     - 32,471
 
 The top's repeaters stand on the spine's nets. The broadcast (8 lanes of 70 bits) and the write-back to the tiles
 (4 ports of 70 bits) are 839 nets, each spanning up to about 420 um with eight tile pins on it. A repeated wire of
 M4 and M5 (19.8 ohm/um, 0.18 fF/um) driven by ``BUFx4`` cells (1.43 kohm, 41 ps, 0.51 fF) is fastest with a repeater
 every sqrt(2 (t0 + R Cin) / (r c)) = 153 um, so a straight net of 420 um needs two or three. Each of these nets is
 a tree, though, whose trunk runs along the spine and turns north and south into two tiles at each of the four
-columns. The limit repair after placement buffers them about as derived: 2,128 repeaters on 713 broadcast nets (3.0
-a net, 82 um apart) and 1,209 on 383 write-back nets (3.2 a net, 73 um apart). Setup repair behind the clock tree
-then buffers them again against a miss of up to 805 ps before the tree's repair (``u_apb.apb_prdata[23]``) and 359
-failing ends. It adds 7,755 repeaters and takes out 4,487, and after routing the broadcast nets carry 4,262 (5.8 a
-net, 52 um apart), the write-back nets 2,319 (6.2 a net), the decode slots 1,320 and the rest 798. 97% of them have
-over 200 ps of setup slack at the end, so many serve no timing. Many are built from two inverters, which count as
-two.
+columns. The limit repair after placement buffers them about as derived, about 3 a net. In release 1.2 the setup
+repair behind the clock tree then took out 2,602 of those buffers and put in 6,098 more, because the flow's
+constraints timed ``test_mode`` and ``scan_en`` against a core period and the repair was free to rebuild the
+limit repair's trees (run 020). Release 1.3 gives both pins a false path in the flow's constraints, since every
+sign-off mode holds them constant, and its setup repair at the top keeps the limit repair's buffers, so the tree's
+repair adds a few cells (run 021).
 
-The top's hold buffers stand mostly at its input registers: 1,751 at the decode registers, 760 at the write-back
-registers, 534 at the scheduler output registers and 498 at the issue registers. The port budgets give each input
-a minimum delay of 0 from the mean clock arrival, so a short path from a pin to a register clocked later than the
-mean is padded until it meets hold at FF.
+The top's hold buffers stand mostly at its input registers: the decode and write-back registers that take
+``dec_op`` and ``wb_data`` from the pins. The port budgets give each input a minimum delay of 0 from the reference
+register's early clock arrival, and the capturing register is timed late with the derates on about 300 ps of
+latency that the two do not share, so a short path from a pin is padded until it meets hold at FF. The hold repair
+now pads only the ends that miss its margin. The tile's inputs are all driven across the spine, so the tile's
+minimum input delays come from the routed top (Migmatite-FEX constraints, section "Tile budgets") and its hold
+buffers fell from 1,139 to 329.
 
-The taps and end caps at the top follow its rows, which cover the spine and both end strips. So the top's routed
-count is 37,898 and the block's 271,010, about 65,000 over the estimate, whose figure is kept as given.
+The rows carry taps and no end caps: the kit's rule asks for a tap within 30 um along both wells of each cell, which
+the taps meet alone. The top's split rows get a tap at each end, so the top keeps 3,274 of them. The block places
+252,647 instances without fillers in release 1.3 against 271,103 in release 1.2, still above the plan's estimate of
+about 206,000, whose figure is kept as given.
 
 Counter clear (release 1.2)
 ---------------------------

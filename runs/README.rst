@@ -269,6 +269,46 @@ tracks, DRC is the router's marker count, and area is the standard-cell area wit
      - 0
      - 0
      - 4,279
+   * - 020
+     - ``404e97c``
+     - tile and top, release 1.1's sources traced
+     - routed, DEFs equal to release 1.2's
+     - as run 019
+     -
+     -
+     -
+     -
+     -
+   * - 021
+     - ``cb5c258`` to ``e3d0bf0``
+     - top (E1 to E14, C1 to C3, K1 to K7) and tile (T1 to T7)
+     - ECO stage
+     - -299.6 to +66.3
+     -
+     - +5.6 to +10.0
+     -
+     -
+     -
+   * - 022
+     - ``65cf517``
+     - tile
+     - release 1.3 candidate, sign-off PASS
+     - +48.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 4,154
+   * - 022
+     - ``65cf517``
+     - top
+     - release 1.3 candidate, sign-off FAIL (power goal, crossing entry)
+     - +26.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 4,116
 
 Records:
 
@@ -303,7 +343,11 @@ Records:
   own check on the ECO top, the hand-off views and the drop record.
 - ``020_cell_trace.rst``: every class of cell that layout adds at both levels, traced to the repair step and the
   ends or limits behind it, the hold buffers to their paths, power by group, and release 1.3's goals.
+- ``021_recovery_trials.rst``: the recovery trials at the causes on both levels, and the attempts on the top's flat
+  insertion and skew.
+- ``022_candidate_1_3.rst``: release 1.3's first candidate, signed off with ``--record`` at both levels, with every
+  own check, the hand-off, two more mutant draws and the test command.
 
-``signoff.csv`` holds the main figures of run 016 for ``fex_lane`` and ``fex_cluster``, written by the sign-off
-command with ``--record``. Release 1.1 (run 017) has the same layouts and the same figures. The ``fex_cluster_eco``
-rows are run 018's, and release 1.2 (run 019) has the same layouts.
+``signoff.csv`` holds the main figures of run 022 for ``fex_lane`` and ``fex_cluster``, written by the sign-off
+command with ``--record``. The ``fex_cluster_eco`` rows are run 018's, whose layouts release 1.2 (run 019) has; they
+serve release 1.2's commit.

@@ -14,51 +14,89 @@ the top's own cells in blue in the spine and the two end strips, the channels wh
 release 1.2's ECO copied in as orange dots, beside the counters at the south end of the west strip. Metal and via
 layers are hidden.
 
-**Status: release 1.2 is the signed-off release.** Release 1.2 adds the `COUNTER_CLEAR` register (0x00C), which
-clears the five event counters without a core reset, as a functional ECO on release 1.1's routed top (runs 018 and
-019, see Release 1.2 below). The tile, the top's floorplan, pins, grid and clock tree are release 1.1's. Release 1.1
-is commit `b4bcf9a` (run 017) and release 1.0 commit `8d36b84` (run 012). The placed-instance estimate is still
-exceeded (see Open items). The RTL in `rtl/` is frozen at commit `7910df1` apart from two changes: commit
-`c289664`, which renumbers the scoreboard's vectors without changing the netlist, and commit `68050c5`, which
-folds release 1.2's counter clear into `rtl/`, `model/` and `tb/` (its patches, applied as they stood). The folded
-top synthesizes byte for byte to release 1.2's patched netlist. Release 1.3, a full rebuild of both levels from the
-folded sources, is in progress on this branch, and release 1.2 stays the signed-off release until it lands.
-Release 1.2 is built from its own commit.
+**Status: release 1.2 is the signed-off release; release 1.3 is in progress and not signed off.** Release 1.2
+(commit `dd69190`, runs 018 and 019) added the `COUNTER_CLEAR` register (0x00C) as a functional ECO on release 1.1's
+routed top and is built from its own commit. Release 1.1 is commit `b4bcf9a` (run 017) and release 1.0 commit
+`8d36b84` (run 012). The RTL in `rtl/` is frozen at commit `7910df1` apart from two changes: commit `c289664`, which
+renumbers the scoreboard's vectors without changing the netlist, and commit `68050c5`, which folds release 1.2's
+counter clear into `rtl/`, `model/` and `tb/` (its patches, applied as they stood); the folded top synthesizes byte
+for byte to release 1.2's patched netlist.
+
+Release 1.3 rebuilds both levels from the folded sources with the cells that layout adds recovered at their causes
+(runs 020 to 022). Its candidate (run 022) meets the cell goals (the top 32,471 routed cells, the block 252,647
+placed instances) and keeps release 1.2's flat setup and hold margins, and the tile signs off, but the top's
+sign-off failed on the block's power (116.48 mW against the goal of 112.8 mW), the summed drops are above release
+1.2's, the flat insertion and skew goals are pending, and the tile's budgets were set again from that layout, which
+has not yet been rebuilt and signed off. See Release 1.3 and Open items.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`). "Sign-off" figures are the sign-off
 command's, and the others are the project's own checks in `scripts/`, run on the routed netlists of both levels.
-Every figure below is from run 019, release 1.2, whose layouts are byte for byte those of run 018, unless the row
-says otherwise. Release 1.1's figures are in run 017 and beside these in run 018, and release 1.0's in run 012.
+The "release 1.2" column is the signed-off release (run 019, whose layouts are byte for byte those of run 018), and
+the last figures are release 1.3's candidate (run 022), which is not signed off.
 
-| target | limit | measured | run |
+| target | limit | release 1.2 (run 019) | release 1.3 candidate (run 022) |
 |---|---|---|---|
-| tile, every mode, SS and FF | SIGNOFF PASS | PASS: setup +57.0 ps, hold +8.5 ps (sign-off) | 019 |
-| top with the ECO, every mode, SS and FF | SIGNOFF PASS | PASS: setup +36.5 ps, hold +4.4 ps (sign-off) | 019 |
-| ECO goals | cells added at most 900, removed at most 1,450, moved 0, nets rerouted at most 1,800 | 271, 178, 0, 1,179 (sign-off) | 019 |
-| tile outline | 7,130 to 7,140 um2 | 7,135.1 um2 (sign-off goal) | 019 |
-| top outline | at most 101,700 um2 | 101,638 um2 (sign-off goal) | 019 |
-| flat timing, every mode, SS and FF | slack >= 0 | func and capture SS setup +22.4 ps, FF hold +7.2 ps; shift SS setup +135.6 ps, FF hold +7.2 ps | 019 |
-| flat core-clock insertion at SS | at most 595 ps (plan's aim 555 ps) | 550.8 ps in func and capture, 339.1 ps at FF | 019 |
-| flat core-clock skew | at most 100 ps | 69.4 ps at SS, 42.8 ps at FF | 019 |
-| insertion between builds of different non-clock logic | within 15 ps | 5.6 ps at SS, 3.8 ps at FF | 008 |
-| SLVT share of instances | at most 28% | 6.89% | 019 |
-| hold buffers, all modes together | under 8% of cell area | 2.30% over the block (870.3 of 37,915 um2), 6.3% of the top's own cells | 019 |
-| static drop, tile share | 0.6% at workload power | 0.221% functional (sign-off), 0.090% random-fill shift | 019 |
-| static drop, top share | 1.8% at workload power | 0.828% functional at 116.36 mW (sign-off), 0.347% random-fill shift at 53.0 mW | 019 |
-| static drop, sum at 1.25 x power | 3% per rail | functional 1.310% VDD and 1.208% VSS, shift 0.537% VDD and 0.516% VSS | 019 |
-| crosstalk on the spine's nets of 75 um or more, coupling counted twice, SS | setup slack >= 0 | +25.1 ps in func and capture, +33.0 ps in shift | 019 |
-| sustained throughput | 6.8 Gop/s | 6.803 Gop/s | bench `test=workload`, 019 |
-| scan chains | 32, lengths within 5% | 1,069 to 1,070 flops (0.09%) | 019 |
-| shift simulation through every chain | passes on the final netlists | passes with the staggered clocks, without delays and with the routed delays at SS and FF | 019 |
-| no unknown control output after reset | four-state simulation | 0 unknown on the patched RTL, its synthesized netlist and the ECO top's netlist | 019 |
-| routed top equal to RTL | proof | the ECO top equivalent to the patched RTL | 019 |
-| cluster's Liberty model against flat timing | within 5 ps at every `dec_*`, `sch_*`, `wb_*` port | largest difference 0.99 ps (setup at `sch_op[754]`) | 019 |
-| hand-off views | every view reads back | 25 of 25 files read back | 019 |
-| tile size | about 24,000 cells | 21,969 at synthesis (BYPASS_DEPTH 3), 29,139 routed | 019 |
-| top's own size | about 14,000 cells | 17,797 at synthesis (17,676 with the patch), 37,991 routed with the ECO | 019 |
-| placed instances | about 206,000 | open: 271,103 without fillers (256,966 without taps and end caps); see Open items | 019 |
+| tile, every mode, SS and FF | SIGNOFF PASS | PASS: setup +57.0 ps, hold +8.5 ps | PASS: setup +48.8 ps, hold +8.0 ps |
+| top, every mode, SS and FF | SIGNOFF PASS | PASS (the ECO top): setup +36.5 ps, hold +4.4 ps | FAIL: every timing item passes, setup +26.7 ps, hold +5.5 ps; the power goal fails, and a stale crossing entry failed (since removed, crossings then pass) |
+| tile outline | 7,130 to 7,140 um2 | 7,135.1 um2 | 7,135.1 um2 |
+| top outline | at most 101,700 um2 | 101,638 um2 | 101,638 um2 |
+| flat timing, every mode, SS and FF | slack >= 0 | func and capture SS setup +22.4 ps, FF hold +7.2 ps; shift SS setup +135.6 ps | func and capture SS setup +24.9 ps, FF hold +9.3 ps; shift SS setup +179.2 ps, FF hold +9.3 ps |
+| flat core-clock insertion at SS | at most 595 ps (plan's aim 555 ps) | 550.8 ps, 339.1 ps at FF | 572.9 ps, 342.8 ps at FF |
+| flat core-clock skew | at most 100 ps | 69.4 ps at SS, 42.8 ps at FF | 86.3 ps at SS, 42.5 ps at FF |
+| insertion between builds of different non-clock logic | within 15 ps | 5.6 ps at SS, 3.8 ps at FF (run 008) | not measured again |
+| SLVT share of instances | at most 28% | 6.89% | 4.25% |
+| hold buffers, all modes together | under 8% of cell area | 2.30% of the block's cell area | 0.90% (5,056 buffers, 334.8 um2) |
+| static drop, tile share | 0.6% at workload power | 0.221% functional, 0.090% random-fill shift | 0.317% functional, 0.136% random-fill shift |
+| static drop, top share | 1.8% at workload power | 0.828% functional at 116.36 mW, 0.347% shift | 0.842% functional at 116.48 mW, 0.364% shift at 55.1 mW |
+| static drop, sum at 1.25 x power | 3% per rail | functional 1.310% VDD and 1.208% VSS, shift 0.537% and 0.516% | functional 1.423% VDD and 1.264% VSS, shift 0.591% and 0.552% |
+| crosstalk on the spine's nets of 75 um or more | setup at SS with the coupling twice, hold at FF with it taken out, slack >= 0 | setup +25.1 ps (func, capture), hold -3.3 ps (not checked then) | setup +17.9 ps, hold +11.0 ps (func, capture); shift +38.0 and +10.8 ps |
+| sustained throughput | 6.8 Gop/s | 6.803 Gop/s | 6.803 Gop/s (bench `test=workload`) |
+| scan chains | 32, lengths within 5% | 1,069 to 1,070 flops | 1,069 to 1,070 flops |
+| shift simulation through every chain | passes on the final netlists | passes without delays and with the routed delays at SS and FF | passes without delays and with the routed delays at SS and FF |
+| no unknown control output after reset | four-state simulation | 0 unknown on the RTL, its synthesized netlist and the ECO top's netlist | 0 unknown on the RTL, the synthesized netlists and the routed netlists |
+| routed top equal to RTL | proof | the ECO top equivalent to the patched RTL | the routed top equivalent to the RTL (5 s) |
+| cluster's Liberty model against flat timing | within 5 ps at every `dec_*`, `sch_*`, `wb_*` port | 0.99 ps | 0.97 ps (setup at `sch_op[141]`) |
+| hand-off views | every view reads back | 25 of 25 | 25 of 25, every SDC within 0.5 ps of flat timing at every port |
+| tile size | about 24,000 cells | 21,969 at synthesis (BYPASS_DEPTH 3), 29,139 routed | 21,979 at synthesis, 27,522 routed |
+| top's own size | about 14,000 cells | 17,797 at synthesis, 37,991 routed | 17,783 at synthesis, 32,471 routed |
+| placed instances | about 206,000 | open: 271,103 without fillers | open: 252,647 without fillers (245,509 without taps) |
+
+Release 1.3's own goals (`make release-goals`, `signoff/release_goals.toml` and the top's `[[goal]]`) stand beside
+these: the top's routed cells under 33,000 and the block's instances at most 255,000 are met; flat setup and hold
+keep release 1.2's margins; flat insertion and skew are pending after six attempts (run 021); the block's power of
+116.48 mW misses its goal of 112.8 mW, and the summed drops miss release 1.2's (run 022).
+
+## Release 1.3 (in progress)
+
+Release 1.3 is a full rebuild of both levels from the folded sources, with the function, outlines, floorplan
+structure, pin edges, clock entry, `BYPASS_DEPTH` and every locked limit as they were. Run 020 traced every class of
+cell that layout adds to the repair step and the ends or limits behind it, and set the release's goals before any
+recovery run: the top under 33,000 routed cells, the block at most 255,000 placed instances without fillers, the
+block's power at most 112.8 mW (`[[goal]]` of the top's sign-off configuration), and no margin given away against
+release 1.2 in flat timing, flat insertion and skew, and the summed drops (`signoff/release_goals.toml`, judged by
+`make release-goals` at the end of `make signoff`).
+
+The trace found the causes, and run 021 the fixes:
+
+- The flow's constraints timed `test_mode` and `scan_en` against a core period, though every sign-off mode holds
+  them constant. Those paths set off the setup repair behind the clock tree and drew the APB registers away from
+  their pins. They are false paths in the flow's constraints now.
+- At the top the setup repair took out the limit repair's buffers on the broadcast and write-back nets and put in
+  twice as many. It now keeps them, and the tree's repair adds a few cells.
+- Hold repair pads only the ends that miss its margin.
+- The tile's minimum input delays come from the routed tops, read flat at FF with the coupling of the top's wires
+  taken out (Migmatite-FEX constraints, section "Tile budgets"), and `make tile-budgets` checks them on each new top.
+  The tile's result outputs are budgeted at 50 fF.
+- The tile's global placement keeps no repair, the rows carry taps without end caps, and the APB registers are held
+  in a region beside their pins.
+- The ECO stage also bounds hold at FF with the spine nets' coupling taken out, and `make crosstalk-bound` checks
+  it.
+- The hand-off constraints keep the common-path credit, and their read-back compares every port with flat timing.
+
+What is not yet met is listed under Open items. A later functional change starts from release 1.3's routed top as
+the Migmatite-FEX plan, section "Counter clear (release 1.2)", describes.
 
 ## Release 1.2
 
@@ -82,8 +120,8 @@ the ECO's DEF and GDS are byte for byte those of the `--record` run on the same 
 The ECO added 271 cells (259 copied, 12 by repair) against the plan's estimate of 150 to 250, reconnected 237 inputs,
 removed 178 cells that then drove nothing, moved none and rerouted 1,179 nets, and the top grew from 37,898 to
 37,991 cells. Every figure of the targets table is within a few picoseconds or a tenth of a percent of release
-1.1's (run 018 sets them side by side). Release 1.1's top configuration stays runnable on its own
-(`make signoff-release-1.1`, `make ir-record-release-1.1`, `make handoff SIGNED_TOP_DIR=build/fex_cluster`).
+1.1's (run 018 sets them side by side). Release 1.2's commit still holds release 1.1's top configuration
+(`make signoff-release-1.1` there).
 
 ## Release 1.1
 

@@ -138,9 +138,23 @@ register-file write-back select term in lane 5. None is in the clear's logic. ``
 0.97 ps of flat timing (setup at ``sch_op[141]``). The test command passed on a new clone of ``65cf517`` with an
 empty HOME in 994 s, 10 steps.
 
+Layouts with the new budgets
+----------------------------
+
+After this run the tile's budgets were set from both tops (``3981773``) and both levels were built again in a
+separate build folder at 6 threads, then given the quick checks only (not signed off). The tile routes with 27,639
+cells and the top with 30,943 (block 252,055). Flat timing passed (setup at SS +29.7 ps, hold at FF +10.1 ps), the
+clock tree passed its limits (581.9 ps and 87.9 ps at SS), and the crosstalk bound passed (+42.4 ps and +9.6 ps).
+``make tile-budgets`` now passes for ``in_*`` (49.2 ps in func, 25.4 ps in shift against 20 ps) and ``stall`` and
+``flush``, but fails on ``scan_in`` in shift at -101.0 ps against -50 ps: the top's hold repair pads the path from
+the ``scan_in`` pins only until it meets the tile's timing model, which allows the tile's own hold margin beyond its
+budget, so each budget set from one top is undercut by the next. Flat hold there passes. The cell breakdown failed
+on that build: the top's routed repair logged 462 inserted hold buffers where 340 stand, since it undoes some of its
+rounds, and the breakdown counts the log.
+
 Not done
 --------
 
-The layouts with the tile's budgets set from both tops were not built or signed off in this run. The release run
+The layouts with the tile's budgets set from both tops were built and checked, not signed off. The release run
 from a clean checkout was not made. Power and the summed drops miss their goals, and flat insertion and skew miss
 theirs (pending, run 021).

@@ -102,8 +102,8 @@ the Migmatite-FEX plan, section "Counter clear (release 1.2)", describes.
 
 Release 1.2 adds `COUNTER_CLEAR` at 0x00C (Migmatite-FEX interface, section "Counter clear"). It is made as a
 functional ECO on release 1.1's routed top, so that `rtl/`, `tb/`, `model/` and the flow scripts stay release 1.1's
-and make still rebuilds release 1.1's top byte for byte. The change is held in `eco/` as patches to the RTL, the
-model and the testbench. `make eco-sources` applies them to a copy in `build/eco/src`, `make eco-synth`
+and make still rebuilt release 1.1's top byte for byte. At that commit the change was held in `eco/` as patches to
+the RTL, the model and the testbench. `make eco-sources` applies them to a copy in `build/eco/src`, `make eco-synth`
 synthesizes the patched top with release 1.1's synthesis script, and the ECO (`make eco`, `scripts/eco_patch.py`
 and `flow/functional_eco.tcl`) copies the changed registers' fan-in cones from that netlist into release 1.1's
 routed top without moving any of its cells, routes the changed nets and repairs them. `signoff/fex_cluster_eco.toml`
@@ -177,9 +177,12 @@ route, simulation and equivalence tools described in `tools/README.rst`, and Ver
 | `make handoff` | every view for chip integration in `build/handoff/`, read back, with the cluster's model compared against flat timing and a manifest of checksums |
 | `make cluster-model`, `make model-compare` | the cluster's LEF abstract and Liberty at SS, TT and FF, and the SS model against flat timing at every port |
 | `make ir-record` | the drop of each rail at both levels, functional and shift, summed and at 1.25 times the power, with drop maps |
-| `make crosstalk-bound` | setup at SS with the coupling of the top's spine nets of 75 um or more counted twice, since sign-off times no crosstalk |
+| `make crosstalk-bound` | setup at SS with the coupling of the top's spine nets of 75 um or more counted twice, and hold at FF with it taken out, since sign-off times no crosstalk |
+| `make tile-budgets` | the tile's minimum input delays against what the routed top gives, read flat at FF |
+| `make release-goals` | the release's own goals on the own checks' figures and the drop record (`signoff/release_goals.toml`) |
+| `make hold-trace`, `make power-groups`, `python3 scripts/repair_trace.py` | hold buffers traced to their paths, power by group from the sign-off runs, and the cells of each repair step (records, not checks) |
 | `make repeater-survey` | the repair repeaters of both levels by spacing, input edge, slack and net group, at placement and after routing (a record, not a check) |
-| `make own-check-faults shift-sim-fault handoff-read-fault model-compare-fault ir-record-fault eco-patch-fault` | the fault tests of the own checks, each of which must see its check fail on a damaged input, and of the ECO planner's refusals |
+| `make own-check-faults shift-sim-fault handoff-read-fault model-compare-fault ir-record-fault eco-patch-fault` | the fault tests of the own checks (release goals and tile budgets among them), each of which must see its check fail on a damaged input, and of the ECO planner's refusals |
 | `make picture` | the layout pictures of the top (`doc/layout.png`) and of one tile (`doc/lane_layout.png`) |
 
 The last stage of each level is the ECO stage (`flow/eco.tcl`). It times the routed layout as sign-off does, each
@@ -206,52 +209,53 @@ when the content of its inputs changes. Continuous integration runs `.ci/run`, w
 
 ## Open items
 
-- The ECO added 271 cells against the plan's estimate of 150 to 250 (run 018). Most of the excess is 84 inverters
-  that the copied gates need on nets whose routed form has the other polarity.
-- The ECO planner stops if the new netlist has a register that the routed top lacks. The counter clear adds none,
-  so stitching a new register into a scan chain is not written.
-- The draw of mutants on the patched RTL reached one mutant in the clear's logic, which the bench caught. The rule
-  that an event of the clear cycle is not counted can't be told at the pins from a clear one cycle earlier, so the
-  bench holds it only at the edges of the clear's window.
-- The review's fix for C1 put fillers under the ECO's `[frozen]` exceptions, but the sign-off command's frozen check
-  does not compare fillers, so such an entry matches nothing and fails. The configuration lists the removed cells
-  only (run 018).
-- CI now also runs the ECO configuration's function checks with mutants and coverage (474 s), and the whole test
-  command took 1,334 s on a new clone of `dd69190` with an empty HOME, against the aim of about 20 minutes. Nothing
-  was moved out of it.
-- Placed instances: 271,103 without fillers against the plan's about 206,000 (run 019), and the top's 37,991 routed
-  cells against the aim of under 34,000. Release 1.1 had 271,010 and 37,898, and the ECO added 93 at the top. At
-  synthesis the block is within the estimate (193,549). The router's crosstalk cures, which had put about 14,000 repeaters into the spine, are off (run 014). Of what is left at the
-  top, the setup repair behind the clock tree doubles the spine's repeaters from about 3 to about 6 a net though 97%
-  of them end with over 200 ps of slack, 3,844 hold buffers (3,842 after the ECO) pad the short paths from the input pins, and 5,153
-  taps and end caps follow the rows. The Migmatite-FEX plan, section "Size", gives the count by cause. A trial build
-  with the small inverters and buffers barred from the repairs gave 37,475 cells, better setup and 533.0 ps of
-  insertion, and is not yet the flow (run 016). One with the setup repair giving slack beyond its target back for
-  area gave 38,169 cells and more SLVT, and was dropped (run 017). Power recovery behind the tree, which resizes
-  cells but adds or removes none, was not tried on this flow.
-- The crosstalk bound checks setup at SS alone, with every neighbour switching against the net at once. Hold with
-  crosstalk, the FF corner, timing windows and glitches are not checked.
-- Hold buffers are 2.30% of the block's cell area, under the 8% limit, but 6.3% of the top's own cells.
-- The 60 APB registers stand from x = 18 to 165 um, no longer beside their pins as in release 1.0, and the APB
-  clock's mean arrival at SS rose from 121.8 to 254.2 ps (255.7 ps with the ECO). Every APB path passes at
-  sign-off, and why the placer moved them was not traced (runs 017 and 019).
-- The top's sign-off hold slack is +4.4 ps with the ECO (+4.5 ps in release 1.1), since its repair margin is 6 ps,
-  and its setup slack +36.5 ps.
-- Two mutants survive, each listed with its reason: the top's `executed_count[23]` stuck at 0 (reached after about a
-  million cycles, and the counter is read-only, which survives on the patched RTL too) and the tile's reset term of
-  `out_done` (run 004).
-- Flat timing takes the top's port budgets from the top's own session, as its sign-off does. Read with budgets
-  counted from the mean over every register, the tiles' included, release 1.0's APB inputs missed shift hold at FF
-  by up to 1.6 ps (`apb_pwdata[0]`, run 011). Repeated on release 1.1 in func and shift, that reading passes with
-  hold at FF of +3.2 ps and +2.6 ps, against +7.2 ps with the top's own budgets (run 017).
-- The flow's ECO stage's timer reads setup 10 to 26 ps below sign-off's and hold up to 2.1 ps above it, and the
-  stage's margins allow for that. The functional ECO's own timing read +22.4 ps of setup and +7.2 ps of hold at the
-  end, where sign-off reads +36.5 ps and +4.4 ps.
-- A tile output is budgeted with 15 fF, the top's wire to its first repeater and that repeater, while on the worst
-  paths of run 017's crosstalk check the top loads tile outputs with 5 to 44 fF. The top's sign-off times the real
-  load through the tile's Liberty view, and the tile was not sized again for it.
-- The cell breakdown takes any unexplained difference in a step that rebuilt logic as rebuilt cells.
+Release 1.3 (runs 020 to 022):
+
+- The block's power at the workload is 116.48 mW against the goal of at most 112.8 mW, so the top's sign-off fails
+  its goal (run 022). The top's own power fell by 1.11 mW with 5,520 fewer cells, but the tiles' rose by 0.15 mW
+  each: the sign-off counts a tile's output nets at the tile's load budget, now 50 fF against 15 fF before, and the
+  top's own power leaves out the nets that tiles drive. The rest of the tile's power is as before, and the router's
+  power recovery resized nothing (run 021). The spine's wires and the registers' clock pins carry most of the power.
+- The summed drops at 1.25 times the power are 1.423% and 1.264% functional and 0.591% and 0.552% shift, above
+  release 1.2's 1.310%, 1.208%, 0.537% and 0.516%: the tile's worst point moved to the output buffers at its pin
+  edge's east corner (0.317% against 0.221%), which drive the heavier loads. No attempt at it has been made yet.
+- Flat core-clock insertion and skew at SS are 572.9 ps and 86.3 ps against release 1.2's 550.8 and 69.4 ps, within
+  the specification's 595 and 100 ps. The issue registers' gated branches read about 35 ps later on global routes
+  than the tree builder estimated, and six attempts on the tree did not move them (run 021); the goals stand as
+  pending in `signoff/release_goals.toml`.
+- `make tile-budgets` passed on release 1.2's top and failed on each new top: the top pads the paths into the
+  tiles only until they meet the tile's timing model, which allows the tile's own hold margin beyond its budget.
+  The budgets were set from both tops (`in_*` 20 ps, `stall` and `flush` 25 ps, `scan_in` in shift -50 ps), and on
+  the layouts rebuilt with them `scan_in` in shift still reads -101.0 ps. Flat hold passes at every input. The
+  tile's timing model does not yet carry its budgets as hold requirements, which would make the top honour them.
+- Those rebuilt layouts are not signed off, and release 1.3 has no `--record` run on its final layouts and no
+  release run.
+- The cell breakdown counts the repair steps from the logs, and fails where the routed repair undoes rounds that it
+  logged (rebuilt layouts of run 022); the flow's repair trace holds the exact counts.
+- The tile's result outputs are budgeted at 50 fF. On run 022's top they carry 35.5 fF at the median, 64.0 fF at
+  the 95th percentile and 76.2 fF at most; the top's sign-off times each through the tile's Liberty view.
+- The flow's own results vary by placement: trials of the same flow on different tiles ranged from 31,238 to 35,051
+  top cells until the setup repair kept the limit repair's buffers (run 021).
+
+Carried over:
+
+- Two mutants survive the first draw (run 004): the top's `executed_count[23]` stuck at 0 and the tile's reset term
+  of `out_done`. Two more draws on the folded RTL (run 022) passed their bars; seed 2 left the core reset
+  synchronizer's first stage stuck at 1 and the snapshot's load condition inverted (the interface lets a read return
+  any value that the counter held within the read's window, so a zero-delay run can't tell it apart), and seed 3 a
+  register-file write-back select term. None is in the counter clear's logic.
+- The counter clear's rule that an event of the clear cycle is not counted can't be told at the pins from a clear
+  one cycle earlier, so the bench holds it only at the edges of the clear's window.
+- The ECO planner stops if a new netlist has a register that the routed top lacks; stitching a new register into a
+  scan chain is not written. Release 1.2's ECO added 271 cells against the estimate of 150 to 250 (run 018).
+- The sign-off command's frozen check does not compare fillers, so an ECO's `[frozen]` exceptions list only the
+  removed cells (run 018).
+- The block places about 252,600 instances without fillers against the plan's about 206,000, whose figure is kept
+  as given (Migmatite-FEX plan, section "Size").
+- The crosstalk bound takes every neighbour switching against the net for setup at SS and with it for hold at FF;
+  timing windows and glitches are not checked.
+- The flow's ECO stage's timer reads setup about 17 ps below sign-off's at the top and 24 ps below it on the tile's
+  outputs, and its margins allow for that.
 - The annotated shift simulation leaves out the scan flops' and clock gates' unconditioned checks, the full adders'
   arcs from an output, and the tile's pin loads in the top's SDF (Migmatite-FEX plan, section "Verification").
-- The hand-off SDC gives port delays as numbers for setup at SS and hold at FF only, and they lose the reference
-  register's common-path credit (up to 62.5 ps at the top at SS).
+- The hand-off SDC numbers serve setup at SS and hold at FF only.

@@ -56,6 +56,10 @@ REBUILT = re.compile(r"\[INFO RSZ-9903\] Rebuilt (\d+) cones")
 FILLERS = re.compile(r"\[INFO DPL-0001\] Placed (\d+) filler instances")
 SIZE_LINE = re.compile(r"^(\w+): (\d+) cells, cell area")
 TAKEN_BACK = re.compile(r"\[INFO RSZ-9930\] The repair is taken back")
+# The routed repair works in rounds, and undoes a round that does not pay
+ROUTED_START = re.compile(r"\[INFO RCX-0910\] Routed:")
+ROUND_KEPT = re.compile(r"\[INFO RCX-0911\] Round \d+ kept")
+ROUND_UNDONE = re.compile(r"\[INFO RCX-0912\] Round \d+ undone")
 TIMING_TABLE = re.compile(r"^\s*Iter\s+\|\s+Removed\s+\|.*\|\s+Cloned\s+\|")
 TIMING_FINAL = re.compile(r"^\s*final\s+\|\s*(\d+)\s+\|\s*(\d+)\s+\|\s*(\d+)\s+\|\s*(\d+)\s+\|")
 SCAN_SWAP = re.compile(r"^scan swap: (\d+) flops replaced by scan flops, (\d+) with an inverter on Q")
@@ -165,6 +169,7 @@ def repair_steps(stage, lines, path, start_count):
     rebuilt = 0
     in_timing_table = False
     before_repair = None
+    before_round = None
     fillers = 0
     for line in lines:
         for event, pattern in EVENTS.items():
@@ -178,6 +183,13 @@ def repair_steps(stage, lines, path, start_count):
         match = FILLERS.search(line)
         if match:
             fillers = int(match.group(1))
+        # A routed round that is undone takes back what it logged since the last kept one
+        if ROUTED_START.search(line) or ROUND_KEPT.search(line):
+            before_round = collections.Counter(changes)
+        if ROUND_UNDONE.search(line):
+            if before_round is None:
+                raise BreakdownError(f"{path}: a round undone with no round before it")
+            changes = collections.Counter(before_round)
         # A setup repair that the tool takes back undoes what it logged
         if TAKEN_BACK.search(line):
             if before_repair is None:

@@ -150,7 +150,7 @@ clock tree passed its limits (581.9 ps and 87.9 ps at SS), and the crosstalk bou
 the ``scan_in`` pins only until it meets the tile's timing model, which allows the tile's own hold margin beyond its
 budget, so each budget set from one top is undercut by the next. Flat hold there passes. The cell breakdown failed
 on that build: the top's routed repair logged 462 inserted hold buffers where 340 stand, since it undoes some of its
-rounds, and the breakdown counts the log.
+rounds, and the breakdown counted the log. It now follows the rounds (``2a8ac6d``) and accounts for both builds.
 
 Not done
 --------

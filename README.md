@@ -230,8 +230,9 @@ Release 1.3 (runs 020 to 022):
   tile's timing model does not yet carry its budgets as hold requirements, which would make the top honour them.
 - Those rebuilt layouts are not signed off, and release 1.3 has no `--record` run on its final layouts and no
   release run.
-- The cell breakdown counts the repair steps from the logs, and fails where the routed repair undoes rounds that it
-  logged (rebuilt layouts of run 022); the flow's repair trace holds the exact counts.
+- The cell breakdown counts the repair steps from the logs. It failed on the layouts rebuilt in run 022, where the
+  routed repair undid rounds that it had logged, and now follows the rounds; the flow's repair trace holds the exact
+  counts.
 - The tile's result outputs are budgeted at 50 fF. On run 022's top they carry 35.5 fF at the median, 64.0 fF at
   the 95th percentile and 76.2 fF at most; the top's sign-off times each through the tile's Liberty view.
 - The flow's own results vary by placement: trials of the same flow on different tiles ranged from 31,238 to 35,051

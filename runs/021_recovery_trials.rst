@@ -130,7 +130,10 @@ flat setup and hold margins. The goals of 550.8 ps and 69.4 ps stand as pending.
 
 The power-recovery mode of the router's timing repair, tried behind the tree at setup margins of 40, 20, 10 and 5
 ps, resized no cell: at 5 ps it took out 88 buffers and added 61, and with buffering and buffer removal barred it
-changed nothing. It is not in the flow.
+changed nothing. It is not in the flow. A trial that gave the spine's long nets double spacing before global routing, to cut the
+coupling that most of the top's switching power drives, found only 139 nets spanning 150 um or more once the limit
+repair had buffered them, and the router dropped the rule on many of those for congestion; it was stopped at global
+route.
 
 Tile
 ----

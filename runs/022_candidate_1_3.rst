@@ -138,6 +138,14 @@ register-file write-back select term in lane 5. None is in the clear's logic. ``
 0.97 ps of flat timing (setup at ``sch_op[141]``). The test command passed on a new clone of ``65cf517`` with an
 empty HOME in 994 s, 10 steps.
 
+Release 1.2 rebuilt
+-------------------
+
+A new clone of release 1.2's commit (``dd69190``), with ``build/`` linked to an empty folder, ran ``make gds eco-gds
+NUM_THREADS=8``: release 1.1's top DEF and GDS (SHA-256 ``4824458041eb...`` and ``7f0fa321d2ff...``) and the ECO
+top's DEF and GDS (``8acae566ead0...`` and ``dd8b9bd86b0b...``) are byte for byte those of run 019's build. Its
+sign-off was not run again.
+
 Layouts with the new budgets
 ----------------------------
 

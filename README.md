@@ -211,8 +211,8 @@ when the content of its inputs changes. Continuous integration runs `.ci/run`, w
 
 Release 1.3 (runs 020 to 022):
 
-- The block's power at the workload is 116.48 mW against the goal of at most 112.8 mW, so the top's sign-off fails
-  its goal (run 022). The top's own power fell by 1.11 mW with 5,520 fewer cells, but the tiles' rose by 0.15 mW
+- The block's power at the workload is 116.48 mW against the goal of at most 112.8 mW (run 022), listed as pending
+  in `signoff/pending` after four attempts, so the top's sign-off can be OPEN at best and a release run refuses it. The top's own power fell by 1.11 mW with 5,520 fewer cells, but the tiles' rose by 0.15 mW
   each: the sign-off counts a tile's output nets at the tile's load budget, now 50 fF against 15 fF before, and the
   top's own power leaves out the nets that tiles drive. The rest of the tile's power is as before, and the router's
   power recovery resized nothing (run 021). The spine's wires and the registers' clock pins carry most of the power.

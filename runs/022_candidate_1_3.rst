@@ -136,7 +136,7 @@ within the read's window, and the bench reads it so, so a zero-delay run can't t
 register-file write-back select term in lane 5. None is in the clear's logic. ``make handoff`` built and read back
 25 of 25 views, every hand-off SDC within 0.5 ps of flat timing at every port, and the cluster's model within
 0.97 ps of flat timing (setup at ``sch_op[141]``). The test command passed on a new clone of ``65cf517`` with an
-empty HOME in 994 s, 10 steps.
+empty HOME in 994 s, 10 steps, and again on ``664de39``, with the budgets set from both tops, in 988 s.
 
 Release 1.2 rebuilt
 -------------------

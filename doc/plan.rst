@@ -979,8 +979,8 @@ script then works on release 1.1's routed top, the database of the flow's last s
 4. It routes the changed nets incrementally, fills the gaps again, extracts, repairs setup, hold, slew and
    capacitance on the changed nets, and writes its own database, DEF, netlists, SPEF and GDS in ``build/eco``.
 
-``signoff/fex_cluster_eco.toml`` signs the result off with the same limits as the top, the patched sources and the
-new netlist as ``files.synth``. Its ``[frozen]`` table starts from release 1.1's routed DEF and keeps the ports,
+At release 1.2's commit ``signoff/fex_cluster_eco.toml`` signs the result off with the same limits as the top, the
+patched sources and the new netlist as ``files.synth``. Its ``[frozen]`` table starts from release 1.1's routed DEF and keeps the ports,
 pins, pin order, outline, placement and clock tree, and the supply layers M8 and M9. The cells that the ECO removes
 are excepted. Fillers were to be excepted too, since every new cell takes some out, but the frozen check does not
 compare fillers, and an exception that matches nothing fails it (run 018). The netlist and logic keeps are left out,

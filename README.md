@@ -103,11 +103,11 @@ the Migmatite-FEX plan, section "Counter clear (release 1.2)", describes.
 Release 1.2 adds `COUNTER_CLEAR` at 0x00C (Migmatite-FEX interface, section "Counter clear"). It is made as a
 functional ECO on release 1.1's routed top, so that `rtl/`, `tb/`, `model/` and the flow scripts stay release 1.1's
 and make still rebuilt release 1.1's top byte for byte. At that commit the change was held in `eco/` as patches to
-the RTL, the model and the testbench. `make eco-sources` applies them to a copy in `build/eco/src`, `make eco-synth`
-synthesizes the patched top with release 1.1's synthesis script, and the ECO (`make eco`, `scripts/eco_patch.py`
-and `flow/functional_eco.tcl`) copies the changed registers' fan-in cones from that netlist into release 1.1's
-routed top without moving any of its cells, routes the changed nets and repairs them. `signoff/fex_cluster_eco.toml`
-signs the result off with the top's limits, a `[frozen]` table and the ECO's own goals, and the patched netlist as
+the RTL, the model and the testbench. `make eco-sources` applied them to a copy in `build/eco/src`, `make eco-synth`
+synthesized the patched top with release 1.1's synthesis script, and the ECO (`make eco`, `scripts/eco_patch.py`
+and `flow/functional_eco.tcl`) copied the changed registers' fan-in cones from that netlist into release 1.1's
+routed top without moving any of its cells, routed the changed nets and repaired them. `signoff/fex_cluster_eco.toml`
+signed the result off with the top's limits, a `[frozen]` table and the ECO's own goals, and the patched netlist as
 the reference of its equivalence check.
 
 Release 1.2 is commit `dd69190`. A new clone of it, with `build/` linked to an empty folder, ran the same three

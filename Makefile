@@ -36,6 +36,8 @@ define content_stamp
 endef
 
 FLOW_COMMON := flow/common.tcl tools/tools.mk $(PNR_SETTINGS)
+# The margin that the tile's views add to its budgets, and that make tile-budgets keeps
+TILE_BUDGET_MARGIN_PS := $(shell sed -n 's/^set view_budget_margin \([0-9.]*\).*/\1/p' flow/$(LANE).cfg.tcl)
 
 # Settings for each level's stages
 LANE_ENV := DESIGN=$(LANE) BUILD_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC)
@@ -90,7 +92,7 @@ $(eval $(call stage,$(LANE_DIR),route,flow/route.tcl,$(LANE_DIR)/global_route.od
 $(eval $(call stage,$(LANE_DIR),final,flow/eco.tcl,$(LANE_DIR)/route.odb $(LANE_SDC_ALL),$(LANE_ENV)))
 $(eval $(call merge,$(LANE_DIR),$(LANE),$(TECH_LEF) $(CELL_LEFS),$(CELL_GDS)))
 
-$(LANE_DIR)/views.inputs: flow/views.tcl $(FLOW_COMMON) $(LANE_DIR)/final.odb $(LANE_SDC_ALL) FORCE
+$(LANE_DIR)/views.inputs: flow/views.tcl scripts/view_budgets.py $(FLOW_COMMON) $(LANE_DIR)/final.odb $(LANE_SDC_ALL) FORCE
 	$(content_stamp)
 $(LANE_VIEWS) &: $(LANE_DIR)/views.inputs
 	@echo "== $(LANE) views"
@@ -161,7 +163,7 @@ include tools/equiv.mk
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_DIR := $(BUILD)/ci
 CI_STEPS := function-top function-lane place-lane equiv-lane early-lane views-lane synth-top early-top \
-  floorplan floorplan-faults
+  floorplan floorplan-faults view-budgets
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -196,6 +198,8 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py --lane-def $(LANE_DIR)/place.def
 ci-floorplan-faults:
 	bash tests/check_floorplan_faults.sh
+ci-view-budgets:
+	bash tests/view_budgets_test.sh
 
 # Shift simulation and reset check
 include tools/sim.mk
@@ -241,13 +245,14 @@ own-check-faults:
 	bash tests/cell_breakdown_fault.sh $(BUILD)
 	$(OWN_CHECK_ENV) bash tests/crosstalk_bound_fault.sh $(BUILD)
 	bash tests/release_goals_fault.sh
+	bash tests/view_budgets_test.sh
 	$(MAKE) --no-print-directory tile-budgets-fault
 
 # The tile's minimum input delays against the earliest arrivals that the routed
 # top gives, with the top's budgets from flat timing's session
 .PHONY: tile-budgets tile-budgets-fault
 tile-budgets:
-	TIMER=$(PNR_EXE) THREADS=4 python3 scripts/tile_budgets.py --sdc-dir $(BUILD)/flat_timing/budgets \
+	TIMER=$(PNR_EXE) THREADS=4 python3 scripts/tile_budgets.py --margin-ps $(TILE_BUDGET_MARGIN_PS) --sdc-dir $(BUILD)/flat_timing/budgets \
 	  --signoff-dir $(BUILD)/signoff/$(LANE) --out $(BUILD)/tile_budgets
 tile-budgets-fault: hold-trace
 	TIMER=$(PNR_EXE) THREADS=4 bash tests/tile_budgets_fault.sh

@@ -90,3 +90,8 @@ set eco_crosstalk_rounds 0
 set eco_crosstalk_coupling 1
 set eco_crosstalk_length 0
 set eco_crosstalk_repair_margin 0
+
+# The views raise each input's hold requirement to its minimum input delay plus this
+# margin, the same margin that make tile-budgets keeps for the difference between the
+# router's extraction and sign-off's (ps)
+set view_budget_margin 5

@@ -66,6 +66,35 @@ proc spine_long_nets {min_length} {
   return $names
 }
 
+# Signal nets of the paths that end at the inputs of hardened blocks
+proc block_input_nets {} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set names {}
+  foreach pin [get_fanin -to $pins -flat] {
+    if {[$pin net] eq "NULL"} {
+      continue
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      dict set names [$net getName] 1
+    }
+  }
+  return [dict keys $names]
+}
+
 # Count the violations of one limit at one scene
 proc count_limit_violations {check scene} {
   with_output_to_variable text [list report_check_types $check -violators -scenes $scene]
@@ -324,7 +353,9 @@ if {[dict size $failures] == 0} {
 # setup is repaired once more with the spine's long nets' coupling counted twice
 # at the slow corner, as if every neighbour switched the other way at once, and
 # hold with their coupling taken out at the fast corner, as if every neighbour
-# switched with the net. The
+# switched with the net. Hold also takes every net of the paths into the blocks,
+# whose views ask for the blocks' input budgets, which must hold with the coupling
+# taken out. The
 # SPEF lists each coupling in both nets' sections and the reader grounds it on
 # the net whose section it reads, so the other net keeps its side once. The
 # repair only sizes cells: buffering for the doubled load took 2,659 cells at
@@ -334,13 +365,16 @@ for {set round 1} {$round <= $eco_crosstalk_rounds} {incr round} {
   annotate_extraction
   set nets [spine_long_nets $eco_crosstalk_length]
   write_spef -nets [get_nets $nets] $build_dir/spine_nets.spef
+  set hold_nets [lsort -unique [concat $nets [block_input_nets]]]
+  write_spef -nets [get_nets $hold_nets] $build_dir/hold_nets.spef
   foreach mode $eco_modes {
     read_spef -corner $mode_scene($mode,SS) -coupling_reduction_factor $eco_crosstalk_coupling \
       $build_dir/spine_nets.spef
     read_spef -corner $mode_scene($mode,FF) -coupling_reduction_factor $eco_crosstalk_hold_coupling \
-      $build_dir/spine_nets.spef
+      $build_dir/hold_nets.spef
   }
-  puts "eco: crosstalk round $round on [llength $nets] spine nets of $eco_crosstalk_length um or more"
+  puts "eco: crosstalk round $round on [llength $nets] spine nets of $eco_crosstalk_length um or more,\
+    for hold with [expr {[llength $hold_nets] - [llength $nets]}] more nets on paths into blocks"
   set crosstalk_failures {}
   foreach mode $eco_modes {
     set worst [sta::worst_slack -max -scene $mode_scene($mode,SS)]

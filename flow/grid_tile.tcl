@@ -15,6 +15,7 @@ add_pdn_stripe -grid tile -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid tile -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M5 {*}$m5_strap
 add_pdn_stripe -grid tile -layer M6 {*}$m6_strap
+add_pdn_stripe -grid tile -layer M6 {*}$m6_edge_strap
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}

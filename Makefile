@@ -36,8 +36,6 @@ define content_stamp
 endef
 
 FLOW_COMMON := flow/common.tcl tools/tools.mk $(PNR_SETTINGS)
-# The margin that the tile's views add to its budgets, and that make tile-budgets keeps
-TILE_BUDGET_MARGIN_PS := $(shell sed -n 's/^set view_budget_margin \([0-9.]*\).*/\1/p' flow/$(LANE).cfg.tcl)
 
 # Settings for each level's stages
 LANE_ENV := DESIGN=$(LANE) BUILD_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC)
@@ -92,7 +90,8 @@ $(eval $(call stage,$(LANE_DIR),route,flow/route.tcl,$(LANE_DIR)/global_route.od
 $(eval $(call stage,$(LANE_DIR),final,flow/eco.tcl,$(LANE_DIR)/route.odb $(LANE_SDC_ALL),$(LANE_ENV)))
 $(eval $(call merge,$(LANE_DIR),$(LANE),$(TECH_LEF) $(CELL_LEFS),$(CELL_GDS)))
 
-$(LANE_DIR)/views.inputs: flow/views.tcl scripts/view_budgets.py $(FLOW_COMMON) $(LANE_DIR)/final.odb $(LANE_SDC_ALL) FORCE
+$(LANE_DIR)/views.inputs: flow/views.tcl flow/$(LANE).cfg.tcl scripts/view_budgets.py $(FLOW_COMMON) $(LANE_DIR)/final.odb \
+  $(LANE_DIR)/final.spef $(LANE_SDC_ALL) FORCE
 	$(content_stamp)
 $(LANE_VIEWS) &: $(LANE_DIR)/views.inputs
 	@echo "== $(LANE) views"
@@ -252,7 +251,7 @@ own-check-faults:
 # top gives, with the top's budgets from flat timing's session
 .PHONY: tile-budgets tile-budgets-fault
 tile-budgets:
-	TIMER=$(PNR_EXE) THREADS=4 python3 scripts/tile_budgets.py --margin-ps $(TILE_BUDGET_MARGIN_PS) --sdc-dir $(BUILD)/flat_timing/budgets \
+	TIMER=$(PNR_EXE) THREADS=4 python3 scripts/tile_budgets.py --sdc-dir $(BUILD)/flat_timing/budgets \
 	  --signoff-dir $(BUILD)/signoff/$(LANE) --out $(BUILD)/tile_budgets
 tile-budgets-fault: hold-trace
 	TIMER=$(PNR_EXE) THREADS=4 bash tests/tile_budgets_fault.sh

@@ -96,6 +96,6 @@ set eco_crosstalk_length 0
 set eco_crosstalk_repair_margin 0
 
 # The views raise each input's hold requirement to its minimum input delay plus this
-# margin, the same margin that make tile-budgets keeps for the difference between the
-# router's extraction and sign-off's (ps)
+# margin, at least the 5 ps that make tile-budgets keeps for the difference between the
+# router's extraction and sign-off's
 set view_budget_margin 5

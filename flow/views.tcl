@@ -12,8 +12,11 @@ read_db $build_dir/final.odb
 set source [open $::env(SDC_FILE)]
 set view_sdc $build_dir/views.sdc
 set sink [open $view_sdc w]
+set drivers {}
 foreach line [split [read $source] \n] {
-  if {![string match *set_driving_cell* $line]} {
+  if {[string match *set_driving_cell* $line]} {
+    lappend drivers $line
+  } else {
     puts $sink $line
   }
 }
@@ -34,6 +37,14 @@ write_timing_model -library_name ${design}_[string tolower $corner] $view.raw
 # requirement is therefore raised by the block's own hold slack at its budget, plus the margin
 # that the budgets' check keeps, so that the view asks what the budget promises.
 set budget_margin $::view_budget_margin
+if {$budget_margin < 5.0} {
+  error "views: a budget margin of $budget_margin ps is less than the 5 ps that make tile-budgets keeps"
+}
+
+# Measure with the drivers that the budgets assume
+foreach line $drivers {
+  eval $line
+}
 set shift_table $view.budgets.tsv
 set stream [open $shift_table w]
 puts $stream "port\tslack_ps\tshift_ps"

@@ -1,17 +1,8 @@
 #!/usr/bin/env python3
-"""Raise the hold requirements of a block's timing view to its input budgets.
-
-The view that the timer writes from a routed block states each input's hold requirement from
-the block's own padding. flow/views.tcl measures the block's hold slack at each input's own
-minimum input delay (its budget) and writes the shift that makes the view ask for the budget
-plus a margin. This script adds that shift to every value of each input's hold constraints
-(hold_rising and hold_falling, both transitions) and leaves every other line as it is.
-
-It stops when an input of the table has no hold constraint in the view, when an input with a
-hold constraint is missing from the table, or when a line of a constraint cannot be read.
-"""
+# Hold requirements of a block view raised to its input budgets
 
 import argparse
+import os
 import re
 import statistics
 import sys
@@ -19,6 +10,7 @@ import sys
 GROUP = re.compile(r'^\s*([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$')
 TIMING_TYPE = re.compile(r'^\s*timing_type\s*:\s*"?([A-Za-z_]+)"?\s*;\s*$')
 QUOTED = re.compile(r'"([^"]*)"')
+TIME_UNIT = re.compile(r'^\s*time_unit\s*:\s*"?([^";]+)"?\s*;\s*$')
 HOLD_TYPES = ("hold_rising", "hold_falling")
 CONSTRAINTS = ("rise_constraint", "fall_constraint")
 
@@ -68,7 +60,9 @@ def raise_view(lines, shifts):
     stack = []            # (group, argument) of each open group
     timing_type = {}      # depth of an open timing group -> its timing_type
     in_values = False
+    time_unit = False
     hold_pins = {}
+    tables = {}           # pin -> hold tables seen, and those shifted
     for number, line in enumerate(lines, 1):
         where = f"line {number}"
         header = GROUP.match(line)
@@ -76,6 +70,8 @@ def raise_view(lines, shifts):
             stack.append((header.group(1), header.group(2)))
             out.append(line)
             continue
+        if "{" in line or ("}" in line and line.strip() != "}"):
+            raise ViewError(f"{where}: cannot follow the group in '{line.strip()}'")
         if line.strip() == "}":
             if not stack:
                 raise ViewError(f"{where}: a group closes that was never opened")
@@ -83,6 +79,11 @@ def raise_view(lines, shifts):
             timing_type.pop(len(stack) + 1, None)
             out.append(line)
             continue
+        unit = TIME_UNIT.match(line)
+        if unit and unit.group(1) != "1ps":
+            raise ViewError(f"{where}: the time unit is {unit.group(1)}, where the shifts are in 1ps")
+        if unit:
+            time_unit = True
         kind = TIMING_TYPE.match(line)
         if kind and stack and stack[-1][0] == "timing":
             timing_type[len(stack)] = kind.group(1)
@@ -96,16 +97,26 @@ def raise_view(lines, shifts):
             if "values" in line and not re.match(r'^\s*values\s*\(', line):
                 raise ViewError(f"{where}: cannot read '{line.strip()}'")
             hold_pins.setdefault(pin, 0)
+            if "values" in line:
+                seen = tables.setdefault(pin, [0, 0])
+                seen[0] += 1
             if pin in shifts:
                 shift = shifts[pin]
                 line = QUOTED.sub(lambda m: '"' + shifted(m.group(1), shift, where) + '"', line)
                 hold_pins[pin] += 1
+                if "values" in line:
+                    tables[pin][1] += 1
             in_values = not line.rstrip().endswith(");")
         elif in_values:
             raise ViewError(f"{where}: values end outside their constraint")
         out.append(line)
     if stack:
         raise ViewError(f"the view ends inside {stack[-1][0]}({stack[-1][1]})")
+    if not time_unit:
+        raise ViewError("the view gives no time unit")
+    partial = sorted(pin for pin, (seen, done) in tables.items() if pin in shifts and seen != done)
+    if partial:
+        raise ViewError(f"{len(partial)} inputs have hold tables left unshifted: {', '.join(partial[:8])}")
     missing = sorted(pin for pin, shift in shifts.items() if shift > 0 and not hold_pins.get(pin))
     if missing:
         raise ViewError(f"{len(missing)} inputs of the table have no hold constraint in the view: "
@@ -118,7 +129,7 @@ def raise_view(lines, shifts):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Raise a block view's hold requirements to its input budgets")
     parser.add_argument("--view", required=True, help="the view as the timer wrote it")
     parser.add_argument("--shifts", required=True, help="port, slack_ps and shift_ps, tab-separated")
     parser.add_argument("--out", required=True)
@@ -138,7 +149,6 @@ def main():
     out.insert(first, note)
     with open(args.out + ".tmp", "w") as stream:
         stream.write("\n".join(out))
-    import os
     os.replace(args.out + ".tmp", args.out)
     raised = [shifts[pin] for pin in hold_pins if shifts[pin] > 0]
     if raised:

@@ -28,6 +28,8 @@ if run $cases/view.lib $cases/shifts.tsv; then
     "$(after_pin 'data[1]' 19)| values(\"100,101\",\\"
     "$(after_pin 'data[0]' 7)| values(\"5,5\",\\"
     "$(after_pin 'flush' 7)| values(\"12,12\",\\"
+    "$(after_pin 'stall' 7)| values(\"7.5,7.5\",\\"
+    "$(after_pin 'stall' 11)| values(\"8.5,8.5\",\\"
     "$(after_pin 'result' 7)| values(\"20,21\",\\"
   )
   for check in "${checks[@]}"; do
@@ -36,7 +38,7 @@ if run $cases/view.lib $cases/shifts.tsv; then
       status=1
     fi
   done
-  if [ $(diff $cases/view.lib $work/out.lib | grep -c '^>') -ne 9 ]; then
+  if [ $(diff $cases/view.lib $work/out.lib | grep -c '^>') -ne 13 ]; then
     echo "case clean: other lines changed"
     status=1
   fi
@@ -70,6 +72,16 @@ head -40 $cases/view.lib > $work/cut.lib
 refuse cut $work/cut.lib $cases/shifts.tsv "the view ends inside"
 printf 'port\tslack_ps\tshift_ps\ndata[1]\t7.5\tnan\n' > $work/nan.tsv
 refuse nan $cases/view.lib $work/nan.tsv "no usable shift"
+
+printf 'port\tslack_ps\tshift_ps\ndata[1]\t7.5\t12.5\ndata[1]\t7.5\t12.5\n' > $work/twice.tsv
+refuse twice $cases/view.lib $work/twice.tsv "stands twice"
+printf 'port\tslack_ps\tshift_ps\ndata[1]\t7.5\t-2\n' > $work/negative.tsv
+refuse negative $cases/view.lib $work/negative.tsv "no usable shift"
+sed 's/time_unit : "1ps"/time_unit : "1ns"/' $cases/view.lib > $work/nanoseconds.lib
+refuse nanoseconds $work/nanoseconds.lib $cases/shifts.tsv "the time unit is 1ns"
+awk '/fall_constraint/ && !done {print "        fall_constraint(template_1) { values(\"1,2\", \"3,4\"); }"; skip = 3; done = 1; next} skip {skip--; next} {print}' \
+  $cases/view.lib > $work/one_line.lib
+refuse one_line $work/one_line.lib $cases/shifts.tsv "cannot follow the group"
 
 if [ $status -eq 0 ]; then
   echo "view_budgets_test: PASS"

@@ -73,6 +73,21 @@ library (small_ff) {
         }
       }
     }
+    pin("stall") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_falling;
+        rise_constraint(template_1) {
+ values("1.5,1.5",\
+ "1.5,1.5");
+        }
+        fall_constraint(template_1) {
+ values("2.5,2.5",\
+ "2.5,2.5");
+        }
+      }
+    }
     pin("result") {
       direction : output;
       timing() {

@@ -66,8 +66,8 @@ proc spine_long_nets {min_length} {
   return $names
 }
 
-# Signal nets of the paths that end at the inputs of hardened blocks
-proc block_input_nets {} {
+# Signal nets of the paths that end at the inputs of hardened blocks, and every clock net
+proc block_path_nets {} {
   set block [ord::get_db_block]
   set pins {}
   foreach inst [$block getInsts] {
@@ -83,6 +83,11 @@ proc block_input_nets {} {
     }
   }
   set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      dict set names [$net getName] 1
+    }
+  }
   foreach pin [get_fanin -to $pins -flat] {
     if {[$pin net] eq "NULL"} {
       continue
@@ -353,9 +358,9 @@ if {[dict size $failures] == 0} {
 # setup is repaired once more with the spine's long nets' coupling counted twice
 # at the slow corner, as if every neighbour switched the other way at once, and
 # hold with their coupling taken out at the fast corner, as if every neighbour
-# switched with the net. Hold also takes every net of the paths into the blocks,
-# whose views ask for the blocks' input budgets, which must hold with the coupling
-# taken out. The
+# switched with the net. Hold also takes every net of the paths into the blocks, and
+# the clock nets, because the blocks' views ask for their input budgets, which must
+# hold with all of the top's coupling taken out. The
 # SPEF lists each coupling in both nets' sections and the reader grounds it on
 # the net whose section it reads, so the other net keeps its side once. The
 # repair only sizes cells: buffering for the doubled load took 2,659 cells at
@@ -365,7 +370,7 @@ for {set round 1} {$round <= $eco_crosstalk_rounds} {incr round} {
   annotate_extraction
   set nets [spine_long_nets $eco_crosstalk_length]
   write_spef -nets [get_nets $nets] $build_dir/spine_nets.spef
-  set hold_nets [lsort -unique [concat $nets [block_input_nets]]]
+  set hold_nets [lsort -unique [concat $nets [block_path_nets]]]
   write_spef -nets [get_nets $hold_nets] $build_dir/hold_nets.spef
   foreach mode $eco_modes {
     read_spef -corner $mode_scene($mode,SS) -coupling_reduction_factor $eco_crosstalk_coupling \
@@ -374,7 +379,7 @@ for {set round 1} {$round <= $eco_crosstalk_rounds} {incr round} {
       $build_dir/hold_nets.spef
   }
   puts "eco: crosstalk round $round on [llength $nets] spine nets of $eco_crosstalk_length um or more,\
-    for hold with [expr {[llength $hold_nets] - [llength $nets]}] more nets on paths into blocks"
+    for hold with [expr {[llength $hold_nets] - [llength $nets]}] more nets on paths into blocks and clock nets"
   set crosstalk_failures {}
   foreach mode $eco_modes {
     set worst [sta::worst_slack -max -scene $mode_scene($mode,SS)]

@@ -36,10 +36,10 @@ set rail_pitch 0.54
 # the drop down: at 5.4 um and a 6 um gap under the pin edge the tile read 0.62% against 0.6%
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213}
-# A further M6 pair over the two rows under the pin edge, where the port buffers sit: on run
-# 022's tile those rows drew 0.33 and 0.24 mW against 0.034 mW for the mean row, and the tile's
-# worst drop (0.317%) lay in the top row, 1.6 to 2 um from the last regular pair
-set m6_edge_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 85.700 -number_of_straps 1}
+# Two further M6 pairs in the 8 um under the pin edge, where the port buffers and registers
+# draw 2 to 5 times the mean power and hold 2.4 times the mean share of scan flops: one over
+# the two rows at the edge, one halfway between the last two regular pairs
+set m6_edge_strap {-width 0.288 -spacing 0.096 -pitch 3.800 -offset 81.900 -number_of_straps 2}
 
 # Placement
 set crosstalk_repair 0

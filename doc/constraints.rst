@@ -170,52 +170,65 @@ budgets hold no separate share for clock skew between the levels. Flat timing of
 Tile budgets
 ~~~~~~~~~~~~
 
-The minimum input delays come from release 1.2's routed top. Every tile data input is driven by a register of the
-top or of another tile through the spine's wires and repeaters, so it changes well after the tile's clock edge. The
-top was read flat with both levels' parasitics at FF in each mode, once as extracted and once with the coupling of
-the top's wires taken out, as if every neighbour switched with the net. For each bit of all eight tiles the figure
-is the minimum input delay at which the tile alone reads the same hold slack as flat timing at the first register
-behind the pin, so it counts the late clock at that register and the common-path credit as flat timing does. Each
-budget is the least figure over modes, tiles and bits with the coupling taken out, less 5 ps for the difference
-between the router's extraction and sign-off's, rounded down to 5 ps. The 8 ps of hold uncertainty stays in the
-clock.
+The minimum input delays come from the routed tops. Every tile data input is driven by a register of the top or of
+another tile through the spine's wires and repeaters, so it changes well after the tile's clock edge. The top is
+read flat with both levels' parasitics at FF in each mode, once as extracted and once with the coupling of the top's
+wires taken out, as if every neighbour switched with the net. For each bit of all eight tiles the figure is the
+minimum input delay at which the tile alone reads the same hold slack as flat timing at the first register behind
+the pin, so it counts the late clock at that register and the common-path credit as flat timing does. Each budget
+is the least figure over modes, tiles and bits with the coupling taken out, less 5 ps for the difference between the
+router's extraction and sign-off's, rounded down to 5 ps. The 8 ps of hold uncertainty stays in the clock. The
+budgets below are the least over release 1.2's top and the first candidate of release 1.3 (run 022).
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - least figure at FF, extracted
-     - with the coupling taken out
+     - release 1.2's top, coupling taken out
+     - run 022's top, coupling taken out
      - minimum input delay
    * - ``in_valid``, ``in_op``, ``in_execute``, ``in_mark``
-     - 49.7 ps (func and capture)
      - 39.7 ps
-     - 30 ps
+     - 29.5 ps (func and capture)
+     - 20 ps
    * - ``remote_write``, ``remote_rd``, ``remote_data``
-     - 68.3 ps
      - 56.6 ps
+     - 50.3 ps
      - 45 ps
    * - ``wb_rd``, ``wb_data``
-     - 38.1 ps (func and capture)
      - 27.2 ps
+     - 31.8 ps (func and capture)
      - 20 ps
    * - ``wb_accept``
-     - 80.6 ps (func and capture)
      - 60.1 ps
+     - 61.4 ps (func and capture)
      - 55 ps
    * - ``stall``, ``flush``
-     - 55.8 ps (func and capture)
      - 44.9 ps
-     - 35 ps
+     - 31.2 ps (func and capture)
+     - 25 ps
    * - ``scan_in`` in shift
-     - -6.4 ps
      - -7.8 ps
-     - -15 ps
+     - -43.6 ps
+     - -50 ps
 
 ``rst_n`` keeps a minimum delay of 0, because in shift and capture it comes straight from its pin and has no hold
-relation. ``scan_in`` keeps 0 in func and capture, where it carries nothing while ``scan_en`` is low. The figures belong to one layout, so ``make tile-budgets`` (``scripts/tile_budgets.py``), one of
-the checks of ``make signoff``, measures them again on every routed top and fails when a budget is kinder than the
-top gives with its coupling taken out.
+relation. ``scan_in`` keeps 0 in func and capture, where it carries nothing while ``scan_en`` is low.
+
+A top that is routed against the tile's view pads its paths into the tiles only as far as the view asks. The
+tile's own padding often gives an input more hold slack than its budget needs, and a view written straight from
+the layout passes that room on, so each new top used it and arrived earlier than the budget (``scan_in`` in shift
+at -101 ps on a top built after the budgets above). The tile's views therefore state the budgets. In each corner's
+session the flow measures the tile's hold slack at every input at its own minimum delay, with the driving cell that
+the budgets assume, and raises both hold tables of that input in the view by the slack plus 5 ps. A top that meets
+the view then gives the input's worst endpoint its budget with 5 ps to spare. The top's ECO stage checks this at FF
+in its crosstalk rounds, with the coupling taken out on every net of the paths into the tiles and on the clock
+nets. A view is one table for each input and corner, so it cannot state what the other endpoints of an input with
+many registers behind it need (``wb_accept`` reaches about 2,000), nor the budget of 0 that ``scan_in`` has in func
+and capture, where the view asks for the shift budget. For those only the check below guards the budget.
+``make tile-budgets`` (``scripts/tile_budgets.py``), one of the checks of ``make signoff``, measures the
+figures again on every routed top and fails when a budget is kinder than the top gives with its coupling taken out,
+less 5 ps.
 
 Exceptions
 ----------

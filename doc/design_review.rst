@@ -245,3 +245,77 @@ north tiles, inputs with no register behind them, and light and heavy output loa
      - minor
      - The texts were brought in line.
      - read
+
+Tile views and budgets (release 1.3)
+------------------------------------
+
+The tile budgets did not hold from one routed top to the next, because the top pads its paths into the tiles only
+as far as the tile's view asks. Release 1.3 writes the budgets into the tile's views, times hold in the top's
+crosstalk rounds on the paths into the tiles, and adds two M6 pairs under the tile's pin edge (Migmatite-FEX
+constraints, section "Tile budgets"). The change was checked against the requirements on the views and the top
+routed with them: each corner's view against the view as written, the slack behind every input with and without
+the budgets' driving cells, the top's hold at all 7,016 tile input pins with the coupling taken out of several net
+sets, the hold buffers of the crosstalk rounds traced to their endpoints, and the script's test with mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - V1. The crosstalk rounds kept the coupling of the clock nets, which the budget check takes out
+     - ``u_lane7/in_op[92]``: 51.5 ps of hold slack against the view in the rounds, 28.0 ps left in the check.
+       With the clock nets' coupling taken out as well, the gap on ``in_*`` fell from 23 to 4.4 ps.
+     - major
+     - The rounds take the clock nets too.
+     - ``make tile-budgets`` on the rebuilt top
+   * - V2. The slack behind each input was measured without the budgets' driving cell
+     - At FF the slack with the driver is 1.8 to 8.4 ps larger, so the view asked as little as 3.4 ps under the
+       budget in the check's terms.
+     - minor
+     - The views measure with the driving cells of the flow's constraints. The documents say that the view covers
+       each input's worst endpoint only.
+     - the views' slack tables
+   * - V3. The wider net set makes the top pad some of its own scan paths
+     - 12 of the top's scan inputs (11 in ``u_issue``) fall under the repair margin with the fan-in nets' coupling
+       taken out. Most of the 184 hold buffers of the rounds came from the spine nets, as before the change.
+     - minor
+     - None. The cost is a few buffers, and these paths would fail the same reading in the field.
+     - cell breakdown
+   * - V4. One view per corner cannot state both budgets of ``scan_in``
+     - The view asks -45 ps in every mode, while the budget in func and capture is 0.
+     - minor
+     - None in the view. ``make tile-budgets`` judges func and capture against 0 (36.9 ps left on the rebuilt top).
+     - ``make tile-budgets``
+   * - V5. The views did not depend on the flow settings that hold the margin
+     - Changing only the margin could leave old views beside a check with the new margin.
+     - minor
+     - The views' stamp includes the tile's settings and SPEF. The check keeps its own 5 ps, and the views stop
+       if their margin is smaller.
+     - read
+   * - V6. The view script accepted some damaged inputs
+     - A view in 1ns was shifted as if in ps, a one-line constraint group was left unshifted, and three mutants
+       (duplicate port, negative shift, ``hold_falling`` dropped) passed the test.
+     - minor
+     - The script refuses other time units, groups it cannot follow and partly shifted inputs. The test has cases
+       for each, and a ``hold_falling`` input.
+     - ``tests/view_budgets_test.sh`` (passes, each refusal seen)
+   * - V7. Only the worse transition's slack reaches the budget
+     - ``wb_data[250]`` at FF: 53.48 ps rising and 37.23 ps falling, so the rising table ends 11.3 ps under the
+       budget.
+     - none
+     - The budget check is slack-based and takes the worse transition as well.
+     - 
+   * - V8. The handed-off tile views carry the budgets
+     - At SS the raised requirements are 14.5 to 177 ps over the tile's own.
+     - none
+     - Intended, and stated in the integration notes. The cluster model is written flat and does not read them.
+     - ``make handoff``
+   * - V9. The view script began with a long summary
+     - 
+     - minor
+     - Shortened to a title.
+     - read

@@ -295,6 +295,11 @@ Hand-off views
    SDC            ``sdc/LEVEL.MODE.sdc``                               MODE being ``func``, ``shift`` or ``capture``
    =============  ===================================================  ===============================================
 
+The tile's Liberty views state its input budgets as hold requirements, raised above what the tile's own padding
+would need (Migmatite-FEX constraints, section "Tile budgets"). A path into a tile that meets the view gives the
+input's worst register its minimum input delay with 5 ps to spare. The views made before release 1.3 give the
+padding alone.
+
 The kit has a single RC rule set, so the three SPEF files of a level come from the same rules. Each is extracted in
 a session of its own, and they differ only in the last digits of a few hundred values. Read the tile's SPEF once for
 each of the eight instances (``read_spef -path u_laneN``).

@@ -38,6 +38,8 @@ set tile_chain_count 4
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_inverter INVx1_ASAP7_75t_R
 set sync_first_stage_pattern *first_stage*
+# The scan outputs are timed on the core clock, so no chain ends on an APB register
+set scan_end_exclude {u_apb.* u_apb_reset_sync.*}
 
 # Power grid
 set rail_width 0.018

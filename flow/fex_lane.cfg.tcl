@@ -27,6 +27,7 @@ set chain_count 4
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_inverter INVx1_ASAP7_75t_R
 set sync_first_stage_pattern ""
+set scan_end_exclude {}
 
 # Power grid
 set grid_pin_layer M6

@@ -133,11 +133,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep a synchronizer's first stage off a chain's end
+# Keep a synchronizer's first stage, and the registers of other clocks than the
+# scan outputs' own, off a chain's end, where they would cross to the scan_out pin
 proc keep_off_end {chain} {
-  set last [lindex $chain end 0]
-  if {$::sync_first_stage_pattern ne "" && [string match $::sync_first_stage_pattern [$last getName]]} {
-    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+  set patterns [concat $::scan_end_exclude [expr {$::sync_first_stage_pattern ne "" ? [list $::sync_first_stage_pattern] : {}}]]
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set name [[lindex $chain $index 0] getName]
+    set kept 1
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set kept 0
+        break
+      }
+    }
+    if {$kept} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan: no flop of a chain may end it"
+  }
+  if {$index < [llength $chain] - 1} {
+    puts "scan: [[lindex $chain end 0] getName] kept off a chain's end"
+    set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
   }
   return $chain
 }

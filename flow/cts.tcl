@@ -53,8 +53,18 @@ estimate_parasitics -placement
 trace_step cts clock_tree none {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew -apply_ndr $clock_ndr {*}[expr {[info exists clock_max_slew] ? [list -max_slew $clock_max_slew] : {}}]
+    -max_skew $clock_max_skew -apply_ndr $clock_ndr {*}[expr {[info exists clock_max_slew] ? [list -max_slew $clock_max_slew] : {}}] \
+    {*}[expr {[info exists ::clock_tree_options] ? $::clock_tree_options : {}}]
 }
+
+# Count the buffers that the tree put on the enables of copied clock gates
+set enable_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkgate_enable* [$inst getName]]} {
+    incr enable_buffers
+  }
+}
+puts "cts: $enable_buffers buffers on the enables of copied clock gates"
 
 # Read the constraints again behind the tree, once the wires are estimated,
 # because the port budgets take their reference register from clock arrivals

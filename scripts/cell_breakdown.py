@@ -21,6 +21,8 @@ NAME_CAUSES = [
     (re.compile(r"^(max_length|load_slew|max_cap|max_fanout|wire|split)\d+$"), "limit repair buffers"),
     (re.compile(r"^rebuffer\d+$"), "rebuffer"),
     (re.compile(r"^hold\d+$"), "hold buffers"),
+    (re.compile(r"^clone_\d+_"), "clock gate copies"),
+    (re.compile(r"^clkgate_enable\d+$"), "clock gate enable buffers"),
     (re.compile(r"^clkbuf_"), "clock tree buffers"),
     (re.compile(r"^clock_(trunk|branch|pair)"), "clock trunk buffers"),
     (re.compile(r"^remap\d+$"), "rebuilt logic"),
@@ -40,6 +42,8 @@ EVENTS = {
     "hold buffers": re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers"),
     "clock tree buffers": re.compile(r"\[INFO CTS-0018\]\s+Created (\d+) clock buffers"),
     "clock trunk buffers": re.compile(r"^clock_trunk: (\d+) cells and \d+ nets held"),
+    "clock gate copies": re.compile(r"\[INFO CTS-0908\] Made (\d+) copies of gates in the clock network"),
+    "clock gate enable buffers": re.compile(r"^cts: (\d+) buffers on the enables of copied clock gates$"),
 }
 REMOVALS = {"buffers removed"}
 

@@ -701,22 +701,32 @@ whatever the tree builder balances them to.
 .. list-table::
    :header-rows: 1
 
-   * - flat core clock, func and capture alike (release 1.1, run 017)
-     - insertion
-     - skew
+   * - flat core clock, func and capture alike
+     - insertion, release 1.1 (run 017)
+     - skew, release 1.1
+     - insertion, release 1.3 (run 023)
+     - skew, release 1.3
    * - SS
-     - 550.2 ps, 4.8 ps under the aim
+     - 550.2 ps
      - 68.8 ps
+     - 525.5 ps
+     - 63.0 ps
    * - TT
      - 415.5 ps
      - 51.3 ps
+     - 397.6 ps
+     - 50.8 ps
    * - FF
      - 339.0 ps
      - 42.7 ps
+     - 325.1 ps
+     - 43.9 ps
 
-The latest registers are the top's, behind the core mux. Release 1.0 read 523.3 ps at SS (run 012). Release 1.1
-reads 26.9 ps more on a new placement of the top with the same tree and trunk scripts, and the cause was not traced
-further. A build whose netlist differs only in the reset
+The latest registers are the top's, behind the core mux and its clock gates. A clock gate of the top can clock
+registers that lie along the whole spine, since each issue lane's registers drive all eight tiles, and one gate's far
+branch then reaches its registers up to 40 ps after the rest (105.4 ps of skew on a release 1.3 build). The tree
+builder therefore copies such gates near each group of their registers (173 copies in run 023). Release 1.0 read
+523.3 ps at SS (run 012). A build whose netlist differs only in the reset
 synchronizer came within 5.6 ps at SS and 3.8 ps at FF (run 008).
 
 The tiles have M1 rails, M2 follow-pins, M5 and M6 straps, and their supply pins on M6. The top adds M7 straps
@@ -825,22 +835,22 @@ Size
 
    * - figure
      - plan
-     - first synthesis, and after routing (release 1.3, run 022)
+     - first synthesis, and after routing (release 1.3, run 023)
    * - cells a tile
      - about 24,000
-     - 21,969, and 27,522 after routing
+     - 21,969, and 27,310 after routing
    * - flops a tile
      - 3,100
      - 3,580
    * - cells in the top's own logic
      - about 14,000
-     - 17,797 (17,684 with the counter clear), and 32,471 after routing
+     - 17,797 (17,684 with the counter clear), and 30,600 after routing
    * - flops in the top
      - 5,700
      - 5,593
    * - placed instances, fillers left out
      - about 206,000 (8 x 24,000 + 14,000)
-     - 193,549 at synthesis, 252,647 after routing in release 1.3 (245,509 without taps)
+     - 193,549 at synthesis, 249,080 after routing in release 1.3 (241,942 without taps)
    * - ``BYPASS_DEPTH``
      - 2
      - 3 (17,607 cells at depth 1, 20,292 at depth 2, 21,952 at depth 3)
@@ -848,7 +858,7 @@ Size
 ``BYPASS_DEPTH`` moves a tile by about 1,500 cells a step, more than anything else. You set it at the first
 synthesis to the depth that brings the tile nearest 24,000 cells, within 1 to 3. At synthesis the block is within
 the plan. The estimates count the logic and not the cells that layout adds, which the table below gives by cause
-(``make cell-breakdown``) for release 1.2 and for release 1.3's layouts (runs 020 to 022).
+(``make cell-breakdown``) for release 1.2 and for release 1.3's layouts (run 023).
 
 .. list-table:: Routed cells by cause
    :header-rows: 1
@@ -860,14 +870,14 @@ the plan. The estimates count the logic and not the cells that layout adds, whic
      - the top, release 1.3
    * - synthesis cells kept
      - 20,244
-     - 20,529
+     - 20,423
      - 17,443
-     - 17,597
+     - 17,509
    * - repeaters of the limit and timing repairs
      - 3,575
-     - 3,110
+     - 3,202
      - 8,699
-     - 6,511
+     - 4,702
    * - taps and end caps
      - 1,123
      - 483
@@ -875,9 +885,9 @@ the plan. The estimates count the logic and not the cells that layout adds, whic
      - 3,274
    * - hold buffers
      - 1,139
-     - 329
+     - 351
      - 3,844
-     - 2,424
+     - 2,425
    * - port buffers
      - 980
      - 981
@@ -885,14 +895,19 @@ the plan. The estimates count the logic and not the cells that layout adds, whic
      - 2,010
    * - rebuilt logic
      - 1,286
-     - 1,311
+     - 1,091
      - 332
-     - 106
+     - 179
    * - clock tree and trunk
      - 790
      - 779
      - 415
-     - 517
+     - 227
+   * - copies of clock gates and their enable buffers
+     - 0
+     - 0
+     - 0
+     - 242
    * - scan output buffers
      - 2
      - 0
@@ -900,9 +915,9 @@ the plan. The estimates count the logic and not the cells that layout adds, whic
      - 32
    * - total
      - 29,139
-     - 27,522
+     - 27,310
      - 37,898 (37,991 with the ECO)
-     - 32,471
+     - 30,600
 
 The top's repeaters stand on the spine's nets. The broadcast (8 lanes of 70 bits) and the write-back to the tiles
 (4 ports of 70 bits) are 839 nets, each spanning up to about 420 um with eight tile pins on it. A repeated wire of
@@ -913,8 +928,8 @@ columns. The limit repair after placement buffers them about as derived, about 3
 repair behind the clock tree then took out 2,602 of those buffers and put in 6,098 more, because the flow's
 constraints timed ``test_mode`` and ``scan_en`` against a core period and the repair was free to rebuild the
 limit repair's trees (run 020). Release 1.3 gives both pins a false path in the flow's constraints, since every
-sign-off mode holds them constant, and its setup repair at the top keeps the limit repair's buffers, so the tree's
-repair adds a few cells (run 021).
+sign-off mode holds them constant, and its setup repair at the top keeps the limit repair's buffers. In run 023
+the repair behind the tree met setup by resizing cells and added no repeater.
 
 The top's hold buffers stand mostly at its input registers: the decode and write-back registers that take
 ``dec_op`` and ``wb_data`` from the pins. The port budgets give each input a minimum delay of 0 from the reference
@@ -922,11 +937,12 @@ register's early clock arrival, and the capturing register is timed late with th
 latency that the two do not share, so a short path from a pin is padded until it meets hold at FF. The hold repair
 now pads only the ends that miss its margin. The tile's inputs are all driven across the spine, so the tile's
 minimum input delays come from the routed top (Migmatite-FEX constraints, section "Tile budgets") and its hold
-buffers fell from 1,139 to 329.
+buffers fell from 1,139 to 351. The tile's views ask the top for those budgets, so the top pads its paths into the
+tiles to them, and it keeps 2,425 hold buffers (run 023).
 
 The rows carry taps and no end caps: the kit's rule asks for a tap within 30 um along both wells of each cell, which
 the taps meet alone. The top's split rows get a tap at each end, so the top keeps 3,274 of them. The block places
-252,647 instances without fillers in release 1.3 against 271,103 in release 1.2, still above the plan's estimate of
+249,080 instances without fillers in release 1.3 against 271,103 in release 1.2, still above the plan's estimate of
 about 206,000, whose figure is kept as given.
 
 Counter clear (release 1.2)

@@ -21,7 +21,8 @@ CLOCK_MUX_NAME = re.compile(r"clock_mux")
 
 # Groups in the order printed, each with its parts
 GROUPS = [
-    ("clock", ["clock tree buffers", "clock trunk buffers", "clock gates", "clock muxes", "other cells on clock nets"]),
+    ("clock", ["clock tree buffers", "clock trunk buffers", "clock gates", "clock gate enable buffers", "clock muxes",
+               "other cells on clock nets"]),
     ("registers", ["registers"]),
     ("repair repeaters", ["rebuffer, global placement", "rebuffer, timing repair", "limit repair buffers"]),
     ("hold buffers", ["hold buffers"]),
@@ -146,7 +147,7 @@ def classify(components, clock_pins, synthesis, placed, start_cells):
             part = "rebuffer, global placement" if name in placed else "rebuffer, timing repair"
         elif cause in REPEATER_CAUSES or cause in PORT_CAUSES:
             part = cause
-        elif cause in ("hold buffers", "taps and end caps", "rebuilt logic"):
+        elif cause in ("hold buffers", "taps and end caps", "rebuilt logic", "clock gate enable buffers"):
             part = cause
         elif name in synthesis:
             part = "synthesis cells"

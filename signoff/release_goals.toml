@@ -22,9 +22,6 @@ skew_ss_max_ps = { func = 69.4, capture = 69.4 }
 functional = { VDD = 1.310, VSS = 1.208 }
 shift = { VDD = 0.537, VSS = 0.516 }
 
-# Goals missed in three or more attempts, with their cause (runs 021 and 022)
+# Goals missed in three or more attempts, with their cause. Flat insertion and skew, pending
+# after runs 021 and 022, are met since the tree copies clock gates (run 023)
 [pending]
-"flat insertion func SS (ps)" = "the issue registers' gated branches read about 35 ps later on global routes than the tree builder's estimate; six attempts on the tree left 572.9 ps"
-"flat insertion capture SS (ps)" = "as func"
-"flat skew func SS (ps)" = "the same late branches against the tiles' registers, 86.3 ps"
-"flat skew capture SS (ps)" = "as func"

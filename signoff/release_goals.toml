@@ -22,6 +22,7 @@ skew_ss_max_ps = { func = 69.4, capture = 69.4 }
 functional = { VDD = 1.310, VSS = 1.208 }
 shift = { VDD = 0.537, VSS = 0.516 }
 
-# Goals missed in three or more attempts, with their cause. Flat insertion and skew, pending
-# after runs 021 and 022, are met since the tree copies clock gates (run 023)
+# Goals missed in three or more attempts, with their cause
 [pending]
+"flat skew func SS (ps)" = "an issue lane's gate clocks registers along the whole spine, and its far branch arrives last (70.1 ps after run 023); copies of the gates met the goal but left the routed top's equivalence undecided"
+"flat skew capture SS (ps)" = "as func"

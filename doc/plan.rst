@@ -704,29 +704,30 @@ whatever the tree builder balances them to.
    * - flat core clock, func and capture alike
      - insertion, release 1.1 (run 017)
      - skew, release 1.1
-     - insertion, release 1.3 (run 023)
+     - insertion, release 1.3 (after run 023)
      - skew, release 1.3
    * - SS
      - 550.2 ps
      - 68.8 ps
-     - 525.5 ps
-     - 63.0 ps
+     - 546.7 ps
+     - 70.1 ps
    * - TT
      - 415.5 ps
      - 51.3 ps
-     - 397.6 ps
-     - 50.8 ps
+     - 413.8 ps
+     - 53.5 ps
    * - FF
      - 339.0 ps
      - 42.7 ps
-     - 325.1 ps
-     - 43.9 ps
+     - 338.4 ps
+     - 45.4 ps
 
 The latest registers are the top's, behind the core mux and its clock gates. A clock gate of the top can clock
-registers that lie along the whole spine, since each issue lane's registers drive all eight tiles, and one gate's far
-branch then reaches its registers up to 40 ps after the rest (105.4 ps of skew on a release 1.3 build). The tree
-builder therefore copies such gates near each group of their registers (173 copies in run 023). Release 1.0 read
-523.3 ps at SS (run 012). A build whose netlist differs only in the reset
+registers that lie along the whole spine, since each issue lane's registers drive all eight tiles, and the gate's far
+branch then reaches its registers last (105.4 ps of skew on one release 1.3 build). Copies of such gates near each
+group of their registers took the skew to 63.0 ps (run 023), but the equivalence checker could not relate the
+registers behind the copies, so the tree builds none and the skew depends on where the placer puts those
+registers. Release 1.0 read 523.3 ps at SS (run 012). A build whose netlist differs only in the reset
 synchronizer came within 5.6 ps at SS and 3.8 ps at FF (run 008).
 
 The tiles have M1 rails, M2 follow-pins, M5 and M6 straps, and their supply pins on M6. The top adds M7 straps
@@ -844,13 +845,13 @@ Size
      - 3,580
    * - cells in the top's own logic
      - about 14,000
-     - 17,797 (17,684 with the counter clear), and 30,600 after routing
+     - 17,797 (17,684 with the counter clear), and 30,959 after routing
    * - flops in the top
      - 5,700
      - 5,593
    * - placed instances, fillers left out
      - about 206,000 (8 x 24,000 + 14,000)
-     - 193,549 at synthesis, 249,080 after routing in release 1.3 (241,942 without taps)
+     - 193,549 at synthesis, 249,439 after routing in release 1.3 (242,301 without taps)
    * - ``BYPASS_DEPTH``
      - 2
      - 3 (17,607 cells at depth 1, 20,292 at depth 2, 21,952 at depth 3)
@@ -858,7 +859,8 @@ Size
 ``BYPASS_DEPTH`` moves a tile by about 1,500 cells a step, more than anything else. You set it at the first
 synthesis to the depth that brings the tile nearest 24,000 cells, within 1 to 3. At synthesis the block is within
 the plan. The estimates count the logic and not the cells that layout adds, which the table below gives by cause
-(``make cell-breakdown``) for release 1.2 and for release 1.3's layouts (run 023).
+(``make cell-breakdown``) for release 1.2 and for release 1.3's layouts (the tile of run 023, and the top built
+after it without copies of clock gates, which is not signed off).
 
 .. list-table:: Routed cells by cause
    :header-rows: 1
@@ -872,12 +874,12 @@ the plan. The estimates count the logic and not the cells that layout adds, whic
      - 20,244
      - 20,423
      - 17,443
-     - 17,509
+     - 17,517
    * - repeaters of the limit and timing repairs
      - 3,575
      - 3,202
      - 8,699
-     - 4,702
+     - 4,545
    * - taps and end caps
      - 1,123
      - 483
@@ -887,7 +889,7 @@ the plan. The estimates count the logic and not the cells that layout adds, whic
      - 1,139
      - 351
      - 3,844
-     - 2,425
+     - 2,886
    * - port buffers
      - 980
      - 981
@@ -897,17 +899,12 @@ the plan. The estimates count the logic and not the cells that layout adds, whic
      - 1,286
      - 1,091
      - 332
-     - 179
+     - 156
    * - clock tree and trunk
      - 790
      - 779
      - 415
-     - 227
-   * - copies of clock gates and their enable buffers
-     - 0
-     - 0
-     - 0
-     - 242
+     - 539
    * - scan output buffers
      - 2
      - 0
@@ -917,7 +914,7 @@ the plan. The estimates count the logic and not the cells that layout adds, whic
      - 29,139
      - 27,310
      - 37,898 (37,991 with the ECO)
-     - 30,600
+     - 30,959
 
 The top's repeaters stand on the spine's nets. The broadcast (8 lanes of 70 bits) and the write-back to the tiles
 (4 ports of 70 bits) are 839 nets, each spanning up to about 420 um with eight tile pins on it. A repeated wire of
@@ -938,11 +935,11 @@ latency that the two do not share, so a short path from a pin is padded until it
 now pads only the ends that miss its margin. The tile's inputs are all driven across the spine, so the tile's
 minimum input delays come from the routed top (Migmatite-FEX constraints, section "Tile budgets") and its hold
 buffers fell from 1,139 to 351. The tile's views ask the top for those budgets, so the top pads its paths into the
-tiles to them, and it keeps 2,425 hold buffers (run 023).
+tiles to them, and it keeps 2,886 hold buffers.
 
 The rows carry taps and no end caps: the kit's rule asks for a tap within 30 um along both wells of each cell, which
 the taps meet alone. The top's split rows get a tap at each end, so the top keeps 3,274 of them. The block places
-249,080 instances without fillers in release 1.3 against 271,103 in release 1.2, still above the plan's estimate of
+249,439 instances without fillers in release 1.3 against 271,103 in release 1.2, still above the plan's estimate of
 about 206,000, whose figure is kept as given.
 
 Counter clear (release 1.2)

@@ -309,6 +309,36 @@ tracks, DRC is the router's marker count, and area is the standard-cell area wit
      - 0
      - 0
      - 4,116
+   * - 023
+     - ``cf24597``
+     - tile
+     - release 1.3 second candidate, sign-off PASS
+     - +50.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,133
+   * - 023
+     - ``96fd4df``
+     - top
+     - release 1.3 second candidate, sign-off OPEN (power goal); equivalence undecided with copied clock gates
+     - +30.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,994
+   * - 023
+     - ``ffefa74``
+     - top
+     - without copied clock gates, GDS and quick checks (flat timing)
+     - +28.8
+     - 0
+     - +9.0
+     - 0
+     -
+     - 4,175 (flow)
 
 Records:
 
@@ -347,7 +377,10 @@ Records:
   insertion and skew.
 - ``022_candidate_1_3.rst``: release 1.3's first candidate, signed off with ``--record`` at both levels, with every
   own check, the hand-off, two more mutant draws and the test command.
+- ``023_candidate_1_3b.rst``: release 1.3's second candidate, with the tile's budgets in its views, the extra M6
+  pairs under the tile's pin edge, the scan chains' ends and the clock gate copies, signed off with ``--record``, and
+  the top built again without the copies.
 
-``signoff.csv`` holds the main figures of run 022 for ``fex_lane`` and ``fex_cluster``, written by the sign-off
+``signoff.csv`` holds the main figures of run 023 for ``fex_lane`` and ``fex_cluster``, written by the sign-off
 command with ``--record``. The ``fex_cluster_eco`` rows are run 018's, whose layouts release 1.2 (run 019) has; they
 serve release 1.2's commit.

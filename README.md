@@ -230,8 +230,8 @@ Release 1.3 (runs 020 to 023):
   `signoff/pending` after five attempts. Leakage is 0.02% of it, so no threshold-flavour swap can close the gap
   (at most about 2.4 mW); the registers' clock pins and the spine's wires draw most of it, and both follow from the
   RTL's activity and the floorplan. The sign-off command's release mode refuses any open row, so release 1.3 can't
-  be signed off with the goal open, although every row of the targets table passes its limit. Whether the goal may
-  leave the sign-off configuration for the release goals' pending table is open.
+  be signed off with the goal open. Whether the goal may leave the sign-off configuration for the release goals'
+  pending table is open.
 - The top that the flow now builds (without copies of clock gates) has passed equivalence, flat timing, the clock
   tree, the tile budgets, the crosstalk bound and crossings, and has not been signed off. Its flat skew at SS of
   70.1 ps misses release 1.2's 69.4 ps and is pending. The copies, which met it, need an equivalence proof that

@@ -15,7 +15,7 @@ last two fixes, on ``96fd4df``, whose tile is byte for byte the one signed off (
    make signoff-top NUM_THREADS=8 SIGNOFF_FLAGS=--record  # 73 min
    make flat-timing tile-budgets clock-tree cell-mix cell-breakdown crosstalk-bound xcheck shift-ir equiv-top \
      shift-sim release-goals
-   make power-groups handoff ir-record
+   make power-groups
    .ci/run on a new clone of cf24597 with an empty HOME    # 932 s, 11 steps passed
 
 Tile budgets

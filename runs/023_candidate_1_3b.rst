@@ -17,6 +17,7 @@ last two fixes, on ``96fd4df``, whose tile is byte for byte the one signed off (
      shift-sim release-goals
    make power-groups
    .ci/run on a new clone of cf24597 with an empty HOME    # 932 s, 11 steps passed
+   .ci/run on a new clone of 8b687ad with an empty HOME    # 996 s, 11 steps passed
 
 Tile budgets
 ------------
@@ -113,9 +114,9 @@ the four-state reset check (RTL, synthesized and routed netlists: 0 unknown in 3
 shift drop and the shift simulation passed, and ``make release-goals`` met all 15 goals. The routed top's
 equivalence to the RTL did not: the equivalence checker found no relation between the registers behind the copied
 clock gates and gave no answer after 7 minutes (exit 2), also with copies of gates allowed, with gates read as
-enables and in its settled mode. The same flow with the copies turned off, built in a separate folder at 6 threads,
-proved equivalent in 3 s, with flat insertion and skew at SS of 546.7 ps and 70.1 ps. A proof that fails to
-decide is no pass, so this layout cannot be released. The copies are turned off again after this run (below).
+enables, in its settled mode, and with both resets named (15 minutes). The same flow with the copies turned off,
+built in a separate folder at 6 threads, proved equivalent in 3 s, with flat insertion and skew at SS of 546.7 ps
+and 70.1 ps. A proof that fails to decide is no pass, so this layout cannot be released. The copies are turned off again after this run (below).
 
 .. list-table:: Figures against release 1.2 (run 019) and run 022
    :header-rows: 1

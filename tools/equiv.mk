@@ -20,14 +20,23 @@ LANE_EQUIV_CONSTANTS := scan_en: 0
 LANE_EQUIV_CONTROL_RULE := on
 LANE_EQUIV_WALL_S = $(EQUIV_WALL_S)
 
-# The top runs outside its build folder, from copies, so a rebuild can't change what it proves
-TOP_EQUIV = $(REAL_BUILD)/equiv/$(TOP)
+# The top runs outside its build folder, from copies, so a rebuild can't change what it proves.
+# It is proved in two links, each of which has to decide: the RTL against the netlist that the
+# tree builder reads (placed), with registers free as in the tile's proof; and that netlist
+# against the routed top (routed), with registers paired one to one and copies of clock gates
+# allowed, since the tree builder copies gates whose registers lie far apart.
+TOP_EQUIV_ROOT = $(REAL_BUILD)/equiv/$(TOP)
+TOP_EQUIV = $(TOP_EQUIV_ROOT)/placed
+TOP_ROUTED_EQUIV = $(TOP_EQUIV_ROOT)/routed
 TOP_EQUIV_SOURCE = $(TOP_DIR)/final.odb
+TOP_EQUIV_PLACED_SOURCE = $(TOP_DIR)/place.odb
 TOP_EQUIV_SOURCE_STAGES = $(TOP_DIR)/synth.stages
 TOP_EQUIV_RTL = $(RTL)
-TOP_EQUIV_DATABASE = $(TOP_EQUIV)/source/final.odb
-TOP_EQUIV_NETLIST = $(TOP_EQUIV)/source/final.v
-TOP_EQUIV_STAGES = $(TOP_EQUIV)/source/synth.stages
+TOP_EQUIV_DATABASE = $(TOP_EQUIV_ROOT)/source/place.odb
+TOP_EQUIV_NETLIST = $(TOP_EQUIV_ROOT)/source/place.v
+TOP_EQUIV_ROUTED_DATABASE = $(TOP_EQUIV_ROOT)/source/final.odb
+TOP_EQUIV_ROUTED_NETLIST = $(TOP_EQUIV_ROOT)/source/final.v
+TOP_EQUIV_STAGES = $(TOP_EQUIV_ROOT)/source/synth.stages
 TOP_EQUIV_BOXES := $(LANE)
 TOP_EQUIV_CLOCKS := 'clk', 'apb_pclk'
 TOP_EQUIV_CONSTANTS := scan_en: 0$(comma) test_mode: 0
@@ -40,9 +49,9 @@ define equiv_stage_boxes
 for stage in $($(1)_EQUIV)/in/stages/*.v; do cat $($(1)_EQUIV)/in/reference.v.boxes >> $$stage; done
 endef
 
-# equiv_check LEVEL DESIGN
-# Writes the reference, the netlist and the job into LEVEL_EQUIV and runs it
-define equiv_check
+# equiv_prepare LEVEL DESIGN
+# Writes the reference, the netlist and the job into LEVEL_EQUIV
+define equiv_prepare
 	@echo "reference: RTL of $(2) without scan_out$(if $($(1)_EQUIV_BOXES), and with $($(1)_EQUIV_BOXES) as a black box)"
 	@$(SYNTH_EXE) ref --top $(2) $(foreach lib,$(LIBS_SS),--lib $(lib)) --remove-port scan_out \
 	  $(foreach box,$($(1)_EQUIV_BOXES),--blackbox $(box)) \
@@ -59,10 +68,16 @@ define equiv_check
 	  -e "s|@THREADS@|$(NUM_THREADS)|" -e "s|@CLOCKS@|$($(1)_EQUIV_CLOCKS)|" \
 	  -e "s|@CONSTANTS@|$($(1)_EQUIV_CONSTANTS)|" -e "s|@CONTROL_RULE@|$($(1)_EQUIV_CONTROL_RULE)|" \
 	  tools/equiv_job.yaml > $($(1)_EQUIV)/job.yaml
+endef
+
+# equiv_check LEVEL DESIGN
+# Prepares LEVEL_EQUIV and runs its job
+define equiv_check
+$(call equiv_prepare,$(1),$(2))
 	EQUIV_EXE=$(EQUIV_EXE) bash tools/equiv_run.sh $($(1)_EQUIV)
 endef
 
-.PHONY: equiv-lane equiv-top equiv-run
+.PHONY: equiv-lane equiv-top equiv-top-judge equiv-run
 
 # Prove the stitched and placed tile in functional mode
 equiv-lane: $(LANE_DIR)/place.odb $(LANE_DIR)/synth.v
@@ -71,27 +86,49 @@ equiv-lane: $(LANE_DIR)/place.odb $(LANE_DIR)/synth.v
 	mkdir -p $(LANE_EQUIV)/in
 	$(call equiv_check,LANE,$(LANE))
 
-# equiv_routed LEVEL DESIGN
-# Copies the routed database and the synthesis stages into LEVEL_EQUIV, then proves the copy
-define equiv_routed
-	@test -f $($(1)_EQUIV_SOURCE) && test -d $($(1)_EQUIV_SOURCE_STAGES) \
-	  || { echo "$@ needs $($(1)_EQUIV_SOURCE) and $($(1)_EQUIV_SOURCE_STAGES)"; exit 1; }
-	rm -rf $($(1)_EQUIV)
-	mkdir -p $($(1)_EQUIV)/in $($(1)_EQUIV)/source
-	cp $($(1)_EQUIV_SOURCE) $($(1)_EQUIV_DATABASE)
-	cp -r $($(1)_EQUIV_SOURCE_STAGES) $($(1)_EQUIV_STAGES)
-	@cd $($(1)_EQUIV)/source && sha256sum final.odb > final.odb.sha256 \
-	  && sed "s|final.odb|$(abspath $($(1)_EQUIV_SOURCE))|" final.odb.sha256 | sha256sum --check --quiet \
-	  || { echo "$@: $($(1)_EQUIV_SOURCE) changed while it was copied"; exit 1; }
-	@echo "source: $$(cut -c1-64 $($(1)_EQUIV)/source/final.odb.sha256) copied from $($(1)_EQUIV_SOURCE)"
-	$(call equiv_check,$(1),$(2))
+# copy_checked SOURCE COPY
+# Copies a file and checks that the source did not change while it was copied
+define copy_checked
+	cp $(1) $(2)
+	@test "$$(sha256sum < $(1))" = "$$(sha256sum < $(2))" \
+	  || { echo "$@: $(1) changed while it was copied"; exit 1; }
+	@echo "source: $$(sha256sum < $(2) | cut -c1-64) copied from $(1)"
 endef
 
 # Prove the routed top in functional mode, with the tile compared at its pins.
-# It takes the routed top as it lies and does not rebuild it.
+# It takes the top's databases as they lie and does not rebuild them.
 equiv-top:
-	@echo "== $(TOP) equivalence of the routed netlist and the RTL"
-	$(call equiv_routed,TOP,$(TOP))
+	@echo "== $(TOP) equivalence of the RTL, the placed netlist and the routed netlist"
+	@test -f $(TOP_EQUIV_SOURCE) && test -f $(TOP_EQUIV_PLACED_SOURCE) && test -d $(TOP_EQUIV_SOURCE_STAGES) \
+	  || { echo "$@ needs $(TOP_EQUIV_SOURCE), $(TOP_EQUIV_PLACED_SOURCE) and $(TOP_EQUIV_SOURCE_STAGES)"; exit 1; }
+	rm -rf $(TOP_EQUIV_ROOT)
+	mkdir -p $(TOP_EQUIV)/in $(TOP_ROUTED_EQUIV)/in $(TOP_EQUIV_ROOT)/source
+	$(call copy_checked,$(TOP_EQUIV_PLACED_SOURCE),$(TOP_EQUIV_DATABASE))
+	$(call copy_checked,$(TOP_EQUIV_SOURCE),$(TOP_EQUIV_ROUTED_DATABASE))
+	cp -r $(TOP_EQUIV_SOURCE_STAGES) $(TOP_EQUIV_STAGES)
+	@echo "== link 1 (placed): the RTL against the placed netlist"
+	$(call equiv_prepare,TOP,$(TOP))
+	@echo "== link 2 (routed): the placed netlist against the routed netlist"
+	@echo "netlist: $(TOP_EQUIV_ROUTED_DATABASE) without scan_out"
+	@DESIGN=$(TOP) EQUIV_DATABASE=$(TOP_EQUIV_ROUTED_DATABASE) EQUIV_NETLIST=$(TOP_EQUIV_ROUTED_NETLIST) \
+	  EQUIV_FUNCTIONAL_NETLIST=$(TOP_ROUTED_EQUIV)/in/routed.v \
+	  $(call run_pnr,tools/equiv_netlist.tcl,$(TOP_ROUTED_EQUIV)/netlist.log)
+	@grep -h "^equivalence netlist:" $(TOP_ROUTED_EQUIV)/netlist.log
+	cp $(TOP_EQUIV)/in/netlist.v $(TOP_ROUTED_EQUIV)/in/placed.v
+	cp $(TOP_EQUIV)/in/reference.v.boxes $(TOP_ROUTED_EQUIV)/in/boxes.v
+	@sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@WALL@|$(TOP_EQUIV_WALL_S)|" \
+	  -e "s|@THREADS@|$(NUM_THREADS)|" -e "s|@CLOCKS@|$(TOP_EQUIV_CLOCKS)|" \
+	  -e "s|@CONSTANTS@|$(TOP_EQUIV_CONSTANTS)|" tools/equiv_routed_job.yaml > $(TOP_ROUTED_EQUIV)/job.yaml
+	$(MAKE) --no-print-directory equiv-top-judge TOP_EQUIV_ROOT=$(TOP_EQUIV_ROOT)
+
+# Run both links of a prepared folder and pass only if each is proved equivalent
+equiv-top-judge:
+	@test -f $(TOP_EQUIV)/job.yaml && test -f $(TOP_ROUTED_EQUIV)/job.yaml \
+	  || { echo "$@ needs the prepared links in $(TOP_EQUIV_ROOT)"; exit 1; }
+	@EQUIV_EXE=$(EQUIV_EXE) bash tools/equiv_run.sh $(TOP_EQUIV); placed=$$?; \
+	EQUIV_EXE=$(EQUIV_EXE) bash tools/equiv_run.sh $(TOP_ROUTED_EQUIV); routed=$$?; \
+	echo "equivalence of $(TOP): link 1 (placed) $$(cat $(TOP_EQUIV)/outcome), link 2 (routed) $$(cat $(TOP_ROUTED_EQUIV)/outcome)"; \
+	test $$placed -eq 0 && test $$routed -eq 0
 
 # Run a prepared folder again, such as a copy with a planted fault
 equiv-run:

@@ -246,6 +246,14 @@ own-check-faults:
 	bash tests/release_goals_fault.sh
 	bash tests/view_budgets_test.sh
 	$(MAKE) --no-print-directory tile-budgets-fault
+	$(MAKE) --no-print-directory equiv-top-faults
+
+# The top's proof against a damaged gate in link 1 and a copied clock gate's enable tied
+# off in link 2
+.PHONY: equiv-top-faults
+equiv-top-faults:
+	bash tests/equiv_fault.sh top
+	bash tests/equiv_copy_fault.sh
 
 # The tile's minimum input delays against the earliest arrivals that the routed
 # top gives, with the top's budgets from flat timing's session

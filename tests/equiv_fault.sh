@@ -10,12 +10,13 @@ case $level in
     work=build/fex_lane/equiv_fault
     ;;
   top)
+    # Link 1 of the top's proof: the RTL against the placed netlist
     target=equiv-top
-    good=build/equiv/fex_cluster
+    good=build/equiv/fex_cluster/placed
     work=build/equiv/fex_cluster_fault
     ;;
   *)
-    echo "equiv fault: unknown level $level (lane or top)"
+    echo "equiv fault: unknown level $level (lane or top; tests/equiv_copy_fault.sh plants a fault in link 2)"
     exit 1
     ;;
 esac

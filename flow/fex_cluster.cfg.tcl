@@ -88,10 +88,12 @@ set clock_ndr half
 
 # Clock trunk from the port to the muxes
 set clock_trunk 1
-# Copies of a clock gate near each group of its registers cut the flat skew at SS from
-# 105.4 to 63.0 ps (run 023), but the equivalence checker gave no answer on the routed
-# top with them, so the tree builds no copies
-set clock_gate_copies 0
+# Copy a clock gate whose registers lie far apart, near each group of them. The gate of
+# an issue lane clocks registers along the whole spine (x = 77 to 370 um in run 023),
+# and its far branch set the flat skew at SS to 105.4 ps. make equiv-top proves the copies
+# in two links: the RTL against the netlist that the tree builder reads, and that netlist
+# against the routed top with registers paired one to one
+set clock_gate_copies 1
 set pair_mux_pattern {g_pair*.u_pair_clock_mux.u_mux}
 set core_mux_pattern u_core_clock_mux.u_mux
 set trunk_buffer BUFx12_ASAP7_75t_L

@@ -285,7 +285,7 @@ power-groups:
 release-goals:
 	python3 scripts/ir_record.py --build $(BUILD) --out $(BUILD)/release_goals/ir
 	python3 scripts/release_goals.py --build $(BUILD) --flat-timing $(BUILD)/flat_timing --clock-tree $(BUILD)/clock_tree \
-	  --drop $(BUILD)/release_goals/ir/summary.rst
+	  --drop $(BUILD)/release_goals/ir/summary.rst --power-report $(BUILD)/signoff/$(TOP)/report.json
 release-goals-fault:
 	bash tests/release_goals_fault.sh
 

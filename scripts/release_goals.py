@@ -2,6 +2,9 @@
 # Release goals on the own checks' figures
 
 import argparse
+import hashlib
+import json
+import math
 import re
 import subprocess
 import sys
@@ -57,6 +60,28 @@ def clock_figures(folder, mode):
     return float(insertion), float(skew)
 
 
+# Block power from the top's sign-off report, which has to be of the layout in the build
+def power_figure(report_path, build):
+    try:
+        report = json.loads(read_text(report_path))
+    except json.JSONDecodeError as error:
+        raise GoalError(f"{report_path}: {error}")
+    if not isinstance(report, dict):
+        raise GoalError(f"{report_path}: not a sign-off report")
+    value = report.get("figures", {}).get("power_mw")
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+        raise GoalError(f"{report_path}: no figure power_mw (found {value!r})")
+    inputs = report.get("inputs", {})
+    layout = [name for name in inputs if name.endswith("/final.def") and "/" + report.get("top", "?") + "/" in "/" + name]
+    if len(layout) != 1:
+        raise GoalError(f"{report_path}: the report names {len(layout)} layouts of {report.get('top')}")
+    built = Path(build, Path(layout[0]).relative_to("build"))
+    digest = hashlib.sha256(built.read_bytes()).hexdigest() if built.is_file() else None
+    if digest != inputs[layout[0]]:
+        raise GoalError(f"{report_path}: the report's {layout[0]} is not the layout in {build}")
+    return float(value)
+
+
 # Sum rows of the drop record, percent at 1.25 times the power
 def drop_figures(summary):
     text = read_text(summary)
@@ -79,6 +104,8 @@ def main():
     parser.add_argument("--cells-report", help="output of the cell breakdown, in place of running it")
     parser.add_argument("--flat-timing", default="build/flat_timing")
     parser.add_argument("--clock-tree", default="build/clock_tree")
+    parser.add_argument("--power-report", default="build/signoff/fex_cluster/report.json",
+                        help="the top's sign-off report, whose figure power_mw is judged")
     parser.add_argument("--drop", default="build/release_goals/ir/summary.rst", help="summary of the drop record")
     args = parser.parse_args()
 
@@ -133,6 +160,12 @@ def main():
                 judge(f"summed drop {workload} {rail} at 1.25x (%)", rows[(workload, rail)], bound, "max")
     except (GoalError, KeyError) as error:
         errors.append(f"drop: {error}")
+
+    try:
+        power = power_figure(args.power_report, args.build)
+        judge("block power at the workload (mW)", power, goals["power"]["block_mw_max"], "max")
+    except (GoalError, KeyError, ValueError) as error:
+        errors.append(f"power: {error}")
 
     # A goal missed after three attempts stands under [pending] with its reason. A
     # pending goal that is met, or that names no goal, fails, so the list stays true.

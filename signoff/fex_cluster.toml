@@ -99,7 +99,7 @@ reason = "held from the acknowledge until the request falls, and read only after
 [power]
 workload = "test=workload"
 
-# Release 1.3: block power at the workload 3% below release 1.2's 116.36 mW
+# Block power at the workload, computed and recorded. Its release 1.3 goal (3% below
+# release 1.2's 116.36 mW) is judged by make release-goals from this run's report
 [[goal]]
 figure = "power_mw"
-max = 112.8

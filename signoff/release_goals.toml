@@ -22,7 +22,11 @@ skew_ss_max_ps = { func = 69.4, capture = 69.4 }
 functional = { VDD = 1.310, VSS = 1.208 }
 shift = { VDD = 0.537, VSS = 0.516 }
 
+# Block power at the workload from the top's sign-off report (figure power_mw), 3%
+# below release 1.2's 116.36 mW
+[power]
+block_mw_max = 112.8
+
 # Goals missed in three or more attempts, with their cause
 [pending]
-"flat skew func SS (ps)" = "an issue lane's gate clocks registers along the whole spine, and its far branch arrives last (70.1 ps after run 023); copies of the gates met the goal but left the routed top's equivalence undecided"
-"flat skew capture SS (ps)" = "as func"
+"block power at the workload (mW)" = "116.42 mW in run 023 after five attempts (runs 021 and 023: repeater recovery, the router's power recovery, sparser tile clock leaves, double-spaced spine nets, a Vt bound); by group, 10.86 mW of the top's 12.48 mW of repeaters switch the spine's wires, the registers' clock pins draw most of the rest, and leakage is 0.02% of the power, so swapping every LVT and SLVT cell to RVT would save at most about 2.4 mW of the 3.7 mW needed"

@@ -18,7 +18,8 @@ run_goals() {
   (cd $work/$name && eval "$damage")
   python3 scripts/release_goals.py --goals $work/$name/goals.toml --cells-report $work/$name/cells.txt \
     --flat-timing $work/$name/flat_timing \
-    --clock-tree $work/$name/clock_tree --drop $work/$name/drop.rst > $work/$name.log 2>&1
+    --clock-tree $work/$name/clock_tree --drop $work/$name/drop.rst \
+    --build $work/$name/build --power-report $work/$name/build/signoff/fex_cluster/report.json > $work/$name.log 2>&1
 }
 
 # The undamaged case passes
@@ -66,6 +67,13 @@ expect_fail insertion "flat insertion func SS (ps): 551.3 .* MISSED" \
   "sed -i 's/insertion 550.8 ps/insertion 551.3 ps/' clock_tree/func/SS/session.log"
 expect_fail drop "summed drop shift VSS at 1.25x (%): 0.517 .* MISSED" \
   "sed -i '/^sum    VSS   shift/s/0.516/0.517/' drop.rst"
+expect_fail power "block power at the workload (mW): 112.81 .* MISSED" \
+  "sed -i 's/\"power_mw\": 112.8,/\"power_mw\": 112.81,/' build/signoff/fex_cluster/report.json"
+expect_fail power_other_layout "is not the layout in" \
+  "echo '# routed again' >> build/fex_cluster/final.def"
+expect_fail power_missing "no figure power_mw" \
+  "sed -i 's/\"power_mw\": 112.8,/\"clock_power_mw\": 3.0,/' build/signoff/fex_cluster/report.json"
+expect_fail power_no_report "cannot judge power" "rm build/signoff/fex_cluster/report.json"
 expect_fail missing_log "cannot judge clock tree" "rm clock_tree/capture/SS/session.log"
 expect_fail stale_pending "flat hold func FF (ps): 7.2 .* met, but listed as pending" \
   "printf '\\n[pending]\\n\"flat hold func FF (ps)\" = \"a goal that is met\"\\n' >> goals.toml"

@@ -17,6 +17,9 @@ case $code in
   *) outcome=error ;;
 esac
 echo $outcome > outcome
+
+# List the cells that the diagnosis of a failed job suspects, one a line
+sed -n 's/^.*diagnosis: suspect: \([^ ]*\) .*$/\1/p' run.log > suspects
 grep -h "Verdict:" run.log | sed 's/^.*\] \[eqcheck\] //'
 echo "equivalence: $outcome (exit $code) after $(( $(date +%s) - start )) s, log in $folder/run.log"
 exit $code

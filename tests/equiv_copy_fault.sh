@@ -50,7 +50,7 @@ if [ "$routed" = equivalent ] || [ "$routed" = none ]; then
   echo "equiv copy fault: link 2 ended as $routed"
   exit 1
 fi
-if ! grep -q "diagnosis: suspect: $gate " $work/routed/run.log; then
+if ! grep -qx "$gate" $work/routed/suspects; then
   echo "equiv copy fault: link 2 ended as $routed, but its diagnosis does not name $gate"
   exit 1
 fi

@@ -704,30 +704,32 @@ whatever the tree builder balances them to.
    * - flat core clock, func and capture alike
      - insertion, release 1.1 (run 017)
      - skew, release 1.1
-     - insertion, release 1.3 (after run 023)
+     - insertion, release 1.3 (run 024)
      - skew, release 1.3
    * - SS
      - 550.2 ps
      - 68.8 ps
-     - 546.7 ps
-     - 70.1 ps
+     - 525.5 ps
+     - 63.0 ps
    * - TT
      - 415.5 ps
      - 51.3 ps
-     - 413.8 ps
-     - 53.5 ps
+     - 397.6 ps
+     - 50.8 ps
    * - FF
      - 339.0 ps
      - 42.7 ps
-     - 338.4 ps
-     - 45.4 ps
+     - 325.1 ps
+     - 43.9 ps
 
 The latest registers are the top's, behind the core mux and its clock gates. A clock gate of the top can clock
 registers that lie along the whole spine, since each issue lane's registers drive all eight tiles, and the gate's far
-branch then reaches its registers last (105.4 ps of skew on one release 1.3 build). Copies of such gates near each
-group of their registers took the skew to 63.0 ps (run 023), but the equivalence checker could not relate the
-registers behind the copies, so the tree builds none and the skew depends on where the placer puts those
-registers. Release 1.0 read 523.3 ps at SS (run 012). A build whose netlist differs only in the reset
+branch then reaches its registers last (105.4 ps of skew on one release 1.3 build). The tree builder therefore
+copies such gates near each group of their registers (173 copies, with 69 buffers on their enables), which took
+the skew at SS to 63.0 ps; without the copies the same flow read 70.1 ps (run 023). The equivalence checker gave
+no answer on the RTL against a routed top with copies in one job, so ``make equiv-top`` proves it in two links: the
+RTL against the placed netlist, which the tree builder reads, and that netlist against the routed top with its
+registers paired one to one and copies of clock gates allowed. Each decides in seconds. Release 1.0 read 523.3 ps at SS (run 012). A build whose netlist differs only in the reset
 synchronizer came within 5.6 ps at SS and 3.8 ps at FF (run 008).
 
 The tiles have M1 rails, M2 follow-pins, M5 and M6 straps, and their supply pins on M6. The top adds M7 straps
@@ -835,32 +837,95 @@ Size
    :header-rows: 1
 
    * - figure
-     - plan
-     - first synthesis, and after routing (release 1.3, run 023)
+     - plan (starting estimate)
+     - first synthesis, and after routing (release 1.3, run 024)
    * - cells a tile
      - about 24,000
-     - 21,969, and 27,310 after routing
+     - 21,979, and 27,310 after routing
    * - flops a tile
      - 3,100
      - 3,580
    * - cells in the top's own logic
      - about 14,000
-     - 17,797 (17,684 with the counter clear), and 30,959 after routing
+     - 17,716, and 30,600 after routing
    * - flops in the top
      - 5,700
      - 5,593
    * - placed instances, fillers left out
      - about 206,000 (8 x 24,000 + 14,000)
-     - 193,549 at synthesis, 249,439 after routing in release 1.3 (242,301 without taps)
+     - 193,548 at synthesis, 249,080 after routing (241,942 without taps); about 250,000 expected (below)
    * - ``BYPASS_DEPTH``
      - 2
      - 3 (17,607 cells at depth 1, 20,292 at depth 2, 21,952 at depth 3)
 
 ``BYPASS_DEPTH`` moves a tile by about 1,500 cells a step, more than anything else. You set it at the first
 synthesis to the depth that brings the tile nearest 24,000 cells, within 1 to 3. At synthesis the block is within
-the plan. The estimates count the logic and not the cells that layout adds, which the table below gives by cause
-(``make cell-breakdown``) for release 1.2 and for release 1.3's layouts (the tile of run 023, and the top built
-after it without copies of clock gates, which is not signed off).
+the plan. The estimate of about 206,000 placed instances counts the logic only, and it stays as the starting
+estimate. The cells that layout adds come on top of it, and each class has a cause that sets its count. Run 020
+traced every added cell of release 1.2's layouts to the repair step and the ends or limits behind it; the release
+run of release 1.3 (run 024) gives the counts that the fixed causes leave. From the two, this design is expected to
+place about 250,000 instances without fillers:
+
+.. list-table:: Placed instances by class, fillers left out (8 tiles and the top)
+   :header-rows: 1
+
+   * - class
+     - what sets the count
+     - expected
+     - release 1.2 (run 019)
+     - release 1.3 (run 024)
+   * - synthesized cells
+     - the RTL at ``BYPASS_DEPTH`` 3: 21,979 a tile and 17,716 at the top, 193,548 in all; the setup repairs rebuild
+       cones, which moved the routed count by -2% in both releases
+     - about 190,000
+     - 190,015 (8 x 21,530 + 17,775)
+     - 189,800 (8 x 21,514 + 17,688)
+   * - taps
+     - the rows and the kit's rule of a tap within 30 um along both wells; release 1.2 also placed end caps
+     - 7,138
+     - 14,137
+     - 7,138 (8 x 483 + 3,274)
+   * - clock tree
+     - leaf clusters of at most 24 sinks in a tile and 32 at the top under each clock gate, the trunk, and copies of
+       the top's gates whose registers lie far apart, with buffers on their enables
+     - about 6,700
+     - 6,735 (8 x 790 + 415)
+     - 6,701 (8 x 779 + 469, of which 173 gate copies and 69 enable buffers)
+   * - repeaters of the limit and timing repairs
+     - at the top, the spine's 839 broadcast and write-back nets at a derived spacing of 153 um (two or three a net)
+       and the limit repair on the other nets (4,763 at placement in run 020's trace); in a tile, the limit repair on
+       the register file's read nets and the setup repair on ``out_op``. Run 020 found over 4,000 of release 1.2's
+       top repeaters on nets with no failing end
+     - about 31,000
+     - 37,299 (8 x 3,575 + 8,699)
+     - 30,318 (8 x 3,202 + 4,702)
+   * - hold buffers
+     - the paths that need padding at FF: 411 a tile and 1,381 at the top in run 020's trace (4,669 in all), more
+       where the top pads its paths into the tiles to the tiles' budgets
+     - about 5,000
+     - 12,956 (8 x 1,139 + 3,844)
+     - 5,233 (8 x 351 + 2,425)
+   * - port buffers
+     - one on each port that switches: 981 a tile (877 inputs, 104 outputs) and 2,010 at the top
+     - 9,858
+     - 9,850 (8 x 980 + 2,010)
+     - 9,858
+   * - scan output buffers
+     - one on each chain's end at the top
+     - 32
+     - 18
+     - 32
+   * - total
+     -
+     - about 250,000
+     - 271,010 (271,103 with the ECO)
+     - 249,080
+
+Release 1.3 is within 0.4% of the expected size and 43,080 instances over the starting estimate: the logic
+synthesizes to 193,548 instances, under the estimate, and layout adds 55,532, each class for a cause in the table. Release 1.2 was about 21,000 over the expected size: the end caps, the
+hold padding at ends that met their margin, and the setup repair's repeaters on nets with no failing end, which the
+recovery of release 1.3 removed at their causes. The table below gives the routed cells of each level by cause
+(``make cell-breakdown``).
 
 .. list-table:: Routed cells by cause
    :header-rows: 1
@@ -874,12 +939,12 @@ after it without copies of clock gates, which is not signed off).
      - 20,244
      - 20,423
      - 17,443
-     - 17,517
+     - 17,509
    * - repeaters of the limit and timing repairs
      - 3,575
      - 3,202
      - 8,699
-     - 4,545
+     - 4,702
    * - taps and end caps
      - 1,123
      - 483
@@ -889,7 +954,7 @@ after it without copies of clock gates, which is not signed off).
      - 1,139
      - 351
      - 3,844
-     - 2,886
+     - 2,425
    * - port buffers
      - 980
      - 981
@@ -899,12 +964,17 @@ after it without copies of clock gates, which is not signed off).
      - 1,286
      - 1,091
      - 332
-     - 156
+     - 179
    * - clock tree and trunk
      - 790
      - 779
      - 415
-     - 539
+     - 227
+   * - copies of clock gates and their enable buffers
+     - 0
+     - 0
+     - 0
+     - 242 (173 and 69)
    * - scan output buffers
      - 2
      - 0
@@ -914,7 +984,7 @@ after it without copies of clock gates, which is not signed off).
      - 29,139
      - 27,310
      - 37,898 (37,991 with the ECO)
-     - 30,959
+     - 30,600
 
 The top's repeaters stand on the spine's nets. The broadcast (8 lanes of 70 bits) and the write-back to the tiles
 (4 ports of 70 bits) are 839 nets, each spanning up to about 420 um with eight tile pins on it. A repeated wire of
@@ -925,7 +995,7 @@ columns. The limit repair after placement buffers them about as derived, about 3
 repair behind the clock tree then took out 2,602 of those buffers and put in 6,098 more, because the flow's
 constraints timed ``test_mode`` and ``scan_en`` against a core period and the repair was free to rebuild the
 limit repair's trees (run 020). Release 1.3 gives both pins a false path in the flow's constraints, since every
-sign-off mode holds them constant, and its setup repair at the top keeps the limit repair's buffers. In run 023
+sign-off mode holds them constant, and its setup repair at the top keeps the limit repair's buffers. In run 024
 the repair behind the tree met setup by resizing cells and added no repeater.
 
 The top's hold buffers stand mostly at its input registers: the decode and write-back registers that take
@@ -935,12 +1005,11 @@ latency that the two do not share, so a short path from a pin is padded until it
 now pads only the ends that miss its margin. The tile's inputs are all driven across the spine, so the tile's
 minimum input delays come from the routed top (Migmatite-FEX constraints, section "Tile budgets") and its hold
 buffers fell from 1,139 to 351. The tile's views ask the top for those budgets, so the top pads its paths into the
-tiles to them, and it keeps 2,886 hold buffers.
+tiles to them, and it keeps 2,425 hold buffers.
 
 The rows carry taps and no end caps: the kit's rule asks for a tap within 30 um along both wells of each cell, which
 the taps meet alone. The top's split rows get a tap at each end, so the top keeps 3,274 of them. The block places
-249,439 instances without fillers in release 1.3 against 271,103 in release 1.2, still above the plan's estimate of
-about 206,000, whose figure is kept as given.
+249,080 instances without fillers in release 1.3 against 271,103 in release 1.2.
 
 Counter clear (release 1.2)
 ---------------------------

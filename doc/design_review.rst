@@ -319,3 +319,56 @@ sets, the hold buffers of the crosstalk rounds traced to their endpoints, and th
      - minor
      - Shortened to a title.
      - read
+
+Equivalence with copied clock gates and the power goal (release 1.3)
+--------------------------------------------------------------------
+
+The copies of clock gates brought the flat skew within its goal but left the routed top's proof against the RTL
+without an answer, and the power goal, a bound of the top's sign-off configuration, kept the top's sign-off open.
+Release 1.3 proves the top in two links and moves the power goal, unchanged, to the release goals. The change was
+checked on the release's layouts with the fault tests named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - E1. One job from the RTL to a routed top with copied clock gates gave no answer
+     - Run 023: no answer, since the registers behind the copies could not be related, with registers matched by
+       function from power-up or after a few cycles, copies of gates allowed, gates read as enables, and both
+       resets named.
+     - major
+     - ``make equiv-top`` proves two links, each of which must decide: the RTL against the placed netlist that the
+       tree builder reads (registers free, as before), and that netlist against the routed netlist with
+       registers paired one to one and copies of clock gates allowed. Both pass in seconds.
+     - ``make equiv-top``, run 024
+   * - E2. A damaged copy ends link 2 without an answer, not with a difference
+     - A copy's enable tied to 0 (or 1) in the routed netlist: no answer, because the damaged copy pairs with no
+       gate, with the nine registers behind it listed as points that differ and the copy named as the suspect.
+     - minor
+     - None: an undecided link fails ``make equiv-top``. The fault test asks for link 1 to stay equivalent, link 2
+       not to, and link 2's diagnosis to name the planted gate.
+     - ``tests/equiv_copy_fault.sh`` (caught)
+   * - E3. The fault of link 2 is planted in the netlist written from the routed database
+     - The database itself is not edited, so the test does not cover the netlist writer's reading of a damaged
+       database.
+     - minor
+     - None. The writer is the same for both links and for the tile's proof, whose faults are planted the same way.
+     - read
+   * - E4. Both links run without the checker's guard against pulses, because the top has two clocks
+     - Glitches on clocks and resets and crossings between the clocks are not looked for by either link.
+     - none
+     - As before the change. The sign-off command's crossings check and the clock checks cover them.
+     - sign-off, run 024
+   * - E5. The power goal left the top's sign-off bar
+     - With the bound in the top's configuration, the top was SIGNOFF OPEN and ``--release`` refused it.
+     - none
+     - The bound of 112.8 mW moved unchanged to the release goals, which read ``power_mw`` from the top's sign-off
+       report of the layout in the build and list it as missed and pending with its cause. The top's configuration
+       still records ``power_mw``. A report of another layout, a report without the figure, a missing report and
+       a figure over the bound each fail the release goals.
+     - ``tests/release_goals_fault.sh`` (each caught)

@@ -6,23 +6,22 @@ processor's 96 cores. It takes up to eight decoded RV64I operations a cycle from
 immediate-move and branch-compare operations in eight identical lane tiles (``fex_lane``), and hands every operation
 on to the scheduler, at 850 MHz at the slow corner in ASAP7.
 
-Each figure names its source. Run 019 is release 1.2, the sign-off of commit ``dd69190`` from a clean checkout, and
-the layout figures were read from that build's routed DEF, its LEF abstracts and its sign-off reports. Release 1.2's
-top is release 1.1's routed top with the counter-clear ECO, which keeps its outline, pins, grid and clock tree, so
-the pin, grid and chain figures are release 1.1's as well. What you see at
-the ports, cycle by cycle, is specified in the Migmatite-FEX interface.
+Each figure names its source. Run 024 is release 1.3, the sign-off of commit ``7475389`` from a clean checkout, and
+the layout figures were read from that build's routed DEF, its LEF abstracts and its sign-off reports. Release 1.3
+rebuilds both levels from their sources rather than changing a routed top, so the pin, grid, clock and chain figures
+are release 1.3's own. What you see at the ports, cycle by cycle, is specified in the Migmatite-FEX interface.
 
 Outline and pins
 ----------------
 
 The die is 397.926 x 255.420 um (101,638 um2), and the core area inside a 1.08 um margin is 395.766 x 253.260 um
-(100,232 um2), as the sign-off of run 019 reads them. The tiles stand in two rows of four on either side of a 70.2 um
+(100,232 um2), as the sign-off of run 024 reads them. The tiles stand in two rows of four on either side of a 70.2 um
 spine, lane 2c north and lane 2c+1 south in column c, with the north tiles mirrored so that the pins of all eight
 face the spine. Each tile is 80.568 x 88.560 um, the channels between columns are 10.73 to 10.87 um wide, and the
-west and east end strips are 21.6 um (routed DEF of run 019). The floorplan is derived in the Migmatite-FEX plan,
+west and east end strips are 21.6 um (routed DEF of run 024). The floorplan is derived in the Migmatite-FEX plan,
 section "Floorplan".
 
-.. list-table:: Signal pins of ``fex_cluster`` (routed DEF of run 019)
+.. list-table:: Signal pins of ``fex_cluster`` (routed DEF of run 024)
    :header-rows: 1
    :widths: 10 42 16 32
 
@@ -32,13 +31,13 @@ section "Floorplan".
      - position
    * - west
      - ``dec_valid[7:0]``, ``dec_op[767:0]``, ``dec_ready`` (777 pins)
-     - M4 (440), M6 (337)
-     - y = 91.6 to 166.8 um, level with the spine
+     - M4 (446), M6 (331)
+     - y = 89.9 to 167.5 um, level with the spine
    * - east
      - ``sch_valid``, ``sch_op``, ``sch_done``, ``sch_taken``, ``sch_ready``, ``sch_flush``, ``wb_valid``, ``wb_rd``,
        ``wb_tag``, ``wb_data`` (1,110 pins)
-     - M4 (643), M6 (467)
-     - y = 89.9 to 167.8 um
+     - M4 (632), M6 (478)
+     - y = 89.9 to 168.2 um
    * - south, corner
      - ``clk``, ``rst_n``
      - M7, 0.032 x 0.4 um
@@ -46,15 +45,15 @@ section "Floorplan".
    * - south
      - APB3 (83 pins)
      - M7
-     - x = 1.0 to 66.2 um, with ``apb_pwdata[31:8]``, which no register reads, at the two ends of the edge
+     - x = 1.0 to 103.3 um, with ``apb_pwdata[31:8]``, which no register reads, at the two ends of the edge
    * - south
      - ``test_mode``, ``scan_en``
      - M7
-     - x = 71.2 and 181.3 um
+     - x = 45.8 and 194.1 um
    * - south
      - ``scan_clk0`` to ``scan_clk3``
      - M7
-     - x = 63.8 um for ``scan_clk0``, 153.1 to 154.9 um for the others
+     - x = 62.0 um for ``scan_clk0``, 152.1 to 152.3 um for the others
    * - south
      - ``scan_in[31:0]``
      - M7
@@ -62,7 +61,7 @@ section "Floorplan".
    * - south
      - ``scan_out[31:0]``
      - M7
-     - x = 194.6 to 198.5 um
+     - x = 203.8 to 207.8 um
    * - north
      - none
      -
@@ -73,7 +72,7 @@ The cluster has 2,042 signal pins, 1,183 inputs and 859 outputs. Pins on M4 are 
 
 The tiles route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power only (Migmatite-FEX plan, section
 "Levels, clocks and modes"). The top's signals cross the tiles on M7. The pitches below are those of the kit's
-technology LEF.
+technology LEF, and the tile's pin counts are those of the tile LEF of run 024.
 
 .. table:: Layers
 
@@ -81,9 +80,9 @@ technology LEF.
    layer   direction  pitch  tile                                    top
    ======  =========  =====  ======================================  ================================================
    M1, M2  V, H       36 nm  rails and follow-pins, signals on M2    rails and follow-pins, signals on M2
-   M3      V          36 nm  signals, 592 pins                       signals
+   M3      V          36 nm  signals, 593 pins                       signals
    M4      H          48 nm  signals                                 signals, west and east pins
-   M5      V          48 nm  signals, 390 pins with ``clk``, straps  signals, clock trunk
+   M5      V          48 nm  signals, 389 pins with ``clk``, straps  signals, clock trunk
    M6      H          64 nm  signals, straps, supply pins            signals, west and east pins, clock trunk
    M7      V          64 nm  not used                                signals over the tiles, south pins, clock trunk,
                                                                      straps
@@ -101,17 +100,18 @@ Power
 The cluster has one supply pair, VDD and VSS, with no switch or second domain. It is fed from 40 bumps on a 50 um
 grid over the whole die, centred at x = 25 to 375 um and y = 25 to 225 um. The nets alternate in both directions,
 and the bump at (25, 25) um is VDD. Each bump is a pin on M9 made of the straps of its net under a 16 um pad
-(routed DEF of run 019).
+(routed DEF of run 024).
 
 Under the bumps the top has an M9 mesh and an M8 mesh, each of straps 2 um wide, a VDD and VSS pair every 6 um.
 M7 straps 0.544 um wide, a VDD and VSS pair every 5.4 um, run over the tiles and join each tile's M6 supply pins,
-16 of each net on a tile (tile LEF of run 019). Inside a tile the grid continues on M6 and M5 straps down to the M2 follow-pins and
-M1 rails.
+18 of each net on a tile (tile LEF of run 024). These are the tile's M6 straps, a pair every 5.4 um and two more
+pairs under the pin edge, where the tile's worst drop lies. Inside a tile the grid continues on M6 and M5 straps
+down to the M2 follow-pins and M1 rails.
 
 Your supply must reach each of the 40 bump sites, with the net given above, through the pad layer onto the M9 bump
 pins. The cluster has no other supply pins. The sign-off's drop analysis takes the bumps as ideal sources, and the
-figures under "IR drop" begin there. The functional workload draws 116.4 mW, of which 10.83 mW are a tile's, and
-random-fill shift draws 53.0 mW (run 019).
+figures under "IR drop" begin there. The functional workload draws 116.4 mW, of which 11.04 mW are a tile's, and
+random-fill shift draws 54.7 mW (run 024).
 
 Clock
 -----
@@ -120,29 +120,33 @@ Clock
 west strip and along the spine to its centre, and balanced branches drive the four pair muxes, whose clock buffers
 feed the tiles' clock pins, and the core mux that clocks the top's own registers (Migmatite-FEX plan, section
 "Clock and power"). The plan derives the trunk's delay to a tile's clock pin, 291.5 to 295.8 ps at SS in run 010.
+That delay was not measured for release 1.3.
 
 Balance the core's clock spine against the insertion below, which is measured flat over all 34,171 core-clock
 registers of the cluster, the tiles' included. Func and capture give the same figures. The limits are 595 ps of
 insertion and 100 ps of skew, which match the core's other clusters.
 
-.. table:: Flat core-clock tree from the ``clk`` pin, without derates (run 019)
+.. table:: Flat core-clock tree from the ``clk`` pin, without derates (run 024)
 
    ======  =================  ===========================  =======
    corner  earliest register  latest register (insertion)  skew
    ======  =================  ===========================  =======
-   SS      481.4 ps           550.8 ps                     69.4 ps
-   TT      364.2 ps           415.6 ps                     51.4 ps
-   FF      296.3 ps           339.1 ps                     42.8 ps
+   SS      462.5 ps           525.5 ps                     63.0 ps
+   TT      346.8 ps           397.6 ps                     50.8 ps
+   FF      281.2 ps           325.1 ps                     43.9 ps
    ======  =================  ===========================  =======
 
-The earliest registers are in the tiles' register copies and the latest are the top's, behind the core mux.
+Both ends of the range are the top's registers, behind the core mux. The earliest is a scheduler output register
+and the latest an issue register. The tiles' registers lie between them, at 470.6 to 512.0 ps at SS. A clock gate
+of the top whose registers lie along the spine is copied near each group of them (173 copies, with 69 buffers on
+their enables, routed DEF of run 024), because a single gate's far branch would reach its registers late.
 
 Port budgets
 ------------
 
 Each port delay counts from the mean clock arrival at the top's registers (Migmatite-FEX constraints, section
-"Clocks and modes"). Sign-off reads that mean as 518.5 ps at SS, 390.1 ps at TT and 317.0 ps at FF for ``clk``,
-and as 255.7 ps, 193.1 ps and 158.0 ps for ``apb_pclk`` (run 019). The budgets therefore assume that the registers on
+"Clocks and modes"). Sign-off reads that mean as 495.7 ps at SS, 371.9 ps at TT and 301.8 ps at FF for ``clk``,
+and as 138.9 ps, 100.4 ps and 79.4 ps for ``apb_pclk`` (run 024). The budgets therefore assume that the registers on
 your side of each interface see the same clock edge as the cluster's registers, that is, that your spine delivers
 ``clk`` to the pin earlier by that mean. Any skew between your registers and the cluster's comes out of your share
 of the cycle, because the cluster's budgets hold none.
@@ -165,8 +169,8 @@ The delays are those of the Migmatite-FEX constraints, section "Top port budgets
 the Migmatite-FEX plan, section "Timing budgets". The minimum delays are all 0. The cluster therefore closes hold
 against inputs that change at its clock edge, and its outputs keep their value until that edge. Sign-off assumes a
 ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. With these budgets the top closed in all three modes,
-with a worst setup slack of +36.5 ps at SS and a worst hold slack of +4.4 ps at FF, and flat timing gave +22.4 ps
-and +7.2 ps (run 019).
+with a worst setup slack of +30.4 ps at SS and a worst hold slack of +2.8 ps at FF, and flat timing gave +38.7 ps
+and +9.1 ps (run 024).
 
 The cluster's Liberty model, ``fex_cluster.ss.lib``, ``.tt.lib`` and ``.ff.lib``, lets you time the core with the
 cluster as one cell. Use the SS model for setup and the FF model for hold. Each model is written from the routed
@@ -174,7 +178,7 @@ cluster linked flat over its eight tiles, each tile with its own extracted wires
 so it covers ``core_clk`` and ``apb_clk`` and not the test modes. Its arcs are measured from the ``clk`` and
 ``apb_pclk`` pins and include the cluster's clock tree. The models were written without driving cells on the
 inputs, because a view would otherwise count the clock port's driver into each arc. The input arcs start at the
-pins, and your timer adds your own drivers. Timed at SS under the same port delays, the SS model agrees with flat timing of the same layout within 0.99 ps of setup and 0.48 ps of hold at every ``dec_*``, ``sch_*`` and ``wb_*`` port (run 019). Its ``area`` is the sum of the cells' areas (37,915 um2), not the outline. The test-mode ports (``scan_*``, ``scan_en``, ``test_mode``) have no arcs, because the model is written in functional mode.
+pins, and your timer adds your own drivers. Timed at SS under the same port delays, the SS model agrees with flat timing of the same layout within 0.97 ps of setup and 0.49 ps of hold at every ``dec_*``, ``sch_*`` and ``wb_*`` port (run 024). Its ``area`` is the sum of the cells' areas (37,057 um2), not the outline. The test-mode ports (``scan_*``, ``scan_en``, ``test_mode``) have no arcs, because the model is written in functional mode.
 
 Scan and test
 -------------
@@ -182,7 +186,7 @@ Scan and test
 All registers are scanned, in 32 chains. Chain k starts at ``scan_in[k]``, runs through chain k mod 4 of tile k/4 and
 then through its share of the top's registers, and ends at ``scan_out[k]`` (Migmatite-FEX plan, section "Test"). Each
 tile chain holds 895 flops and each top share 174 or 175, which makes the chains 1,069 or 1,070 long (shift
-simulation of run 019).
+simulation of run 024).
 
 .. table:: Tile pairs in shift
 
@@ -196,14 +200,14 @@ simulation of run 019).
    ====  ================================================  =============  ============  ========
 
 Chains 0, 4, 9, 13, 18, 22 and 27 are 1,069 flops long and give their data inverted at ``scan_out``. The other 25 are
-1,070 long and not inverted (shift simulation of run 019). Each chain runs through its tile first, so the data only
+1,070 long and not inverted (shift simulation of run 024). Each chain runs through its tile first, so the data only
 passes from a later edge to an earlier one, and no lockup latch is needed.
 
 The shift clocks run at 4 ns (250 MHz) with a 50% duty cycle. The tester drives ``scan_in[k]`` within 0 to 1 ns
 after the rising edge of pair k/8, and ``scan_out`` is valid from 1 ns before the next rising edge of pair 0 until
 that edge. The other ports are timed against ``scan_clk0`` with 1 ns either way. These delays count from the mean
-arrival of each shift clock at the registers, which is 537.1 ps at SS at the top's registers for ``scan_clk0``
-(sign-off of run 019).
+arrival of each shift clock at the registers, which is 510.9 ps at SS at the top's registers for ``scan_clk0``
+(sign-off of run 024).
 
 Apply the modes in this order:
 
@@ -258,15 +262,15 @@ IR drop
 Add these drops to your grid's own drop from the supply to the bumps. They are static drops from the bumps, in
 percent of the 0.7 V supply at which the analysis runs. The functional figures are the sign-off's, at the
 testbench's sustained workload, and the shift figures are from the project's random-fill shift analysis at the same
-split and scale (run 019).
+split and scale (run 024).
 
-.. table:: Worst static drop at the workload's power, and both levels' sum at 1.25 times it (run 019)
+.. table:: Worst static drop at the workload's power, and both levels' sum at 1.25 times it (run 024)
 
    ====  ================  ================  ================  ================  =========  ==========
    rail  tile, func        top, func         tile, shift       top, shift        sum, func  sum, shift
    ====  ================  ================  ================  ================  =========  ==========
-   VDD   0.221% (1.54 mV)  0.828% (5.79 mV)  0.082% (0.58 mV)  0.347% (2.43 mV)  1.310%     0.537%
-   VSS   0.221% (1.54 mV)  0.746% (5.22 mV)  0.090% (0.63 mV)  0.323% (2.26 mV)  1.208%     0.516%
+   VDD   0.186% (1.31 mV)  0.821% (5.75 mV)  0.088% (0.62 mV)  0.336% (2.35 mV)  1.259%     0.530%
+   VSS   0.201% (1.41 mV)  0.658% (4.60 mV)  0.086% (0.60 mV)  0.307% (2.15 mV)  1.074%     0.491%
    ====  ================  ================  ================  ================  =========  ==========
 
 The limits are 0.6% in the tile and 1.8% at the top at the workload's power, and 3% per rail for the sum at 1.25
@@ -301,8 +305,8 @@ input's worst register its minimum input delay with 5 ps to spare. The views mad
 padding alone.
 
 The kit has a single RC rule set, so the three SPEF files of a level come from the same rules. Each is extracted in
-a session of its own, and they differ only in the last digits of a few hundred values. Read the tile's SPEF once for
-each of the eight instances (``read_spef -path u_laneN``).
+a session of its own, and they differ only in the last digits of four or five values (run 024). Read the tile's
+SPEF once for each of the eight instances (``read_spef -path u_laneN``).
 
 The SDC files are written from the routed sessions. Each stands alone and sources no other file. The project's own
 constraints count each port delay from the mean clock arrival at the registers, and the written files give that as a
@@ -313,7 +317,7 @@ register that drives the output, the smallest over its drivers. Inputs earn no s
 sign-off. Outputs under a bound that ignores clock latency get a bound of their own. Release 1.2's files, written
 before this, lose the credit (up to 62.5 ps at the top at SS). From release 1.3 on, the read-back times both levels
 flat with each file and with the level's own constraints, and fails any port whose slack differs by more than
-0.5 ps; on release 1.2's layouts every port agreed within 0.0005 ps.
+0.5 ps. On release 1.3's layouts every port agreed within 0.0005 ps, and all 25 files read back (run 024).
 
 ``make handoff`` fails if any view does not read back, or if the cluster's SS model differs from flat timing by more
 than 5 ps at any ``dec_*``, ``sch_*`` or ``wb_*`` port.
@@ -321,15 +325,23 @@ than 5 ps at any ``dec_*``, ``sch_*`` or ``wb_*`` port.
 Open items
 ----------
 
-- The block has 271,103 placed instances without fillers against the plan's about 206,000 (run 019). The top
-  takes 37,991 of them: release 1.1's 37,898, of which 17,443 came from synthesis and the rest from layout, most of
-  them 8,699 repeaters, 5,153 taps and end caps and 3,844 hold buffers (Migmatite-FEX plan, section "Size"), and 93
-  more from the counter-clear ECO (run 018).
-- Sign-off times no crosstalk. The top's spine nets of 75 um or more were timed at SS with their coupling counted
-  twice and kept +25.1 ps of setup slack (run 019). Hold with crosstalk, the FF corner and glitches were not timed.
-- Hold buffers are 2.30% of the block's cell area, under the 8% limit, but 6.3% of the top's own cells (run 019).
-  The top's hold slack at sign-off is +4.4 ps at FF.
+- The block draws 116.42 mW at the workload (run 024), 3.62 mW over release 1.3's own goal of at most 112.8 mW,
+  which five attempts missed. The spine's wires and the registers' clock pins draw most of the power, and both
+  follow from the RTL's activity and the floorplan, which this release keeps. The goal is the release's, not a limit
+  of the specification.
+- The top's hold slack at sign-off is +2.8 ps at FF, against +4.4 ps in release 1.2. Every mode and corner passes,
+  and hold buffers are 0.93% of the block's cell area (5,233 cells, run 024), under the 8% limit.
+- Sign-off times no crosstalk. A separate check times the top's spine nets of 75 um or more at SS with their
+  coupling counted twice, and at FF with it taken out. In func and capture they keep +18.1 ps of setup and +6.0 ps
+  of hold slack, and in shift +82.7 ps and +5.9 ps (run 024). Glitches were not timed.
+- The routed top's proof of equivalence runs without the equivalence checker's guard against pulses, because the
+  top has two clocks, so it does not look for glitches on clocks and resets. The sign-off's crossings and clock
+  checks cover them (Migmatite-FEX design review, finding E4).
+- The tile's Liberty views cannot state what the other endpoints of an input with many registers behind it need,
+  nor the budget of 0 on ``scan_in`` in func and capture. If you time a tile on its own views, note that only the
+  project's tile-budget check on the flat top guards these (Migmatite-FEX design review, findings V2 and V4).
+- The tile's result outputs are budgeted at 50 fF. On release 1.3's top 160 of their 800 nets carry more, up to
+  73.8 fF at SS with the pins (tile-budget check of run 024). The top's sign-off times each of them through the
+  tile's Liberty view.
 - Two mutants survive, each with its reason: the top's ``executed_count[23]`` stuck at 0 and the tile's reset term
-  of ``out_done`` (run 004).
-- The ECO stage's timer reads setup 10 to 26 ps below sign-off's and hold up to 2.1 ps above it. The functional
-  ECO of release 1.2 repaired only the cells that it added, and met every mode at sign-off (run 018).
+  of ``out_done`` (run 004, and the same two in the sign-off of run 024).

@@ -339,6 +339,26 @@ tracks, DRC is the router's marker count, and area is the standard-cell area wit
      - 0
      -
      - 4,175 (flow)
+   * - 024
+     - ``7475389``
+     - tile
+     - release 1.3, sign-off PASS with ``--release`` (clean checkout)
+     - +50.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,133
+   * - 024
+     - ``7475389``
+     - top
+     - release 1.3, sign-off PASS with ``--release`` (clean checkout); equivalence proved in two links with copied clock gates
+     - +30.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,994
 
 Records:
 
@@ -381,6 +401,9 @@ Records:
   pairs under the tile's pin edge, the scan chains' ends and the clock gate copies, signed off with ``--record``, and
   the top built again without the copies.
 
+- ``024_release_1_3.rst``: release 1.3, with the sign-off command's release run at both levels, every own check,
+  the top's equivalence in two links, the hand-off views and the drop record, against release 1.2.
+
 ``signoff.csv`` holds the main figures of run 023 for ``fex_lane`` and ``fex_cluster``, written by the sign-off
-command with ``--record``. The ``fex_cluster_eco`` rows are run 018's, whose layouts release 1.2 (run 019) has; they
+command with ``--record``; release 1.3 (run 024) has those layouts byte for byte. The ``fex_cluster_eco`` rows are run 018's, whose layouts release 1.2 (run 019) has; they
 serve release 1.2's commit.

@@ -921,10 +921,11 @@ place about 250,000 instances without fillers:
      - 271,010 (271,103 with the ECO)
      - 249,080
 
-Release 1.3 is within 0.4% of the expected size and 43,080 instances over the starting estimate: the logic
-synthesizes to 193,548 instances, under the estimate, and layout adds 55,532, each class for a cause in the table. Release 1.2 was about 21,000 over the expected size: the end caps, the
-hold padding at ends that met their margin, and the setup repair's repeaters on nets with no failing end, which the
-recovery of release 1.3 removed at their causes. The table below gives the routed cells of each level by cause
+Release 1.3 is within 0.4% of the expected size and 43,080 instances over the starting estimate. Its logic
+synthesizes to 193,548 instances, under the estimate, and layout adds 55,532, each class for a cause in the table.
+Release 1.2 was about 21,000 over the expected size because of the end caps, the hold padding at ends that met
+their margin, and the setup repair's repeaters on nets with no failing end, which the recovery of release 1.3
+removed at their causes. The table below gives the routed cells of each level by cause
 (``make cell-breakdown``).
 
 .. list-table:: Routed cells by cause

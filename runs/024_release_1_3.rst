@@ -239,7 +239,8 @@ CI
 --
 
 ``.ci/run`` with an empty HOME passed on a new clone of ``7475389`` in 836 s (11 steps). The commits after it add
-documents, the pictures, the drop maps and this record.
+documents, the pictures, the drop maps and this record, and ``.ci/run`` passed again on a new clone of ``25f3b45``,
+which has all of them but this line and a reflowed paragraph of the plan, in 796 s (11 steps).
 
 Fault tests
 -----------

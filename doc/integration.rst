@@ -126,6 +126,10 @@ Balance the core's clock spine against the insertion below, which is measured fl
 registers of the cluster, the tiles' included. Func and capture give the same figures. The limits are 595 ps of
 insertion and 100 ps of skew, which match the core's other clusters.
 
+If you stop ``clk`` in functional operation, keep it running from the start of an APB write to ``CTRL`` or
+``LANE_DISABLE`` until 5 core cycles after the write completes. The core can miss a setting sent while ``clk`` is
+stopped (Migmatite-FEX interface, section "Settings").
+
 .. table:: Flat core-clock tree from the ``clk`` pin, without derates (run 024)
 
    ======  =================  ===========================  =======
@@ -248,10 +252,11 @@ synchronizers and the core reset's handshake with the APB domain need their edge
      - ``apb_pready`` stays low for three more ``apb_pclk`` cycles. ``CTRL`` and ``LANE_DISABLE`` return to
        0x1 and 0x00, and the core receives them.
 
-The core reset's minimum is long enough for the APB domain to see it, so that a counter read that was waiting ends
-with ``apb_pslverr`` before the core leaves reset. A counter clear (``COUNTER_CLEAR``, new in release 1.2) that is
-waiting when ``rst_n`` falls can end either way, and the counters are 0 after the reset in both cases
-(Migmatite-FEX interface, section "Counter clear"). Neither reset depends on the other. You can assert and release
+The core reset's minimum is long enough for the APB domain to see it, so that a counter read still waiting when the
+APB domain sees the reset ends with ``apb_pslverr`` before the core leaves reset. A counter read or clear
+(``COUNTER_CLEAR``, new in release 1.2) that is waiting when ``rst_n`` falls can end either way, and the counters
+are 0 after the reset in both cases (Migmatite-FEX interface, sections "Counter clear" and "Where requests
+meet"). Neither reset depends on the other. You can assert and release
 them in any order, alone or together. While the core domain is in reset, ``dec_ready`` and ``sch_valid`` are low and
 write-backs are ignored. While the APB domain is in reset, ``apb_pready`` is low. The full behaviour is in the
 Migmatite-FEX interface, sections "Resets" and "Settings".

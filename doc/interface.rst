@@ -315,8 +315,10 @@ A write-back is offered on port p by ``wb_valid[p]`` in cycle *w*. There is no r
 - No flush acts in cycle *w* + 2.
 - No lower-numbered port was accepted for the same register in the same cycle.
 
-The back-end writes back only operations that the scheduler has taken in an earlier cycle. A write-back that
-carries the tag of an operation still inside the cluster is outside the protocol, and its outcome is not specified.
+The back-end writes back only operations that the scheduler has taken in an earlier cycle. Decode must not give a
+tag to a new operation while an operation with that tag is inside the cluster or can still be written back, and can
+give it again from the cycle after that write-back is offered. A write-back that carries the tag of an operation
+still inside the cluster is outside the protocol, and its outcome is not specified.
 
 An accepted write-back clears pending at the end of cycle *w* + 2. Its value is written into all eight register
 copies at the end of cycle *w* + 3. A group evaluated in cycle *w* + 3 or later finds the register ready and, if it
@@ -354,7 +356,8 @@ Scheduler bus
      - 1
      - the comparison's outcome
 
-An executed operation with ``rd`` = 0 shows its result on the bus and writes nothing.
+An executed operation with ``rd`` = 0 shows its result on the bus and writes nothing. While every ``sch_valid`` bit
+is 0, ``sch_op``, ``sch_done`` and ``sch_taken`` carry no meaning.
 
 Flush
 -----
@@ -432,20 +435,25 @@ write has no meaning.
      - 0
      - cycles with the stall register high
 
-The counters are 32 bits, wrap, live in the core domain and are cleared by a core reset only. Executed and passed
-operations are counted in the advancing cycle that evaluates their group, so a group that a flush discards later is
-counted, and one that it discards before evaluation is not. A counter read returns the counter's value at one cycle
-between the start of the access and its completion. It completes within 12 APB cycles while the core clock runs.
+Bits that the table does not list read 0 and ignore writes.
+
+The counters are 32 bits, wrap, live in the core domain and are cleared by a core reset or a counter clear, not by
+an APB reset. Executed and passed operations are counted in the advancing cycle that evaluates their group, so a
+group that a flush discards later is counted, and one that it discards before evaluation is not. The group in the
+decode register in the cycle a flush acts is evaluated, and counted, when the stall register is low in that cycle,
+and not otherwise. A counter read returns the counter's value at one core cycle between the start of its first
+access cycle and its completion. It completes within 12 APB cycles, counted from the start of its setup phase,
+while the core clock runs.
 
 Counter clear
 -------------
 
 A write to ``COUNTER_CLEAR`` with bit 0 high clears ``EXECUTED``, ``PASSED``, ``WB_ACCEPTED``, ``WB_DROPPED`` and
-``STALL_CYCLES`` together, at one core cycle between the start of the write and its completion, the clear cycle.
-An event of the clear cycle is not counted. After the clear each counter holds the number of its events in the
-cycles after the clear cycle, so a counter read that starts after the write completes returns only events counted
-after the clear. The write completes without ``apb_pslverr`` within 12 APB cycles while the core clock runs, as a
-counter read does.
+``STALL_CYCLES`` together, at one core cycle between the start of its first access cycle and its completion, the
+clear cycle. An event of the clear cycle is not counted. After the clear each counter holds the number of its
+events in the cycles after the clear cycle, so a counter read that starts after the write completes returns only
+events counted after the clear. The write completes without ``apb_pslverr`` within 12 APB cycles, counted from the
+start of its setup phase, while the core clock runs, as a counter read does.
 
 A write with bit 0 low completes in its first access cycle without ``apb_pslverr`` and changes nothing. A read of
 ``COUNTER_CLEAR`` returns 0 without ``apb_pslverr`` in its first access cycle. While the core domain is in reset, as
@@ -470,30 +478,39 @@ a clear waits can therefore end it either way:
 
 The write ends without ``apb_pslverr`` if the APB domain saw the acknowledge before it saw the reset. The counters
 are 0 after the reset whichever way the write ends. The window is whole APB cycles because the reset reaches the
-core domain within four core cycles (4.7 ns) of the pin, which is less than half the 10 ns APB cycle, and the core
-domain takes the request within four core cycles of the first access cycle's start.
+core domain's registers within three core cycles (3.5 ns) of the pin, which is less than half the 10 ns APB cycle,
+and the core domain takes the request within four core cycles of the start of the first access cycle. An access
+whose setup phase starts at the edge that completes a counter read or clear raises its request one APB cycle later,
+once the APB block sees the previous acknowledge low, and the core domain then takes it within four core cycles of
+the start of the second access cycle.
 
-An APB reset whose pin falls while a clear waits cannot stop the clear. The core domain takes the request within
-the first access cycle, before the APB reset acts, so the counters are cleared. A transfer still selected after the
-reset and its three learning cycles is taken again, as any transfer that starts in the reset, and completes as a
-second clear. The first counter read or clear after that works as usual.
+An APB reset whose pin falls in an access cycle of a clear cannot stop it: the core domain takes the request before
+the APB reset acts, so the counters are cleared. A clear that the master drops during an APB reset whose pin fell
+before the clear's first access cycle may or may not clear the counters. A transfer still selected after the reset
+and its three learning cycles is taken again, as any transfer that starts in the reset, and clears the counters.
+The first counter read or clear after that works as usual.
 
 Settings
 --------
 
 The cluster enable and lane mask in force in the core domain are a copy of ``CTRL`` and ``LANE_DISABLE``. The APB
-block sends the two registers to the core after every completed write to either, in the first APB cycle after its
-own reset ends, and whenever the core domain asks for them. A sent value is in force from a core cycle between 2 and
-5 core cycles after the APB edge that sent it. While a value is in flight, either the old or the new one applies to
-each group.
+block sends the two registers to the core at the APB edge that completes a write to either, the edge at which the
+register takes the written value, in the first APB cycle after its own reset ends, and whenever the core domain asks
+for them. A sent value is in force from a core cycle between 2 and 5 core cycles after the APB edge that sent it.
+While a value is in flight, either the old or the new one applies to each group, and once a group has used the new
+value, every later group does.
+
+Keep ``clk`` running from the start of a write to ``CTRL`` or ``LANE_DISABLE`` until 5 core cycles after the write
+completes, because the core can miss a value sent while ``clk`` is stopped: the value crosses as a held level
+qualified by a toggle, and two sends that reach a stopped core look like none.
 
 After a core reset the core holds no settings. Every operation is then passed unexecuted until the next value
 arrives, and the core asks for one as soon as its reset ends, which takes about 3 to 5 APB cycles. After a core
-reset alone, with no APB write in flight, no settings arrive within 16 core cycles after ``dec_ready`` rises,
-because the request and the reply each cross two synchronizer stages of the other clock. A core reset alone leaves
-``CTRL`` and ``LANE_DISABLE`` as they were, so the values that return are the ones written last. An APB reset
-alone returns both registers to their reset values. The core can receive those values during the reset, and
-receives them again after it ends.
+reset alone, with no APB write in flight and ``clk`` running, no settings arrive within 16 core cycles after
+``dec_ready`` rises, because the request and the reply each cross two synchronizer stages of the other clock. A
+core reset alone leaves ``CTRL`` and ``LANE_DISABLE`` as they were, so the values that return are the ones written
+last. An APB reset alone returns both registers to their reset values. The core can receive those values during
+the reset, and receives them again after it ends.
 
 Resets
 ------
@@ -513,13 +530,13 @@ Resets
      - the APB registers and the APB side of every crossing
 
 Both pins are asynchronous and are synchronized in their own domain, so a reset reaches the domain's registers
-three or four edges of its clock after the pin falls, and they leave it three or four edges after the pin rises.
-The core reset's minimum length makes sure that the APB domain sees it, so that a counter read that was waiting
-ends with ``apb_pslverr``. While the core domain is in reset, ``dec_ready`` is low, write-backs are ignored,
-``sch_valid`` is low, and a counter read ends in its first access cycle with ``apb_pslverr``. While the APB domain
-is in reset, and for three ``apb_pclk`` cycles after it ends while the domain learns the core's state,
-``apb_pready`` is low. A transfer that starts then waits and then completes as usual. In test mode
-(``test_mode`` high) the pins drive the resets directly.
+two or three edges of its clock after the pin falls, and they leave it three or four edges after the pin rises.
+The core reset's minimum length makes sure that the APB domain sees it, so that a counter read still waiting when
+the APB domain sees the reset ends with ``apb_pslverr``. While the core domain is in reset, ``dec_ready`` is low,
+write-backs are ignored, ``sch_valid`` is low, and a counter read ends in its first access cycle with
+``apb_pslverr``. While the APB domain is in reset, and for three ``apb_pclk`` cycles after it ends while the domain
+learns the core's state, ``apb_pready`` is low. A transfer that starts then waits and then completes as usual. In
+test mode (``test_mode`` high) the pins drive the resets directly.
 
 The register copies are not reset. After a core reset no register is read from them until a new operation has
 written it, because every register is pending and not known.
@@ -554,8 +571,11 @@ Where requests meet
      - the write completes, and the core receives the new value when it asks after its reset
    * - an APB write and an APB reset
      - a write in the cycle the reset acts is lost
-   * - a counter read during a core reset, or when one starts
-     - ends with ``apb_pslverr`` and reads 0
+   * - a counter read while the core domain is in reset, as the APB domain sees it
+     - ends in its first access cycle with ``apb_pslverr`` and reads 0
+   * - a counter read when a core reset starts
+     - ends with or without ``apb_pslverr`` as the table in Counter clear gives for a clear, reading 0 when it ends
+       with ``apb_pslverr`` and otherwise a value that the counter held before the reset
    * - two counter reads back to back
      - each takes its own snapshot
    * - a counter clear and an event in the clear cycle
@@ -563,6 +583,9 @@ Where requests meet
    * - a counter clear and a counter read back to back
      - the read returns only events after the clear cycle
    * - a counter clear during a core reset, or when one starts
-     - ends with ``apb_pslverr`` as the table in Counter clear gives, and the counters are 0 after the reset
+     - ends with or without ``apb_pslverr`` as the table in Counter clear gives, and the counters are 0 after the
+       reset
    * - a counter clear and an APB reset
-     - the counters are cleared, and a transfer still selected after the reset clears them again
+     - the counters are cleared when the pin falls in an access cycle of the clear, and by a transfer still
+       selected after the reset; a clear that the master drops during a reset whose pin fell before its first
+       access cycle may or may not clear them

@@ -215,7 +215,8 @@ read such a register are passed to the scheduler, like any other operation whose
 Bypass depth
 ------------
 
-Each tile keeps ``BYPASS_DEPTH`` result stages, from 1 to 3, planned at 2. Stage 1 is the lane's own R1, read by
+Each tile keeps ``BYPASS_DEPTH`` result stages, from 1 to 3. The depth in use is 3, the RTL's default, which
+brings the tile nearest its estimate of cells (section "Size"). Stage 1 is the lane's own R1, read by
 the lane's next operation. Stages 2 and later are registered copies, in every tile, of all eight lanes'
 results. Every register copy is written with a whole group's results in one cycle, from the last kept stage, so a
 later group is never overwritten by an older one.
@@ -293,10 +294,13 @@ copy written.
 Three things cross between the clocks:
 
 - Settings go from the APB domain to the core as a held value, qualified by a toggle that passes through a
-  two-flop synchronizer. An APB write takes at least two APB cycles (20 ns, 17 core cycles), so the held value
-  is stable far longer than the five core cycles that a sent value takes to come into force.
+  two-flop synchronizer. An APB write takes at least two APB cycles (20 ns, 17 core cycles), so while ``clk``
+  runs the held value is stable far longer than the five core cycles that a sent value takes to come into force.
+  Two sends that reach a stopped core look like none, so the interface asks for ``clk`` to run from the start of a
+  settings write until 5 core cycles after it completes (Migmatite-FEX interface, section "Settings").
 - Counter reads take a snapshot of a core-domain counter through a four-phase request and acknowledge
-  handshake, synchronized both ways. A read completes within 12 APB cycles while the core clock runs.
+  handshake, synchronized both ways. A read completes within 12 APB cycles, counted from the start of its setup
+  phase, while the core clock runs.
 - The core's reset state is synchronized into the APB domain. It is readable in ``STATUS``, and a counter read
   while the core is in reset ends at once with ``apb_pslverr``, so the bus never hangs.
 
@@ -334,13 +338,15 @@ synchronous reset. In test mode the pins drive the resets directly.
 
 The core reset must last long enough for the APB domain to see it. A counter read that was waiting for a
 snapshot must end with ``apb_pslverr``, and the APB side of the handshake must be back at rest before the core
-leaves reset, or the core would answer a request that was already given up. The core's own synchronizer takes up
-to three core edges (3.5 ns). The APB domain then needs up to three edges to pass the level through its
-synchronizer, one cycle to end the read and one to drop its request. That is 3.5 ns plus five APB cycles, 53.5
-ns, so the minimum is set at 48 core cycles (56.4 ns).
+leaves reset, or the core would answer a request that was already given up. The core's synchronizer clears both
+its stages from the pin, so its output falls at the first core edge after the pin falls, or at the second when
+that edge meets the fall (within 2.4 ns), and the core's registers are reset at the next edge, the second or third.
+The APB domain then needs up to three edges to pass the level through its synchronizer, one cycle to end the read
+and one to drop its request. That is 2.4 ns plus five APB cycles, 52.4 ns, so the minimum is set at 48 core cycles
+(56.4 ns).
 
-The APB reset needs up to three edges of ``apb_pclk`` to pass its synchronizer, and one more edge with the reset
-asserted to clear every APB register, so its minimum is 4 APB cycles.
+The APB reset reaches the APB registers in the same way, at the second or third edge of ``apb_pclk`` after the pin
+falls, and its minimum of 4 APB cycles keeps it there for at least one more edge, which clears every APB register.
 
 No port accepts a transfer while the logic behind it is in reset. While the core domain is in reset,
 ``dec_ready`` and ``sch_valid`` are low and write-backs are ignored. While the APB domain is in reset,
@@ -388,7 +394,7 @@ registers, can be added in the same way.
      - contents
    * - ``fex_lane``
      - tile
-     - the tile, with parameter ``BYPASS_DEPTH`` (1 to 3, default 2)
+     - the tile, with parameter ``BYPASS_DEPTH`` (1 to 3; the depth in use is in section "Bypass depth")
    * - ``fex_regfile``
      - tile
      - one 32 x 64-bit register copy, with its 12-source write select and two read ports

@@ -168,8 +168,9 @@ module fex_tb;
       hypotheses.push_back(hypothesis);
       return;
     end
+    // Reset acts on the second or third edge after the pin falls, and ends on the third or fourth after it rises
     for (int entry = 1; entry <= 2; entry++)
-      for (int leave = 1; leave <= 2; leave++) begin
+      for (int leave = 2; leave <= 3; leave++) begin
         hypothesis = new($sformatf("reset %0d/%0d", entry, leave), entry, leave);
         hypotheses.push_back(hypothesis);
       end

@@ -359,6 +359,17 @@ tracks, DRC is the router's marker count, and area is the standard-cell area wit
      - 0
      - 0
      - 3,994
+   * - 025
+     - ``e381a09``
+     - tile and top
+     - testbench, coverage, mutants and gate-level runs with the bench that checks a reset's release at the third or
+       fourth edge; layouts rebuilt byte for byte as run 024's, not signed off again
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records:
 
@@ -403,6 +414,9 @@ Records:
 
 - ``024_release_1_3.rst``: release 1.3, with the sign-off command's release run at both levels, every own check,
   the top's equivalence in two links, the hand-off views and the drop record, against release 1.2.
+- ``025_reset_release_check.rst``: the testbench's check of a reset's release at the third or fourth edge, the bench
+  before and after on RTL with the core reset synchronizer's first stage stuck at 1, the function checks with three
+  draws of mutants, and the mutants that survive with their reasons.
 
 ``signoff.csv`` holds the main figures of run 023 for ``fex_lane`` and ``fex_cluster``, written by the sign-off
 command with ``--record``; release 1.3 (run 024) has those layouts byte for byte. The ``fex_cluster_eco`` rows are run 018's, whose layouts release 1.2 (run 019) has; they

@@ -27,7 +27,11 @@ top. Release 1.1 is commit `b4bcf9a` (run 017) and release 1.0 commit `8d36b84` 
 frozen at commit `7910df1` apart from two changes: commit `c289664`, which renumbers the scoreboard's vectors
 without changing the netlist, and commit `68050c5`, which folds release 1.2's counter clear into `rtl/`, `model/`
 and `tb/` (its patches, applied as they stood); the folded top synthesizes byte for byte to release 1.2's patched
-netlist.
+netlist. After release 1.3 the locked testbench checks a reset's release at the third or fourth edge of its clock,
+as the interface states. On release 1.3's RTL it passes at both levels with coverage and mutants, and on the
+synthesized and routed netlists, which rebuild byte for byte (run 025); the rest of the sign-off was not run again
+with it. The interface and plan were corrected after release 1.3 where they left a reader to guess or said what the
+design does not do, with no change to the design.
 
 ## Targets and results
 
@@ -241,6 +245,11 @@ when the content of its inputs changes. Continuous integration runs `.ci/run`, w
 
 ## Open items
 
+After release 1.3 (run 025):
+
+- The locked testbench changed after release 1.3's sign-off. Its bench, coverage, mutants and gate-level runs pass
+  on the release's RTL and netlists; no whole sign-off has run with it.
+
 Release 1.3 (runs 020 to 024):
 
 - The block's power at the workload is 116.42 mW against the release's goal of at most 112.8 mW, missed after five
@@ -260,11 +269,19 @@ Release 1.3 (runs 020 to 024):
 
 Carried over:
 
-- Two mutants survive the first draw (run 004): the top's `executed_count[23]` stuck at 0 and the tile's reset term
-  of `out_done`. Two more draws on the folded RTL (run 022) passed their bars; seed 2 left the core reset
-  synchronizer's first stage stuck at 1 and the snapshot's load condition inverted (the interface lets a read return
-  any value that the counter held within the read's window, so a zero-delay run can't tell it apart), and seed 3 a
-  register-file write-back select term. None is in the counter clear's logic.
+- Mutants that survive (run 025); every draw passes its bars. Each reason is argued from the RTL, not proved:
+  - the test command's draw, top: `executed_count[23]` stuck at 0. The bench's runs count far fewer than 2^23
+    executed operations, so the bit never rises.
+  - the test command's draw, tile: the reset term of `out_done` stuck at 0. The stage's clock runs during reset and
+    the register loads `result_done`, which is 0 from the edge after the reset clears the slot's valid bit, so
+    `out_done` is 0 at the end of any reset of two edges or more, and a core reset lasts at least 48.
+  - seed 2: the snapshot's load condition inverted. The snapshot then follows the counter until the APB block
+    samples it. In a zero-delay run the sample is a whole value from the core cycle before the completion, inside
+    the window that the interface allows for a read, so only a run with delays would see the changing bus.
+  - seed 3: the priority of a group write over write-back port 2 in lane 5's copy of x25. A group's copy write and
+    an accepted write-back never reach one register in the same cycle under the protocol: an executed writer's copy
+    write lands before a younger passed producer of the register can be taken and written back (plan, section
+    "Bypass depth"), and a younger writer makes the write-back drop.
 - The counter clear's rule that an event of the clear cycle is not counted can't be told at the pins from a clear
   one cycle earlier, so the bench holds it only at the edges of the clear's window.
 - The ECO planner stops if a new netlist has a register that the routed top lacks; stitching a new register into a

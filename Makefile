@@ -161,7 +161,7 @@ include tools/equiv.mk
 # Continuous integration, step by step, stopping at the first failure
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function-top function-lane place-lane equiv-lane early-lane views-lane synth-top early-top \
+CI_STEPS := function-top counter-read-reset faults-top function-lane place-lane equiv-lane early-lane views-lane synth-top early-top \
   floorplan floorplan-faults view-budgets
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -183,6 +183,9 @@ ci:
 
 ci-function-top:
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/$(TOP)_function
+ci-counter-read-reset: counter-read-reset
+ci-faults-top:
+	signoff run signoff/$(TOP).toml --only faults --out $(CI_DIR)/$(TOP)_faults
 ci-function-lane:
 	signoff run signoff/$(LANE).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/$(LANE)_function
 ci-place-lane: place-lane
@@ -202,6 +205,11 @@ ci-view-budgets:
 
 # Shift simulation and reset check
 include tools/sim.mk
+
+# Counter reads across a core reset, on the RTL
+.PHONY: counter-read-reset
+counter-read-reset:
+	bash scripts/rtl_bench.sh --bench tests/cases/counter_read_reset_tb.sv --top fex_counter_read_reset_tb
 
 # Targets the sign-off command does not measure, on the routed levels.
 # The flat sessions run in the router's timer, which takes half a minute

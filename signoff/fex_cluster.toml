@@ -95,6 +95,18 @@ scheme = "qualified"
 from = ["u_core_control.counter_snapshot*"]
 reason = "held from the acknowledge until the request falls, and read only after the synchronized acknowledge"
 
+# Counter reads that a core reset meets, swept over the read
+[[extra_bench]]
+top = "fex_counter_read_reset_tb"
+files = ["tests/cases/counter_read_reset_tb.sv"]
+
+# A snapshot that loads while the read waits, which only a read across a core reset shows
+[[fault]]
+name = "snapshot_load_inverted"
+patch = "tests/cases/faults/snapshot_load_inverted.patch"
+command = "make counter-read-reset"
+says = "read 0, outside"
+
 # Activity of the testbench's sustained run; the bumps are the grid's M9 pins
 [power]
 workload = "test=workload"

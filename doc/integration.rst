@@ -348,9 +348,9 @@ Open items
 - The tile's result outputs are budgeted at 50 fF. On release 1.3's top 160 of their 800 nets carry more, up to
   73.8 fF at SS with the pins (tile-budget check of run 024). The top's sign-off times each of them through the
   tile's Liberty view.
-- Four mutants survive the draws, each with a reason argued from the RTL (run 025): in the test command's draw the
+- Three mutants survive the draws, each with a reason argued from the RTL (run 025): in the test command's draw the
   top's ``executed_count[23]`` stuck at 0, which the bench's short runs never reach, and the tile's reset term of
-  ``out_done``, which a reset of two edges or more makes no difference to; in the draw of seed 2 the snapshot's
-  load condition inverted, which a zero-delay run sees only as a value inside the read's window; in the draw of
-  seed 3 the priority of a group write over write-back port 2 in lane 5's copy of x25, which traffic that keeps the
-  protocol never reaches. Run 025 gives each reason.
+  ``out_done``, which a reset of two edges or more makes no difference to; in the draw of seed 3 the priority of a
+  group write over write-back port 2 in lane 5's copy of x25, which traffic that keeps the protocol never reaches.
+  Run 025 gives each reason. The draw of seed 2 catches all of its mutants with the directed counter-read bench
+  (run 026).

@@ -1165,6 +1165,17 @@ the runs, so that the run list stayed the same, and release 1.3 folds them into 
        reads of all five counters, clears and reads back to back, writes with bit 0 low, reads of 0x00C, and a clear
        with the cluster idle
 
+A second, directed bench (``tests/cases/counter_read_reset_tb.sv``) reads ``STALL_CYCLES`` with the scheduler
+refusing a group, so that the counter grows in every cycle, and drops ``rst_n`` at 176 offsets from 5 ns before the
+read's setup phase to 59.75 ns after it, in steps of 0.37 ns. Each read must end as the Migmatite-FEX interface
+gives for a counter read when a core reset starts (section "Where requests meet"), either with ``apb_pslverr`` and
+0, or without it and with a value that the counter held between the first access cycle and the reset. At least
+five reads must end without ``apb_pslverr`` after the reset has reached the core's registers, so the sweep can't
+pass without reaching that case. ``make counter-read-reset`` runs it on the RTL in the test command, and the
+sign-off command counts it as an extra bench for coverage and mutants, though not at a release. The top's sign-off
+configuration plants a fault in which the snapshot keeps loading while the read waits, and the bench must fail on
+it.
+
 The scan shift simulation loads and unloads a pattern through all 32 chains with the staggered clocks, on the
 final netlists that ``make handoff`` ships. It runs each level three times. The first run has no cell or wire
 delay. The other two take their delays from the routed layout, at SS for setup and at FF for hold. For each level

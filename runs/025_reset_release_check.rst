@@ -99,7 +99,9 @@ The survivors, and why the bench does not catch them. Each reason is argued from
 - Top, seed 2: the snapshot's load condition ``request_seen && !counter_ack`` inverted (``fex_core_control.sv`` line
   158). The snapshot then follows the selected counter in every core cycle but one until the APB block samples it.
   In a zero-delay run that sample is a whole value from the core cycle before the completion, inside the window that
-  the interface allows for a read, so only a run with delays would see the bus change as it is sampled.
+  the interface allows for a read, so only a run with delays would see the bus change as it is sampled. This reason
+  is wrong: during a core reset the snapshot loads the cleared counter, so a read that completes without
+  ``apb_pslverr`` across the reset returns 0. Run 026 adds the bench that catches it.
 - Top, seed 3: ``~group_any`` stuck at 1 in the select of write-back port 2 of lane 5's copy of x25
   (``fex_regfile.sv`` line 60), so a group write and a write-back to one row in one cycle would be merged. Under the
   protocol they never meet: an accepted write-back's producer was passed and is the register's youngest writer, so

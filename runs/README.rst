@@ -370,6 +370,17 @@ tracks, DRC is the router's marker count, and area is the standard-cell area wit
      -
      -
      -
+   * - 026
+     - ``b4a09b3``
+     - top
+     - directed bench of counter reads across a core reset on the RTL, its planted fault, coverage and seed 2's
+       mutants; no layout built
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records:
 
@@ -417,6 +428,8 @@ Records:
 - ``025_reset_release_check.rst``: the testbench's check of a reset's release at the third or fourth edge, the bench
   before and after on RTL with the core reset synchronizer's first stage stuck at 1, the function checks with three
   draws of mutants, and the mutants that survive with their reasons.
+- ``026_counter_read_reset.rst``: the directed bench of counter reads across a core reset, the inverted snapshot
+  load that it catches, and the test command's two new steps.
 
 ``signoff.csv`` holds the main figures of run 023 for ``fex_lane`` and ``fex_cluster``, written by the sign-off
 command with ``--record``; release 1.3 (run 024) has those layouts byte for byte. The ``fex_cluster_eco`` rows are run 018's, whose layouts release 1.2 (run 019) has; they

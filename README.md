@@ -30,7 +30,9 @@ and `tb/` (its patches, applied as they stood); the folded top synthesizes byte 
 netlist. After release 1.3 the locked testbench checks a reset's release at the third or fourth edge of its clock,
 as the interface states. On release 1.3's RTL it passes at both levels with coverage and mutants, and on the
 synthesized and routed netlists, which rebuild byte for byte (run 025); the rest of the sign-off was not run again
-with it. The interface and plan were corrected after release 1.3 where they left a reader to guess or said what the
+with it. A directed bench then added to the test command reads a counter while a core reset falls at 176
+offsets across the read, and fails on a counter snapshot that loads while the read waits, which had passed every
+other test (run 026). The interface and plan were corrected after release 1.3 where they left a reader to guess or said what the
 design does not do, with no change to the design.
 
 ## Targets and results
@@ -207,7 +209,8 @@ route, simulation and equivalence tools described in `tools/README.rst`, and Ver
 | `make eco-sources`, `make eco-synth` | a functional change's patches in `eco/` applied to a copy of the sources, and that copy's top synthesized |
 | `make eco-patch`, `make eco`, `make eco-gds` | the ECO's plan, the ECO on the routed top, and its GDS, all in `build/eco/` |
 | `make eco-own-checks` | every own check of the list below on an ECO top |
-| `make ci` | the test command: function checks with mutants and coverage of the top and of the tile, the tile through placement with its equivalence check, early sign-off of both levels, and the floorplan check |
+| `make ci` | the test command: function checks with mutants and coverage of the top and of the tile, the directed counter-read bench and its planted fault, the tile through placement with its equivalence check, early sign-off of both levels, and the floorplan check |
+| `make counter-read-reset` | the directed bench of counter reads across a core reset (`tests/cases/counter_read_reset_tb.sv`) on the RTL |
 | `make shift-sim`, `make xcheck` | scan shift simulation through all 32 chains without delays and with the routed delays at SS and FF, and the four-state reset check |
 | `make flat-timing clock-tree cell-mix cell-breakdown crosstalk-bound shift-ir equiv-top` | flat timing, flat clock insertion and skew in func and capture, SLVT share with hold buffers and chains, the added cells by stage and cause, the crosstalk bound, random-fill shift drop, and the top's equivalence proof in two links (the RTL to the placed netlist, that to the routed netlist) |
 | `make handoff` | every view for chip integration in `build/handoff/`, read back, with the cluster's model compared against flat timing and a manifest of checksums |
@@ -239,16 +242,20 @@ when the content of its inputs changes. Continuous integration runs `.ci/run`, w
 | `flow/` | one script per layout stage and the settings of each level |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configuration of each level, the locked limits, and the pending list |
-| `scripts/`, `tests/` | the project's own checks and their fault tests |
+| `scripts/`, `tests/` | the project's own checks, their fault tests and the directed counter-read bench |
 | `doc/` | plan, interface, constraints, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-After release 1.3 (run 025):
+After release 1.3 (runs 025 and 026):
 
 - The locked testbench changed after release 1.3's sign-off. Its bench, coverage, mutants and gate-level runs pass
   on the release's RTL and netlists; no whole sign-off has run with it.
+- The directed counter-read bench runs on the RTL only, not on the netlists. The sign-off command counts it for
+  coverage and mutants outside a release, and not in a release run, where the locked testbench alone binds; its
+  bench check does not run it. The test command runs it on its own (`make counter-read-reset`) and runs the
+  sign-off's faults check, which plants the inverted snapshot load and sees the bench fail.
 
 Release 1.3 (runs 020 to 024):
 
@@ -269,15 +276,13 @@ Release 1.3 (runs 020 to 024):
 
 Carried over:
 
-- Mutants that survive (run 025); every draw passes its bars. Each reason is argued from the RTL, not proved:
+- Mutants that survive (run 025); every draw passes its bars, and seed 2's draw catches all 50 since the directed
+  counter-read bench (run 026). Each reason is argued from the RTL, not proved:
   - the test command's draw, top: `executed_count[23]` stuck at 0. The bench's runs count far fewer than 2^23
     executed operations, so the bit never rises.
   - the test command's draw, tile: the reset term of `out_done` stuck at 0. The stage's clock runs during reset and
     the register loads `result_done`, which is 0 from the edge after the reset clears the slot's valid bit, so
     `out_done` is 0 at the end of any reset of two edges or more, and a core reset lasts at least 48.
-  - seed 2: the snapshot's load condition inverted. The snapshot then follows the counter until the APB block
-    samples it. In a zero-delay run the sample is a whole value from the core cycle before the completion, inside
-    the window that the interface allows for a read, so only a run with delays would see the changing bus.
   - seed 3: the priority of a group write over write-back port 2 in lane 5's copy of x25. A group's copy write and
     an accepted write-back never reach one register in the same cycle under the protocol: an executed writer's copy
     write lands before a younger passed producer of the register can be taken and written back (plan, section

@@ -62,6 +62,15 @@ of a read across the reset and after it, the lower bound of the window, the 12-c
 first access cycle and showing the reset in time, a read in reset, and the required count of reads across the
 reset. The checks of an unknown ``apb_pready`` and of no ``apb_pready`` in 40 access cycles never fired.
 
+The test command
+----------------
+
+``.ci/run`` on a new clone of ``b4a09b3`` with an empty HOME passed its 13 steps in 1,276 s (function-top 628 s,
+counter-read-reset 3 s, faults-top 6 s, function-lane 259 s). Its draws gave the survivors of run 025's test command
+and no others: the top's ``executed_count[23]`` stuck at 0 (29 of 30, 20 of 20) and the tile's reset term of
+``out_done`` (30 of 30, 19 of 20). The directed bench caught none of the test command's draw that the locked bench
+missed.
+
 Not run
 -------
 
